@@ -1,0 +1,733 @@
+Anglesite-CABAC interface
+=========================
+
+This document gives everything that can be seen at the ports of
+``anglesite_cabac`` and in its registers: the signals, the word formats, the
+register map, the reset behaviour and, wherever two requests can meet on one
+address or resource, the outcome. The testbench is written from it and from
+:doc:`plan`.
+
+All multi-bit fields are unsigned unless marked signed (two's complement).
+Bit ranges are inclusive, ``[msb:lsb]``. Reserved fields are sent as zero and
+read as zero.
+
+Ports
+-----
+
+Every interface is registered at the boundary. Inputs land in a register near
+the pin and outputs leave from one, so no path runs from an input port to an
+output port. Every valid/ready link follows the usual rule: a transfer takes
+place on a rising clock edge at which both valid and ready are high, and once
+valid is high the sender holds valid and the data stable until the transfer.
+Ready may rise and fall at any time.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 6 6 10 60
+
+   * - Port
+     - Dir
+     - Width
+     - Clock
+     - Function
+   * - ``core_clk``
+     - in
+     - 1
+     -
+     - Core clock, 1.1 GHz in function mode
+   * - ``core_rst_n``
+     - in
+     - 1
+     - async
+     - Core reset, active low
+   * - ``ring_clk``
+     - in
+     - 1
+     -
+     - Register ring clock, 100 MHz
+   * - ``ring_rst_n``
+     - in
+     - 1
+     - async
+     - Ring reset, active low
+   * - ``pa_valid``, ``pa_data``
+     - in
+     - 1, 64
+     - core
+     - Pre-analysis records, one per macroblock
+   * - ``pa_ready``
+     - out
+     - 1
+     - core
+     - Record accepted
+   * - ``qreq_valid``, ``qreq_data``
+     - in
+     - 1, 16
+     - core
+     - Quantizer request for one macroblock
+   * - ``qreq_ready``
+     - out
+     - 1
+     - core
+     - Request accepted
+   * - ``qp_valid``, ``qp_data``
+     - out
+     - 1, 16
+     - core
+     - Quantizer answer, in request order
+   * - ``qp_ready``
+     - in
+     - 1
+     - core
+     - Answer taken
+   * - ``se_valid``, ``se_band``, ``se_data``
+     - in
+     - 1, 3, 256
+     - core
+     - Syntax element words, interleaved by slice band
+   * - ``se_ready``
+     - out
+     - 1
+     - core
+     - Word accepted (one ready for every band)
+   * - ``bs_valid``, ``bs_band``, ``bs_data``, ``bs_last``, ``bs_bytes``
+     - out
+     - 1, 3, 128, 1, 4
+     - core
+     - Bitstream beats, tagged by band
+   * - ``bs_ready``
+     - in
+     - 1
+     - core
+     - Beat taken
+   * - ``ring_in_valid``, ``ring_in_data``
+     - in
+     - 1, 32
+     - ring
+     - Register ring words arriving
+   * - ``ring_out_valid``, ``ring_out_data``
+     - out
+     - 1, 32
+     - ring
+     - Register ring words leaving
+   * - ``test_mode``
+     - in
+     - 1
+     - static
+     - 0 in function mode, 1 in scan capture and shift
+   * - ``scan_en``
+     - in
+     - 1
+     - static
+     - Scan shift enable, 0 in function mode
+   * - ``scan_in``, ``scan_out``
+     - in, out
+     - 16, 16
+     - both
+     - Scan chains 0 to 14 on ``core_clk``, chain 15 on ``ring_clk``
+
+``scan_out`` is tied low in the RTL and driven by the chains once they are
+stitched. The top has two parameters. ``NUM_ENGINES`` is the number of
+engines and slice bands, 4 in this design (2 to 5 are legal). ``NODE_ID`` is
+the ring node number, 3 in this design.
+
+Pre-analysis records
+--------------------
+
+One 64-bit record per macroblock, in raster order, a frame ahead of coding.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 15 20 65
+
+   * - Bits
+     - Field
+     - Meaning
+   * - ``[15:0]``
+     - ``activity``
+     - Activity measure of the macroblock from pre-analysis
+   * - ``[31:16]``
+     - ``est_bits``
+     - Estimated coded bits of the macroblock at quantizer ``QP_REF``
+   * - ``[39:32]``
+     - ``mb_x``
+     - Macroblock column, 0 to ``FRAME_WIDTH`` - 1
+   * - ``[47:40]``
+     - ``mb_y``
+     - Macroblock row, 0 to ``FRAME_HEIGHT`` - 1
+   * - ``[63:48]``
+     - reserved
+     - Zero
+
+The complexity pass turns each record into an activity class and adds its
+estimate to its row's estimate:
+
+* ``class = min(255, activity >> ACT_SHIFT)``
+* ``E[row] = sum of est_bits over the row`` (32 bits, no overflow at 240
+  columns)
+
+Records must arrive in raster order. ``mb_x`` and ``mb_y`` are checked
+against the expected position; a record out of order sets ``STATUS.PA_ORDER``
+and is stored at the expected position all the same. The last record of a
+frame (``mb_x = FRAME_WIDTH - 1``, ``mb_y = FRAME_HEIGHT - 1``) completes that
+frame's activity map.
+
+The map has two frame sets (banks 0 to 7 and 8 to 15). Frame number ``f``
+(counted from reset, starting at 0) is written into set ``f mod 2``. Each set
+has an occupied flag, set by the first record of a frame and cleared when the
+last band of that frame has finished coding it (see `Frame end`_).
+``pa_ready`` is low while the set that the next record would write is
+occupied by an earlier frame, whether that frame is being coded or still
+waiting to be coded. So pre-analysis can run at most one frame ahead of the
+frame being coded.
+
+Quantizer requests and answers
+------------------------------
+
+The encoder asks for the quantizer of each macroblock before it codes it.
+Requests of one band come in raster order within the band. Requests of
+different bands may interleave in any way.
+
+``qreq_data``:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 15 20 65
+
+   * - Bits
+     - Field
+     - Meaning
+   * - ``[7:0]``
+     - ``mb_x``
+     - Macroblock column
+   * - ``[15:8]``
+     - ``mb_y``
+     - Macroblock row; its band is ``mb_y / BAND_ROWS``
+
+``qp_data``, one answer per request and in request order:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 15 20 65
+
+   * - Bits
+     - Field
+     - Meaning
+   * - ``[5:0]``
+     - ``qp``
+     - QPY of the macroblock, ``QP_MIN`` to ``QP_MAX``
+   * - ``[6]``
+     - ``no_residual``
+     - 1: the encoder must code this macroblock as ``I_16x16`` with
+       ``coded_block_pattern`` 0 and no luma DC coefficient
+   * - ``[7]``
+     - reserved
+     - Zero
+   * - ``[15:8]``
+     - ``mb_x``
+     - Column of the request, echoed
+
+The rate controller answers requests for frame ``f`` from activity set
+``f mod 2`` once the complexity pass has completed frame ``f``; requests
+before that wait (``qreq_ready`` stays high while the request pipeline has
+room, and the answer is late). A frame's requests end after
+``FRAME_WIDTH x FRAME_HEIGHT`` answers; the next request belongs to frame
+``f + 1``.
+
+Latency. When frame ``f``'s map is complete and ``qp_ready`` is high, an
+answer leaves on ``qp_valid`` at most 10 ``core_clk`` cycles after the
+rising edge at which its request was taken (7 in this design). The rate
+controller takes one request per cycle.
+
+The quantizer of a macroblock is
+
+``qp = clip(QP_MIN, QP_MAX, qp_row[mb_y] + boost[band] + OFFSET[class >> 4])``
+
+where ``qp_row``, ``boost`` and ``no_residual`` follow the rules in
+:doc:`plan`, section *Rate control*. When no row of the frame has been
+completed by the packers, ``qp_row`` is the same for every row of the frame
+and ``boost`` is 0, which the testbench uses to check exact values.
+
+Syntax element words
+--------------------
+
+Each word on ``se_`` belongs to the band named by ``se_band`` and goes to
+that band's engine. The words of one band form its slice, in bitstream order.
+The kind of a word is ``se_data[255:252]``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 18 72
+
+   * - Kind
+     - Name
+     - Use
+   * - 1
+     - ``HEADER``
+     - Raw bits of the NAL unit header and slice header
+   * - 2
+     - ``SLICE_START``
+     - Starts slice data: context initialisation and alignment
+   * - 3
+     - ``MB``
+     - Macroblock-level syntax elements
+   * - 4
+     - ``RESIDUAL``
+     - One residual block: coded_block_flag, significance map and the first
+       levels
+   * - 5
+     - ``LEVELS``
+     - Further levels of the block before
+   * - 6
+     - ``SLICE_END``
+     - Ends the slice
+   * - other
+     - reserved
+     - Ignored; sets ``STATUS.SE_KIND``
+
+``HEADER``:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 15 20 65
+
+   * - Bits
+     - Field
+     - Meaning
+   * - ``[251]``
+     - ``nal_start``
+     - 1: the packer first emits the start code ``00 00 00 01``
+   * - ``[247:240]``
+     - ``nbits``
+     - Number of header bits in this word, 1 to 232
+   * - ``[231:0]``
+     - ``bits``
+     - Header bits, first bit in ``[231]``
+
+The bits (NAL unit header byte, slice header) are passed to the packer as
+written. Emulation prevention applies to every byte of the NAL unit after the
+start code.
+
+``SLICE_START``:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 15 20 65
+
+   * - Bits
+     - Field
+     - Meaning
+   * - ``[5:0]``
+     - ``slice_qp``
+     - SliceQPY, 0 to 51, used for context initialisation
+   * - ``[6]``
+     - ``field``
+     - 1: field picture; significance and last contexts use the field
+       ctxIdx ranges
+   * - ``[7]``
+     - ``transform_8x8_mode``
+     - ``transform_8x8_mode_flag`` of the picture parameter set
+
+At ``SLICE_START`` the coder initialises every context from the context
+table (ITU-T H.264, clause 9.3.1.1) and the packer appends
+``cabac_alignment_one_bit`` (1) bits up to the next byte boundary. The slice
+begins at the band's first row, column 0.
+
+``MB``:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 15 22 63
+
+   * - Bits
+     - Field
+     - Meaning
+   * - ``[250]``
+     - ``transform_size_8x8_flag``
+     - Coded for ``I_NxN`` when ``transform_8x8_mode`` is 1
+   * - ``[249:245]``
+     - ``mb_type``
+     - 0 (``I_NxN``) to 24 (``I_16x16`` types); 25 (``I_PCM``) is not
+       supported and sets ``STATUS.SE_KIND``
+   * - ``[244:243]``
+     - ``intra_chroma_pred_mode``
+     - 0 to 3
+   * - ``[242:237]``
+     - ``coded_block_pattern``
+     - ``[3:0]`` luma, ``[5:4]`` chroma; coded for ``I_NxN`` only
+   * - ``[236:230]``
+     - ``mb_qp_delta``
+     - Signed, -26 to 25; coded when the macroblock is ``I_16x16`` or its
+       pattern is not zero
+   * - ``[63:0]``
+     - intra modes
+     - For ``I_NxN``, block ``k`` (0 to 15 for 4x4, 0 to 3 for 8x8) in
+       ``[4k+3:4k]``: ``[4k+3]`` ``prev_intra_pred_mode_flag``,
+       ``[4k+2:4k]`` ``rem_intra_pred_mode`` (coded when the flag is 0)
+
+The macroblock's residual blocks follow as ``RESIDUAL`` words in the order of
+ITU-T H.264, clause 7.3.5.3, one word for each block whose
+``coded_block_flag`` is coded or inferred. A block that the pattern leaves out
+has no word. The macroblock ends at the next ``MB`` or ``SLICE_END`` word,
+which codes ``end_of_slice_flag`` for it (0 before an ``MB``, 1 before
+``SLICE_END``).
+
+``RESIDUAL``:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 15 20 65
+
+   * - Bits
+     - Field
+     - Meaning
+   * - ``[251:249]``
+     - ``cat``
+     - ctxBlockCat: 0 luma DC (16x16), 1 luma AC (16x16), 2 luma 4x4,
+       3 chroma DC, 4 chroma AC, 5 luma 8x8
+   * - ``[248:244]``
+     - ``block``
+     - cat 0: 0; cat 1 and 2: luma4x4BlkIdx; cat 3: iCbCr; cat 4:
+       4 x iCbCr + chroma4x4BlkIdx; cat 5: luma8x8BlkIdx
+   * - ``[243]``
+     - ``coded_block_flag``
+     - The flag (not coded for cat 5, where it is 1)
+   * - ``[239:176]``
+     - ``sig``
+     - Bit ``i`` set: the coefficient at scan position ``i`` is not zero
+       (positions from 0 to maxNumCoeff - 1; cat 1 and 4 use 0 to 14 for
+       coefficients 1 to 15)
+   * - ``[175:172]``
+     - ``count``
+     - Levels in this word, ``min(10, popcount(sig))``
+   * - ``[159:0]``
+     - levels
+     - Level ``k`` (signed 16 bits) in ``[16k+15:16k]``, in reverse scan
+       order: the last non-zero coefficient first
+
+A block with ``coded_block_flag`` 0 has ``sig`` 0. ``LEVELS`` words follow
+until all ``popcount(sig)`` levels have been given:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 15 20 65
+
+   * - Bits
+     - Field
+     - Meaning
+   * - ``[251:248]``
+     - ``count``
+     - Levels in this word, 1 to 15
+   * - ``[239:0]``
+     - levels
+     - Level ``k`` in ``[16k+15:16k]``, continuing in reverse scan order
+
+``SLICE_END``: no fields. It codes ``end_of_slice_flag`` 1 for the last
+macroblock, flushes the coder (clause 9.3.4.5), appends
+``rbsp_alignment_zero_bit`` bits, and for the frame's last band the padding of
+`Frame end`_.
+
+Binarization and context selection are those of ITU-T H.264, clauses 9.3.2
+and 9.3.3.1, for I slices with ChromaArrayType 1 and 8-bit samples, frame or
+field pictures without MBAFF. The neighbour rules of clause 9.3.3.1.1 use the
+macroblock to the left in the same slice and the macroblock above in the same
+slice; a neighbour in another slice or outside the picture is not available.
+The engine keeps the left neighbour in registers and the row above in its
+row-above memory, 32 bits per column.
+
+Interleave rule on se_
+~~~~~~~~~~~~~~~~~~~~~~
+
+One ``se_ready`` serves every band. An engine buffers 8 input words. The
+encoder must follow two rules, and the block flags a breach of either in
+``STATUS``:
+
+1. Run length. At most 8 words of one band are sent in a row while another
+   band has words to send. A longer run can fill that band's buffer, and
+   ``se_ready`` then stops every band (head-of-line blocking).
+2. Frame order. No word of a band's next slice (frame ``f + 1``) is sent
+   before the ``SLICE_END`` word of every band of frame ``f`` has been sent.
+   The frame's last band waits for every other band before it pads, so a word
+   of the next frame sitting at the head of the input would block the words
+   that end the frame, and the block would stop (breach: ``STATUS.SE_ORDER``).
+
+Bitstream output
+----------------
+
+Each band's output for a frame is one NAL unit in byte-stream format: start
+code, NAL unit header and slice header (from ``HEADER`` words), slice data,
+and for the frame's last band the padding. Emulation prevention bytes
+(``0x03``) are inserted as in ITU-T H.264, clause 7.4.1, over all bytes after
+the start code.
+
+A beat carries 16 bytes, the first byte of the stream in
+``bs_data[127:120]``. ``bs_band`` names the band. Every beat but a band's
+last of the frame carries 16 bytes and has ``bs_bytes`` 0. The last beat has
+``bs_last`` 1 and ``bs_bytes`` equal to the number of valid bytes (1 to 15, or
+0 for 16), left-aligned; the unused bytes are zero.
+
+Within a band the beats leave in stream order. The order between bands is
+free: beats of different bands interleave, round robin over bands with data,
+one beat at a time.
+
+Frame end
+---------
+
+The frame's last band is the band that holds row ``FRAME_HEIGHT - 1``. After
+its ``SLICE_END`` it waits until every other band of the frame has finished
+its slice, then pads the frame to exactly ``FRAME_BYTES`` bytes. Let ``T`` be
+the number of bytes of all bands' NAL units of the frame so far, start codes
+and emulation prevention bytes included, and ``P = FRAME_BYTES - T``:
+
+* ``P div 3`` ``cabac_zero_word`` (``0x0000``) are appended to the last
+  slice's NAL unit; each takes 3 bytes in the stream, ``00 00 03``.
+* ``P mod 3`` ``trailing_zero_8bits`` (``0x00``) follow the NAL unit.
+
+If ``P`` is negative nothing is appended and ``STATUS.OVERRUN`` is set. The
+frame ends when the padding has been staged. Its activity set is then free,
+and the band engines may start frame ``f + 1``.
+
+Register ring
+-------------
+
+The ring carries packets of exactly two words in consecutive ``ring_clk``
+cycles: a header and a data word. Requests and responses have the same
+length.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 15 15 70
+
+   * - Bits
+     - Field
+     - Meaning
+   * - ``[31:28]``
+     - ``node``
+     - Target node of a request; answering node of a response
+   * - ``[27]``
+     - ``response``
+     - 0 request, 1 response
+   * - ``[26]``
+     - ``write``
+     - 1 write, 0 read
+   * - ``[25:24]``
+     - ``status``
+     - In a response: 0 done, 1 refused (core in reset or an access in
+       flight), 2 no such register. Zero in a request
+   * - ``[23:16]``
+     - ``tag``
+     - Copied from the request into its response
+   * - ``[15:0]``
+     - ``address``
+     - Register address
+
+The data word holds the write data of a write request and the read data of a
+read response; it is zero otherwise.
+
+The node takes requests whose ``node`` is ``NODE_ID`` and forwards every
+other packet, responses included, two cycles later. Every request for this
+node gets exactly one response, in one of two ways:
+
+* Refused at once. A request that arrives while the core is in reset (as seen
+  through the reset synchronizer) or while an earlier access is in flight is
+  replaced in place by its response, status 1, so the ring's slots are
+  unchanged.
+* Served. Otherwise the request leaves the ring (two empty slots go on) and
+  crosses to the core. The response is sent in the first slot where no packet
+  starts; if a packet is arriving, the node holds it in a one-packet buffer
+  while the response leaves, and the buffer then drains into the next empty
+  slots. Status is 0, or 2 for an address that is not in the map (reads of
+  such an address return 0; writes are dropped), or 1 if a core reset voided
+  the access.
+
+At most one access is in flight, so the one-packet buffer never overflows:
+the next served request leaves two empty slots, in which the buffer drains.
+
+Ring words are taken from the third ``ring_clk`` cycle after ``ring_rst_n``
+rises. Words before that are dropped and get no response.
+
+Registers
+---------
+
+Registers are 32 bits wide, on the core side, reached through the ring. A
+write takes effect once, on the core clock, after the crossing.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 20 8 12 48
+
+   * - Address
+     - Name
+     - Access
+     - Reset
+     - Fields
+   * - ``0x0000``
+     - ``BLOCK_ID``
+     - RO
+     - ``0x43414243``
+     -
+   * - ``0x0001``
+     - ``ENGINES``
+     - RO
+     - ``NUM_ENGINES``
+     - ``[3:0]`` engines, ``[7:4]`` ``NODE_ID``
+   * - ``0x0004``
+     - ``FRAME_SIZE``
+     - RW
+     - ``0x0022_87F0``
+     - ``[7:0]`` ``FRAME_WIDTH`` (240), ``[15:8]`` ``FRAME_HEIGHT`` (135),
+       ``[23:16]`` ``BAND_ROWS`` (34)
+   * - ``0x0005``
+     - ``FRAME_BYTES``
+     - RW
+     - 500000
+     - Class size in bytes
+   * - ``0x0006``
+     - ``RC_QP``
+     - RW
+     - ``0x0233_0A1A``
+     - ``[5:0]`` ``QP_REF`` (26), ``[13:8]`` ``QP_MIN`` (10),
+       ``[21:16]`` ``QP_MAX`` (51), ``[27:24]`` ``BOOST`` (2)
+   * - ``0x0007``
+     - ``RC_OVERHEAD``
+     - RW
+     - 8192
+     - Bits held back from the budget for headers, start codes and flushes
+   * - ``0x0008``
+     - ``RC_WORST``
+     - RW
+     - ``0x0080_12D0``
+     - ``[15:0]`` ``WORST_MB`` (4816), ``[31:16]`` ``WORST_NORES`` (128):
+       worst-case stream bits of a macroblock after emulation prevention,
+       normal and without residual
+   * - ``0x0009``
+     - ``ACT_SHIFT``
+     - RW
+     - 4
+     - ``[3:0]`` shift from activity to class
+   * - ``0x000A``
+     - ``OFFSET_LO``
+     - RW
+     - 0
+     - ``OFFSET[k]`` for k = 0 to 7 in ``[4k+3:4k]``, signed
+   * - ``0x000B``
+     - ``OFFSET_HI``
+     - RW
+     - 0
+     - ``OFFSET[k]`` for k = 8 to 15 in ``[4(k-8)+3:4(k-8)]``, signed
+   * - ``0x0010``
+     - ``STATUS``
+     - RO/W1C
+     - 0
+     - ``[0]`` ``OVERRUN``, ``[1]`` ``SE_ORDER``, ``[2]`` ``SE_RUN``,
+       ``[3]`` ``SE_KIND``, ``[4]`` ``PA_ORDER``; sticky, a 1 written clears
+       the bit. ``[20:16]`` engine busy, one bit per engine (RO)
+   * - ``0x0011``
+     - ``FRAMES``
+     - RO
+     - 0
+     - ``[15:0]`` frames coded, ``[31:16]`` frames analysed
+   * - ``0x0012``
+     - ``LAST_FRAME_BYTES``
+     - RO
+     - 0
+     - Bytes ``T`` of the last finished frame before padding
+   * - ``0x1000`` + i
+     - ``CTX_TABLE``
+     - RW
+     - none
+     - i = 0 to 229: contexts 2i and 2i + 1, ``[7:0]`` m and ``[15:8]`` n of
+       context 2i, ``[23:16]`` m and ``[31:24]`` n of context 2i + 1 (signed)
+   * - ``0x2000`` + r
+     - ``ROW_BITS``
+     - RO
+     - none
+     - r = 0 to 134: coded bits of row r of the frame being coded, summed
+       over its macroblocks, once the row is complete
+
+``CTX_TABLE`` holds the m and n values of ITU-T H.264, Tables 9-12 to 9-33,
+for I slices (the column for I and SI slices), contexts 0 to 459. A write goes
+to every engine's table. A write to an even address is held until the write to
+the odd address after it, which stores the four contexts of one table word. A
+read returns engine 0's table; a read of an even address after an unpaired
+write returns the stored word, not the held half. Unused contexts (11 to 59)
+may hold any value.
+
+Requests that meet
+------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Case
+     - Outcome
+   * - Ring write to ``STATUS`` in the cycle in which the hardware sets the
+       same bit
+     - The bit is set: the event wins over the clear
+   * - Ring write to a configuration register while a frame is being coded
+     - Takes effect at once for ``OFFSET``, ``RC_QP`` and ``ACT_SHIFT``
+       (later answers and records use it); ``FRAME_SIZE``, ``FRAME_BYTES``,
+       ``RC_OVERHEAD`` and ``RC_WORST`` are sampled at each frame's first
+       record (complexity pass) and first answer (rate controller); the
+       padding uses ``FRAME_BYTES`` as it stands when the padding starts.
+       Software changes these only between frames
+   * - Complexity-pass write and rate-controller read at a frame change
+     - They never meet on one bank: frame ``f + 1`` is written into the
+       other set, and ``pa_ready`` keeps frame ``f + 2`` out of set
+       ``f mod 2`` until frame ``f`` has ended
+   * - Complexity-pass write and rate-controller read of the row estimate
+       memory in one cycle
+     - The read goes first; the write waits one cycle (``pa_ready`` may fall
+       for that cycle)
+   * - Bin buffer: binarizer write and coder read of the same macro in one
+       cycle
+     - The coder's read goes first; the binarizer waits one cycle
+   * - Staging buffer: packer write and arbiter read in one cycle
+     - The arbiter's read goes first; the packer waits one cycle
+   * - Row count update and ring read of ``ROW_BITS`` in one cycle
+     - The update goes first; the read waits one cycle and returns the new
+       value
+   * - Context table: ring write or read and an engine's slice-start read
+     - The engine's read goes first; the ring access waits until the
+       initialisation has read the table
+   * - ``CTX_TABLE`` write while an engine is initialising
+     - The engine may read either the old or the new word: software writes the
+       table only while every engine is idle (``STATUS`` busy bits 0)
+
+Resets
+------
+
+The two resets are independent. Each is synchronized in its own domain and
+then acts synchronously. The minimum length of either reset is 40 ns with
+both clocks running: 4 ``ring_clk`` cycles and 44 ``core_clk`` cycles. The
+derivation is in :doc:`plan`, section *Resets*.
+
+Core reset (``core_rst_n`` low) alone:
+
+* Every core register returns to its reset value, configuration registers
+  included. The SRAM contents are kept but not trusted: activity sets are
+  free, no frame is in progress, frame counts start at 0.
+* The pin passes a two-stage synchronizer, so the logic enters reset at the
+  third ``core_clk`` edge after the pin falls. From then until the logic
+  leaves reset, ``pa_ready``, ``qreq_ready``, ``se_ready``, ``qp_valid`` and
+  ``bs_valid`` are low. A transfer in the two cycles before is taken and then
+  lost in the reset. The readies rise again at most 8 cycles after the pin
+  rises; the valids stay low until there is new data. A beat or an answer
+  that was offered and not taken is lost.
+* The ring node refuses requests (status 1) while it sees the core in reset.
+  An access that was in flight is voided: it gets status 1, and a write in it
+  either took effect before the reset or not at all.
+
+Ring reset (``ring_rst_n`` low) alone:
+
+* The ring node clears its packet state and one-packet buffer and drives
+  ``ring_out_valid`` low. Packets on the ring are lost.
+* An access in flight to the core is completed there unchanged (its write
+  takes effect exactly once); its response is discarded.
+* The core goes on coding.
+
+Both together: both of the above. After either reset, the first access that
+the port may take is taken: on ``pa_``, ``qreq_`` and ``se_`` in the first
+cycle in which ready is high, on the ring in the third ``ring_clk`` cycle
+after ``ring_rst_n`` rises.

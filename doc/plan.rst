@@ -1,0 +1,411 @@
+Anglesite-CABAC specification
+=============================
+
+Anglesite-CABAC is the entropy coder and rate controller of a broadcast
+camera encoder for AVC-Intra and XAVC Intra. Pre-analysis sends one record per
+macroblock a frame ahead of coding, from which we derive an activity class per
+macroblock and an estimated bit count per macroblock row. While that frame is
+coded, the rate controller hands out a quantizer for each macroblock, and
+``NUM_ENGINES`` engines turn the encoder's syntax elements into CABAC slices,
+one slice band each, which leave on one 128-bit link. The block is one flat
+level in ASAP7 at 1.1 GHz. The ports, word formats and registers are in
+:doc:`interface`.
+
+Units
+-----
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 8 56 20
+
+   * - Module
+     - Clock
+     - Function
+     - Instances (estimate)
+   * - ``se_demux``
+     - core
+     - Input skid buffer for ``se_``, steers each word to its band's engine,
+       checks the interleave rules
+     - 1,000
+   * - ``cplx_pass``
+     - core
+     - Activity classes and row estimates from ``pa_`` records; frame set
+       bookkeeping
+     - 3,000
+   * - ``act_map``
+     - core
+     - 16 banks of activity classes, a write port for the complexity pass and
+       a read port for the rate controller
+     - 4,000
+   * - ``rate_ctrl``
+     - core
+     - Row and macroblock quantizers, frame size cap, row counts
+     - 5,000
+   * - ``cabac_engine``
+     - core
+     - Binarizer, bin buffer, arithmetic coder and bit packer of one band
+     - 16,000 each
+   * - ``bs_arbiter``
+     - core
+     - Drains the engines' staging buffers onto ``bs_``
+     - 1,500
+   * - ``ring_node``
+     - ring
+     - Ring packets for this node, forwarding, responses
+     - 1,000
+   * - ``reg_file``
+     - core
+     - Registers, reached from the ring node over a four-phase handshake
+     - 2,000
+
+Shared logic totals about 17,500 instances and each engine about 16,000, so
+four engines give about 81,500. The number of engines is chosen after the
+first synthesis: the value from 3 to 5 whose synthesized count is nearest
+80,000 while the level stays under about 110,000 cells, the size that the
+sign-off tools fit on one machine. With one band carrying 1.6 times its share,
+N engines sustain 1.1 x N / 1.6 Gbin/s, so two engines (1.375) cannot hold 4K
+120p at Class 480 (1.6 Gbin/s) and are used only if three do not fit.
+
+Engine
+------
+
+The binarizer reads the band's syntax element words and the row-above
+neighbour data and writes one bin per cycle, with its context index, into the
+bin buffer. The bin buffer is two ``fakeram_256x64`` macros holding even and
+odd words of four 16-bit bin entries, so the binarizer writes one while the
+coder reads the other. The arithmetic coder codes one bin per cycle from its
+context cache and hands renormalization bits to the bit packer, which resolves
+outstanding bits and carries, packs bytes, inserts emulation prevention bytes
+and stages 256-bit words in a ``fakeram7_64x256`` for the arbiter.
+
+The context cache is flip-flops: the 7-bit state (6-bit pStateIdx and valMPS)
+of every context that an I slice can use, ctxIdx 0 to 10 and 60 to 459 (411
+contexts, field contexts included). At ``SLICE_START`` the coder reads the
+context table (``fakeram7_128x64``, four contexts a word) and computes the
+initial states for the slice quantizer, four contexts a cycle (ITU-T H.264,
+clause 9.3.1.1), about 115 cycles.
+
+Bin loop. The loop registers are the range (9 bits) and the state and MPS of
+the bin in flight. The next bin's context is read from the cache a cycle
+ahead. A bin's new state is written into the cache at the end of its own
+cycle, so a bin two or more places later reads it from the cache; when two
+bins in a row share a context, a compare of their indices selects the state
+just computed instead of the cache read. The LPS range is looked up for all
+four range quadrants in parallel, so the loop holds a 4:1 select, a 9-bit
+subtract, the MPS or LPS choice, the renormalization shift and the state
+transition. The low register follows one stage behind, because the range
+never depends on low. Carries and outstanding bits are resolved in the
+packer.
+
+Rate control
+------------
+
+Rows and bands. Band ``b`` holds rows ``b x BAND_ROWS`` up to
+``min((b + 1) x BAND_ROWS, FRAME_HEIGHT) - 1``. A 4K frame of 135 rows over
+four bands of 34 rows gives 34, 34, 34 and 33.
+
+Log domain. The controller works on base-2 logarithms in eighths, so it needs
+no divider. For ``x >= 1`` with its leading one at bit ``k``,
+``L(x) = 8k + f``, where ``f`` is the three bits below the leading one (zeros
+where ``k < 3``). For example ``L(1) = 0``, ``L(12) = 8 x 3 + 4 = 28``.
+
+Row quantizer. The row estimates ``E[r]`` are the bits that the rows would
+take at ``QP_REF``, and bits halve for every 6 steps of quantizer. When the
+first request of row ``r`` (``mb_x`` 0) is taken,
+
+* ``E_left = max(1, E_total - E_done)``, where ``E_total`` is the sum of the
+  frame's row estimates and ``E_done`` that of the rows already completed,
+* ``B_left = max(1, B_cap - bits_done)``, where ``B_cap = 8 x FRAME_BYTES -
+  RC_OVERHEAD`` and ``bits_done`` is the actual bits of the completed rows,
+* ``qp_row[r] = QP_REF + floor((6 x (L(E_left) - L(B_left)) + 4) / 8)``.
+
+A row is completed when its band's packer reports its last macroblock. A
+completion that arrives in the 8 cycles before the request may be left out,
+so rows that start together may see different completions; with no completed
+row, every row of the frame gets the same ``qp_row``. The actual bits of a
+completed row are stored in the row count memory (``ROW_BITS``).
+
+Band boost. Each band's estimate ``E_band[b]`` is the sum of its rows'
+estimates. A band is over its share once
+``L(counted[b]) + L(E_total) > L(B_cap) + L(E_band[b])`` with
+``counted[b] > 0``, and its macroblocks then get ``boost[b] = BOOST``, else 0.
+
+Macroblock quantizer. ``qp = clip(QP_MIN, QP_MAX, qp_row + boost[b] +
+OFFSET[class >> 4])``.
+
+Counts. Each packer reports its band's count after every 16th macroblock of
+the slice and after the last macroblock of each row: the number of macroblocks
+coded so far in the slice and ``counted[b]``, the bits of its NAL unit so far
+after emulation prevention, plus the bits still held in the coder and packer
+(outstanding bits, the partial byte and the 10 bits of the low register), plus
+16. The count is thus an upper bound on the final size of everything that the
+band has coded.
+
+Frame size cap. The encoder keeps every macroblock under 3,200 bits
+(``128 + RawMbBits`` for 8-bit 4:2:0, ITU-T H.264, clause 7.4.5), and
+emulation prevention adds at most one byte for every two, so a macroblock
+takes at most ``WORST_MB = 4816`` bits in the stream. A macroblock coded as
+``I_16x16`` with pattern 0 and no luma DC coefficient has at most 13 bins:
+``mb_type`` 7, ``intra_chroma_pred_mode`` 3, ``mb_qp_delta`` 1,
+``coded_block_flag`` 1 and ``end_of_slice_flag`` 1. A context-coded bin
+costs at most 6 bits (the smallest LPS range, 6, at a range of 256, shifts six
+times) and a terminating bin at most 1, so such a macroblock takes at most 68
+bits, 102 with emulation prevention; ``WORST_NORES = 128``.
+
+When a request of band ``b`` is answered, let ``counted = sum of counted[b]``,
+``P_n`` and ``P_0`` be the answered macroblocks not yet covered by a count
+with and without residual, and ``U`` the frame's macroblocks not yet answered,
+this one included. The reserve is
+``R = WORST_MB x P_n + WORST_NORES x (P_0 + U - 1)``. The macroblock may have
+residual if ``counted + R + WORST_MB <= B_cap``; otherwise ``no_residual`` is
+set.
+
+Why the frame cannot overrun. Let ``I = counted + WORST_MB x P_n +
+WORST_NORES x (P_0 + U)``. At the frame's first answer ``I = WORST_NORES x
+W x H``, and the registers must give ``B_cap >= WORST_NORES x W x H`` (1,044,480
+bits at 4K, against 3,991,808 for a 500,000-byte frame). An answer with
+residual is given only when it keeps ``I <= B_cap``, and one without residual
+moves one macroblock from ``U`` to ``P_0`` and leaves ``I`` unchanged. A count
+replaces the reserves of the macroblocks that it covers by their actual bits,
+which are no larger, so ``I`` never grows. When the frame ends, ``I`` is the
+final count of every band, so the frame's slice bits stay within ``B_cap`` and
+the frame within ``FRAME_BYTES`` when ``RC_OVERHEAD`` covers the start codes,
+headers, alignment and flush. With five slices of up to 150 header bytes each
+that is ``5 x (4 + 150 + 2) x 8 x 1.5 = 9,360`` bits; the reset value 8,192
+covers headers up to 128 bytes.
+
+A band may hold at most 255 answered macroblocks not yet counted. A request
+of a band at that limit waits, and with it every later request, until a count
+of that band arrives.
+
+Padding. The frame's last band pads the frame to exactly ``FRAME_BYTES``
+(:doc:`interface`, section *Frame end*). A ``cabac_zero_word`` takes three
+bytes, ``00 00 03``, so it alone cannot reach every size: a pad of ``P``
+bytes is ``P div 3`` words and ``P mod 3`` ``trailing_zero_8bits`` after the
+NAL unit (ITU-T H.264, clause 7.3.2.10 and Annex B). For a class size
+``S`` and a frame coded to ``S - 4`` bytes, that is one word and one zero
+byte. The slice's last byte before the padding is never zero, since it holds
+the stop bit, so the first ``00 00`` pair always gets its ``03``.
+
+Interleave on se_
+-----------------
+
+An engine buffers 8 input words. Two rules on the encoder keep the shared
+``se_ready`` from stopping the block (:doc:`interface`, section *Interleave
+rule on se_*): a band's run of words is at most 8 while another band has words
+to send, and no word of frame ``f + 1`` goes before every band's ``SLICE_END``
+of frame ``f``. A run of 8 words is absorbed by the band's buffer while the
+others drain at one word every few cycles; a frame-order breach would hang the
+block, because the last band's padding waits for every band to end the frame.
+
+Resets
+------
+
+Each reset pin passes a two-stage ``reset_sync`` in its own domain and then
+acts as a synchronous reset; ASAP7 has no scan flop with an asynchronous
+reset. The synchronized core reset is pipelined in two more stages to the
+regions of the die. Clock gates OR the local reset into their enable, so every
+register sees its reset even when its group is idle. In test mode the reset
+pins drive the resets directly.
+
+The only crossing between the domains is the register access between
+``ring_node`` and ``reg_file``: a four-phase request and acknowledge through
+``sync_2ff`` wrappers, with address and data held stable while the request is
+high. Each side also receives the other side's reset state through a
+synchronizer.
+
+Minimum length. The core logic is in reset from 3 cycles after the pin falls
+and must stay there long enough for the ring side to see it: the ring side
+samples the synchronized core reset state through two ``ring_clk`` stages,
+and a pulse is caught for certain only if it spans three ring edges, so the
+core must be held for at least 3 ring cycles (30 ns) plus the 3 core cycles of
+its own synchronizer and distribution, 33 ns. The ring reset must likewise be
+seen by the core side (3 core cycles) and clear the ring node (2 ring cycles of
+synchronizer and 1 of action, 30 ns). Both minimums are set to 40 ns, 4 ring
+cycles and 44 core cycles, which leaves a ring cycle of margin.
+
+Clocks and modes
+----------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 10 10 14 14 14
+
+   * - Clock
+     - Port edge
+     - Source
+     - ``func``
+     - ``capture``
+     - ``shift``
+   * - ``core_clk``
+     - north
+     - pin
+     - 0.909 ns
+     - 10 ns
+     - 10 ns
+   * - ``ring_clk``
+     - south
+     - pin
+     - 10 ns
+     - 10 ns
+     - 10 ns
+
+The clocks are asynchronous. Setup uncertainty is 27 ps and hold 8 ps on both
+in every mode. ``func`` has ``test_mode`` 0 and ``scan_en`` 0, ``capture`` 1
+and 0 (stuck-at capture at the shift rate) and ``shift`` 1 and 1. Each
+crossing path is bounded by ``set_max_delay -ignore_clock_latency`` of one
+``core_clk`` period with ``set_false_path -hold``; the reset pins into
+``reset_sync`` get the same bound.
+
+Clock gating uses ``ICGx*_ASAP7_75t_*`` cells behind the ``clock_gate``
+wrapper, with ``scan_en`` on the test enable. Gating is coarse: one gate for
+each register group of a unit stage (tens per engine), so that each gate sits
+at the level of a tree tap and can be balanced. Finer enables stay as data
+enables.
+
+Scan has 16 chains of ``SDFH*`` flops. Chains 0 to 14 hold the ``core_clk``
+flops, balanced in length, and chain 15 the ``ring_clk`` flops, so no chain
+crosses a clock. Flops are swapped after the floorplan and stitched by
+location after the first global placement. No chain ends on a synchronizer's
+first stage.
+
+Timing plan
+-----------
+
+The period is 909 ps at SS, 0.63 V, 100 C, with 27 ps of uncertainty and 5%
+OCV on cells and nets (10% on the SRAMs, which have typical timing only). The
+SRAMs give 218 ps from clock to output (240 ps with the derate) and need 50 ps
+of setup and hold, so each macro input comes from a register at the logic
+band's edge by its channel, and each read lands in a register before any logic
+but a bank select.
+
+Quantizer path. The row quantizer is computed before the row-start request.
+A request then takes 7 cycles of the 10 allowed: request register, two stages
+out to the bank, the SRAM read with its data landing in a register by the rate
+controller (218 ps plus about 300 um of buffered wire), offset lookup and add,
+clip, and the output register. Every bank gets the same number of stages,
+whatever its distance.
+
+Port budgets count from the mean clock arrival at our registers, because the
+top balances our insertion delay against its neighbours. The external share is
+50% on ``pa_``, 40% on ``se_``, ``qreq_`` and ``qp_``, 45% on ``bs_`` and
+4 ns on the ring. Inputs land in a register near the pin and outputs leave
+from one, which leaves 50% to 60% of the period for the wire.
+
+Clock tree. The target is 300 ps of insertion at the slow corner, under the
+380 ps cap, and 60 ps of skew across every flop and SRAM clock pin at every
+corner. Registers on port paths sit within 30 ps of the mean arrival.
+
+Floorplan
+---------
+
+The macros take about two thirds of the core, so their packing sets the die.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 18 10 18 28
+
+   * - Role
+     - Macro
+     - Count
+     - Size (um)
+     - Area (um2)
+   * - Activity map
+     - ``fakeram_256x128``
+     - 16
+     - 16.72 x 84.0
+     - 22,471
+   * - Row estimates and counts, bin buffers
+     - ``fakeram_256x64``
+     - 2 + 2N
+     - 16.72 x 42.0
+     - 7,022 at N = 4
+   * - Context tables
+     - ``fakeram7_128x64``
+     - N
+     - 16.72 x 21.6
+     - 1,445
+   * - Row-above data
+     - ``fakeram7_256x32``
+     - N
+     - 8.36 x 42.0
+     - 1,404
+   * - Output staging
+     - ``fakeram7_64x256``
+     - N
+     - 33.25 x 46.8
+     - 6,224
+   * - Total
+     -
+     - 38
+     -
+     - 38,566
+
+Utilization here is standard-cell area (taps and buffers in, fill and decap
+out) over the core less the SRAM footprints and their halos; the sign-off
+figure counts the macros too and reads higher. The outline is a 1.6:1
+rectangle with the long edges north and south, sized from the synthesized
+area for 60% utilization; the first estimate is about 330 x 206 um.
+
+The die is three bands that follow the data flow.
+
+* North band, about 86 um: the 16 activity banks in mirrored pairs across the
+  whole width, flipped vertically so that their pins are at the bottom, next
+  to the logic. ``core_clk`` enters at the north edge through the centre
+  channel.
+* Logic band, about 70 um: ``se_demux``, ``cplx_pass``, ``rate_ctrl``,
+  ``reg_file`` and the two row memories at the west end by the west pins,
+  then the engines from west to east (binarizer, coder, packer), each with its
+  row-above memory by the binarizer and its context table by the coder, and
+  ``bs_arbiter`` at the east end by the east pins.
+* South band, about 48 um: each engine's staging buffer and two bin buffers
+  under its own logic, mirrored in pairs, about 67 um of macro width an
+  engine. ``ring_node`` and the ring and test pins sit in a channel at the
+  south centre.
+
+Every fakeram signal pin is on the macro's left edge on M4, so macros go in
+mirrored pairs whose pin edges face a shared channel. A channel holds the pin
+escape and the hold buffers that the SRAM inputs need (about five an input at
+the fast corner); the registers that drive and receive a macro sit at the
+logic band's edge next to its channel. West and east pins stay within the
+upper 64 um of the logic band. Signals route on M2 to M7, over the macros on
+M5 to M7. The power grid is M1 and M2 rails, M5 and M6 straps, and M7 straps
+that are the block's supply pins for the top's M8; M8 and M9 are not used.
+Static drop is at most 3% per rail.
+
+Short revision
+--------------
+
+The proxy encoder takes the south 3% of our height across the full width
+after the first hand-off. The short revision starts from the tall revision's
+netlist after scan swap and stitching, with its chain order, and redoes
+floorplan, placement, tree, routing and repair; only physical repair changes
+that netlist. West, north and east pins keep their coordinates from the
+north-west corner, and ring and test pins move up with the south edge. Every
+target holds there, the insertion cap included.
+
+Verification
+------------
+
+The reference model (``model/``) implements this specification and ITU-T
+H.264, clause 9.3, and writes the expected outputs of the cases in
+``tests/cases/``. The self-checking top-level testbench runs in Verilator
+under sign-off and in the simulator, with at most twelve runs of under 40
+seconds together:
+
+* ``workload``: a few rows per band of 4K 120p Class 480 content (about 1,600
+  bins a macroblock), as fast as ``se_ready`` allows, one band carrying 1.6
+  times its share. It prints ``FIGURE gbin_per_s``, the bins coded over the
+  time until the heaviest band's last beat at the bench's period (bins from
+  the case file; about 2.75 at four engines), and ``FIGURE peak_gbin_per_s``
+  over a window with balanced bands once the bin buffers have filled (about
+  4.4).
+* Context repeats one and two bins apart, against the model.
+* Each reset alone and both together at the minimum length, in every cycle of
+  a ring read and a ring write, after odd and even access counts.
+* Reset in mid-traffic with readies low and valids high, and an access in the
+  first cycle after each reset.
+* Stalls on every ready.
+* Frame cap with last rows far busier than their estimates, and padding at
+  coded sizes ``S`` to ``S - 4`` and a nearly empty frame.
+* The 10-cycle quantizer latency, and ring access with a saturated ring.
