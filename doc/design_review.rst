@@ -1,0 +1,214 @@
+Design review
+=============
+
+The plan was reviewed against the requirements before design work started,
+by working concrete cases through it. A second reading of the plan added
+cases 21 to 24. Each row gives the failing case, its severity, the fix now in
+the specification (or the reason for none) and the test or run that covers
+it. Test names are bench runs (``+test=NAME``); runs are recorded in
+``runs/``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 34 24
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 1
+     - Sixteen SRAMs of about 300 um total width in a 330 um south band,
+       with their left-edge pins facing the logic and a register beside every
+       pin, needed 126% density in the gaps and left no room for the clock
+       trunk
+     - High
+     - Mirrored pairs share one pin channel; row-above and context tables
+       move into the logic band; registers sit at the logic band's edge;
+       channels hold only pin escape and hold buffers and are sized from
+       their count
+     - Floorplan check in CI (channel width and density); global route
+       without overflow at the channel mouths
+   * - 2
+     - One clock gate per enable group (about 400 per engine in the context
+       cache) cannot be balanced by a tree built on listed tap nets, and the
+       stock tree that balances them exceeds the insertion cap
+     - High
+     - Coarse gates, one per register group of a unit stage, listed with
+       their taps; fine enables stay data enables
+     - Own clock script: insertion and skew to every flop and SRAM pin at
+       SS, TT and FF, both revisions
+   * - 3
+     - With toggle handshakes reset by their own domains, a core reset after
+       an odd number of accesses repeats the last write, a ring reset
+       mid-access changes address and data while the core samples them, and
+       packets arriving during a core reset are lost
+     - High
+     - Four-phase handshake; each side sees the other's reset through a
+       synchronizer; a core reset voids the access (status 1), a ring reset
+       leaves it untouched and drops its response; a packet that cannot be
+       served is refused in place
+     - ``reset_ring``: each reset alone and together at minimum length in
+       every cycle of a ring read and write, after odd and even counts
+   * - 4
+     - An output stage gated on ``bs_ready | !bs_valid`` keeps ``bs_valid``
+       high through a reset while ``bs_ready`` is low
+     - High
+     - The ``clock_gate`` wrapper ORs the local reset into the enable
+     - ``reset_traffic`` in RTL and in gate simulation from all ones; the
+       four-state reset run
+   * - 5
+     - Correcting quantizers only from completed rows leaves four rows in
+       flight unseen; last rows 30% over their estimate overrun the class
+       size
+     - High
+     - Counts every 16 macroblocks; a worst-case reserve for answered
+       macroblocks not yet counted; band boost (see case 21 for the complete
+       bound)
+     - ``frame_cap``
+   * - 6
+     - The engine-count rule could choose two engines, which sustain only
+       1.375 Gbin/s against 1.6
+     - Medium
+     - Choose from 3 to 5, nearest 80,000 cells and under about 110,000;
+       two only if three do not fit, with the goal then pending
+     - First synthesis counts and ``workload``
+   * - 7
+     - Padding with cabac_zero_words alone misses sizes: each takes 3 bytes,
+       so a pad of ``S - 2`` bytes is 2 short or 1 over
+     - Medium
+     - ``P div 3`` cabac_zero_words and ``P mod 3`` trailing_zero_8bits,
+       ``P`` counted after emulation prevention, appended by the last band
+     - ``padding``: coded sizes ``S`` to ``S - 4`` and a nearly empty frame
+   * - 8
+     - The throughput figure was ill defined: paced input cannot read above
+       its own rate, and a full 4K frame is far past the bench's time
+     - Medium
+     - Frame size and band rows are registers; the workload sends a few rows
+       per band as fast as ``se_ready`` allows; bins over the time until the
+       heaviest band ends, bins from the case file
+     - ``workload``
+   * - 9
+     - ``set_max_delay -datapath_only`` is not an OpenSTA option, and a bare
+       max delay keeps a hold check
+     - Medium
+     - ``-ignore_clock_latency`` with ``set_false_path -hold``, each with its
+       reason, on the crossing and the reset pins
+     - ``signoff run --early`` in every mode
+   * - 10
+     - The short revision would re-stitch scan and change the frozen netlist
+     - Medium
+     - The short revision starts from the tall revision's stitched netlist
+       and keeps its chain order
+     - Short revision's ``[frozen]`` check
+   * - 11
+     - The SRAM power for IR was counted twice: the Liberty's clock energy
+       already gives about 3 mW a macro
+     - Medium
+     - Each SRAM totals 2.5 mW; ``macro_mw`` adds only what the instance
+       power shows missing
+     - Sign-off power and ``ir_drop_pct`` from one run
+   * - 12
+     - A context used two bins apart would read a stale state if the cache
+       write were registered
+     - Medium
+     - The cache is written at the end of the bin's own cycle; a compare
+       forwards the state to the next bin
+     - ``ctx_repeat``
+   * - 13
+     - Port registers must sit within 30 ps of the mean clock arrival,
+       tighter than the 60 ps skew
+     - Medium
+     - The tree brings boundary registers to the mean
+     - Sign-off clocks check and the own clock script
+   * - 14
+     - The activity map estimate could not hold its own registers (4,256
+       flops against 2,500 instances)
+     - Medium
+     - Per-bank address and enable registers, write data registered once
+       per set of eight banks, read data registered after the bank select;
+       shared logic re-estimated at 17,500
+     - Per-unit counts of the first synthesis
+   * - 15
+     - One ready serves every band, so a long run of one band stalls the
+       others; interleaving by whole rows gives about 1.1 Gbin/s
+     - Medium
+     - The interface bounds a band's run at 8 words
+     - ``workload`` (sent under the bound) and ``interleave``
+   * - 16
+     - Frame ``f + 2`` could overwrite frame ``f``'s unread activity during a
+       long output stall
+     - Medium
+     - ``pa_ready`` is held low while the target set is occupied (see case
+       23)
+     - ``quantizer`` (two frames) and a long ``bs_ready`` stall in
+       ``reset_traffic``
+   * - 17
+     - The quantizer path stages summed to exactly 10 cycles
+     - Low
+     - Read data returns in the SRAM's own cycle: 7 of 10
+     - ``quantizer`` prints ``FIGURE qp_latency_cycles``
+   * - 18
+     - Bin buffer even and odd macros still collide when write and read hit
+       the same one
+     - Low
+     - The coder's read wins; the binarizer waits a cycle
+     - ``stalls``
+   * - 19
+     - West and east pins low on the edge would sit beside the south macros
+       in the short revision
+     - Low
+     - They stay within the upper 64 um of the logic band
+     - Pin compare and the floorplan check
+   * - 20
+     - The plan's utilization leaves the macros out while the sign-off
+       figure counts them
+     - Low
+     - Our floorplan check measures the plan's figure; documents name which
+       one they quote
+     - Floorplan check in CI
+   * - 21
+     - The reserve covered only macroblocks already answered. With 1,000
+       macroblocks left, 100,000 bits free and noise in the last rows, QP 51
+       still gives about 300 bits each, and the frame overruns; no reserve
+       size alone gives a bound
+     - High
+     - ``qp_data`` carries ``no_residual``, which the encoder obeys; every
+       macroblock not yet answered is reserved at its no-residual worst case,
+       and a macroblock gets residual only while its worst case fits. The
+       plan proves the bound
+     - ``frame_cap``; ``quantizer`` checks when ``no_residual`` turns on
+   * - 22
+     - The last band waits for every band before padding. If the encoder
+       sends a word of the next frame for the band that ended early, that
+       engine's buffer fills, ``se_ready`` falls for all bands and the frame
+       never ends
+     - High
+     - The interface forbids any word of frame ``f + 1`` before every band's
+       ``SLICE_END`` of frame ``f``; ``se_demux`` flags a breach
+     - ``interleave``; bands of unequal length in ``workload``
+   * - 23
+     - With the encoder late, frame 2 was let into the set of frame 0 while
+       frame 0 waited to be coded, so frame 0 was coded with frame 2's
+       classes
+     - Medium
+     - Each set has an occupied flag from its first record until its frame
+       has been coded; ``pa_ready`` stays low meanwhile
+     - ``quantizer`` with pre-analysis two frames ahead
+   * - 24
+     - The ring has no ready. A response and a forwarded packet can need
+       ``ring_out`` in the same cycle, and a response longer than a request
+       would overflow any buffer
+     - Medium
+     - Requests and responses are two words each; a one-packet buffer in the
+       forwarding path; responses go out where no packet starts; refusals
+       replace the request in place
+     - ``ring`` with a saturated ring
+
+Not changed
+-----------
+
+The locked cell limit of 160,000 is twice the planned 80,000. It stays: it is
+a ceiling, because synthesis settings alone move the count by half, and the
+engine-count rule holds the design to the size that the sign-off tools fit on
+one machine.

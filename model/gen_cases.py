@@ -1,0 +1,480 @@
+#!/usr/bin/env python3
+"""Writes the test cases of tests/cases from the reference model."""
+
+import argparse
+import os
+import random
+import sys
+
+sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
+
+import block as b
+import words as w
+from engine import BandEngine
+from rate import log2_eighths
+from stream import MacroblockMaker, Picture, Style, parameter_sets
+
+COMMAND = 'python3 model/gen_cases.py'
+MAX_RUN = 8
+CASES = ('workload', 'ctx_repeat', 'padding', 'quantizer')
+
+
+def frame_size(width, height, band_rows):
+    return width | height << 8 | band_rows << 16
+
+
+def pa_record(x, y, activity, est_bits):
+    return activity | est_bits << 16 | x << 32 | y << 40
+
+
+def word_bins(picture, band):
+    """Bins that each word of a band's slice releases, from a scratch engine."""
+    engine = BandEngine(band)
+    engine.set_geometry(picture.width, picture.height, picture.band_rows)
+    counts = []
+    for word in picture.band_words(band):
+        before = len(engine.bins)
+        engine.word(word)
+        counts.append(len(engine.bins) - before)
+    return counts
+
+
+def coded_bytes(pictures, config):
+    """T of each picture, from a scratch model."""
+    model = b.Block()
+    for address, data in config:
+        model.ring_write(address, data)
+    for index in range(230):
+        model.ring_write(b.CTX_TABLE + index, b.context_table_word(index))
+    model.ring_write(b.FRAME_BYTES, 0)
+    sizes = []
+    for picture in pictures:
+        for band in range(picture.bands):
+            for word in picture.band_words(band):
+                model.se_word(band, word)
+        sizes.append(model.frames[-1]['bytes'])
+    return sizes
+
+
+class Case:
+    def __init__(self, name, summary):
+        self.name = name
+        self.summary = summary
+        self.model = b.Block()
+        self.script = []
+        self.pa = []
+        self.qreq = []
+        self.qp = []
+        self.check_answers = False
+        self.peak_index = 0
+        self.pictures = []
+        self.last_band = None
+        self.notes = []
+
+    # ring
+    def write(self, address, data):
+        self.script.append(w.ring_write(address, data))
+        self.model.ring_write(address, data)
+
+    def read(self, address):
+        self.script.append(w.ring_read(address, self.model.ring_read(address)))
+
+    def wait_frames(self, count):
+        self.script.append(w.wait_frames(count))
+
+    def wait_cycles(self, cycles):
+        self.script.append(w.wait_cycles(cycles))
+
+    def configure(self, config):
+        for address in (b.BLOCK_ID, b.ENGINES, b.FRAME_SIZE, b.RC_QP, b.STATUS):
+            self.read(address)
+        for address, data in config:
+            self.write(address, data)
+        for index in range(230):
+            self.write(b.CTX_TABLE + index, b.context_table_word(index))
+        for index in (0, 1, 30, 137, 229):
+            self.read(b.CTX_TABLE + index)
+
+    # qreq_
+    def request(self, x, y):
+        data = x | y << 8
+        self.qreq.append(data)
+        self.qp.append(self.model.quantizer_request(data))
+
+    # se_
+    def word(self, band, data):
+        self.script.append(w.se_entry(band, data))
+        self.model.se_word(band, data)
+
+    def picture(self, picture, weights=None):
+        """Send a picture's slices interleaved by band. Each run is at most 8
+        words and goes to the band that has been sent the fewest bins."""
+        self.pictures.append(picture)
+        queues = {band: list(zip(picture.band_words(band), word_bins(picture, band)))
+                  for band in range(picture.bands)}
+        sent = {band: 0.0 for band in queues}
+        weights = weights or {}
+        last = self.last_band
+        while any(queues.values()):
+            ready = [band for band in queues if queues[band]]
+            choices = [band for band in ready if band != last] or ready
+            band = min(choices, key=lambda k: (sent[k] / weights.get(k, 1.0), k))
+            run = 0
+            while queues[band] and run < MAX_RUN:
+                data, bins = queues[band].pop(0)
+                self.word(band, data)
+                sent[band] += bins
+                run += 1
+                if len(choices) > 1 and sent[band] / weights.get(band, 1.0) > \
+                        min(sent[k] / weights.get(k, 1.0) for k in choices if k != band) + 64:
+                    break
+            last = band
+        self.last_band = last
+
+    def check_interleave(self):
+        """Both interleave rules over the script: runs of at most 8 words while
+        another band still has words of the same frame, and no word of a
+        band's next slice before every band has ended the frame."""
+        entries = [(entry >> 256 & 7, entry & ((1 << 256) - 1)) for entry in self.script
+                   if not entry >> 259]
+        slices = {}
+        remaining = {}
+        for band, data in entries:
+            frame = slices.get(band, 0)
+            remaining[(band, frame)] = remaining.get((band, frame), 0) + 1
+            if w.kind(data) == w.SLICE_END:
+                slices[band] = frame + 1
+        slices = {band: 0 for band in slices}
+        run_band, run = None, 0
+        for band, data in entries:
+            frame = slices[band]
+            if any(slices[other] < frame for other in slices):
+                raise AssertionError('band %d starts frame %d early' % (band, frame))
+            run = run + 1 if band == run_band else 1
+            run_band = band
+            others = any(remaining.get((other, frame), 0) for other in slices if other != band)
+            if run > MAX_RUN and others:
+                raise AssertionError('run of %d words of band %d' % (run, band))
+            remaining[(band, frame)] -= 1
+            if w.kind(data) == w.SLICE_END:
+                slices[band] = frame + 1
+
+    # output
+    def counts(self):
+        engines = self.model.engines
+        band_bins = [len(engine.bins) for engine in engines]
+        used = self.model.bands_used()
+        values = [len(self.script), len(self.pa), len(self.qreq),
+                  len(self.qp) if self.check_answers else 0,
+                  self.model.registers.frames_coded, sum(band_bins), max(band_bins), used]
+        values += [len(self.model.output[band]) if band < b.NUM_ENGINES else 0 for band in range(5)]
+        values += [max(band_bins), 0, self.peak_index]
+        return values
+
+    def write_files(self, directory, bins_directory=None):
+        os.makedirs(directory, exist_ok=True)
+        banner = '// generated by %s (case %s), do not edit\n' % (COMMAND, self.name)
+
+        def dump(filename, values, digits):
+            with open(os.path.join(directory, filename), 'w') as handle:
+                handle.write(banner)
+                for value in values:
+                    handle.write('%0*x\n' % (digits, value))
+
+        dump('counts.hex', self.counts(), 8)
+        dump('script.hex', self.script, 65)
+        dump('pa.hex', self.pa, 16)
+        dump('qreq.hex', self.qreq, 4)
+        dump('qp.hex', self.qp, 4)
+        for band in range(5):
+            data = self.model.output[band] if band < b.NUM_ENGINES else b''
+            dump('bs_b%d.hex' % band, data, 2)
+        if bins_directory:
+            target = os.path.join(bins_directory, self.name)
+            os.makedirs(target, exist_ok=True)
+            for band, engine in enumerate(self.model.engines):
+                with open(os.path.join(target, 'bins_b%d.txt' % band), 'w') as handle:
+                    handle.write('# bin kind value ctxIdx element\n')
+                    for index, (kind, value, ctx, label) in enumerate(engine.bins):
+                        handle.write('%d %s %d %d %s\n' % (index, kind, value, ctx, label))
+
+    def decoder_streams(self):
+        """Byte streams for a decoder: parameter sets ahead of the frames'
+        NAL units, one stream per picture structure."""
+        streams = {}
+        for picture, frame in zip(self.pictures, self.model.frames):
+            field = picture.field_parity is not None
+            if field not in streams:
+                streams[field] = bytearray(parameter_sets(picture.width, picture.height, field))
+            for band in range(picture.bands):
+                for unit in frame['units'][band]:
+                    streams[field] += unit
+            streams[field] += bytes(frame['trailing'])
+        return streams
+
+
+# workload
+def calibrated_picture(seed, width, height, band_rows, targets, transform_8x8_mode=1):
+    """A picture whose bands come near their bin targets, found by scaling
+    the coefficient density of each band."""
+    picture = Picture(width, height, band_rows, [22, 26, 24, 28], transform_8x8_mode)
+    for band, target in enumerate(targets):
+        density = 0.6
+        for attempt in range(12):
+            rng = random.Random(seed * 100 + band * 10 + attempt)
+            style = Style(p_16x16=0.1, p_8x8=0.4, p_no_residual=0.0, p_cbp_luma=0.95,
+                          p_chroma=(0.0, 0.1, 0.9), p_16x16_ac=0.9, p_cbf=0.97,
+                          density=density, p_one=0.2, p_big=0.04, big_max=2000,
+                          level_max=14)
+            maker = MacroblockMaker(rng, style)
+            rows = range(band * band_rows, min((band + 1) * band_rows, height))
+            for y in rows:
+                for x in range(width):
+                    picture.macroblocks[(x, y)] = maker.make(y > rows[0], x > 0,
+                                                             transform_8x8_mode)
+            bins = sum(word_bins(picture, band))
+            if abs(bins - target) <= 0.01 * target:
+                break
+            density = min(1.0, max(0.02, density * (target / bins) ** 1.2))
+    return picture
+
+
+def workload():
+    case = Case('workload', 'Throughput: 8x8 macroblocks in four bands of two rows at about '
+                '1,600 bins a macroblock, band 0 at 1.6 times its share (twice each other '
+                'band), then a balanced frame for the peak figure')
+    width, height, band_rows = 8, 8, 2
+    # band 0 carries 1.6 times its share of a frame at 1,600 bins a macroblock
+    frame_bins = 1600 * width * height
+    heavy = calibrated_picture(1, width, height, band_rows,
+                               [0.4 * frame_bins] + [0.2 * frame_bins] * 3)
+    balanced = calibrated_picture(2, width, height, band_rows, [750 * 16] * 4)
+    config = [(b.FRAME_SIZE, frame_size(width, height, band_rows))]
+    sizes = coded_bytes([heavy, balanced], config)
+    case.configure(config + [(b.FRAME_BYTES, sizes[0] + 2)])
+    case.picture(heavy, {0: 2.0})
+    case.wait_frames(1)
+    case.read(b.LAST_FRAME_BYTES)
+    case.write(b.FRAME_BYTES, sizes[1] + 5)
+    case.peak_index = len(case.script)
+    case.picture(balanced)
+    case.wait_frames(2)
+    case.read(b.LAST_FRAME_BYTES)
+    for frame, part in ((0, 'First frame'), (1, 'Balanced frame')):
+        bins = [sum(1 for entry in engine.bins if entry[3].startswith('f%d ' % frame))
+                for engine in case.model.engines]
+        case.notes.append('%s: %d bins, heaviest band %d bins (%s by band)'
+                          % (part, sum(bins), max(bins), '/'.join(str(v) for v in bins)))
+    return case
+
+
+# ctx_repeat
+def ctx_repeat():
+    case = Case('ctx_repeat', 'Context reuse one and two bins apart: sparse and dense '
+                'significance maps, runs of level 1, big levels, slice QP 0 and 51, '
+                'frame and field pictures, 4x4 and 8x8 transforms, I_16x16 with AC, '
+                'chroma DC and AC, mb_qp_delta -26 and 25')
+    width, height, band_rows = 4, 4, 1
+    rng = random.Random(11)
+    sparse = Style(p_16x16=0.35, p_8x8=0.8, p_no_residual=0.05, p_cbp_luma=0.8,
+                   p_chroma=(0.2, 0.3, 0.5), p_16x16_ac=0.8, p_cbf=0.8, zero_runs=True,
+                   p_one=0.7, p_big=0.1, big_max=20000, qp_deltas=(-26, 25, 0, 1, -1, 0))
+    dense = Style(p_16x16=0.3, p_8x8=0.8, p_no_residual=0.0, p_cbp_luma=0.9,
+                  p_chroma=(0.1, 0.2, 0.7), p_16x16_ac=0.9, p_cbf=0.9, density=0.45,
+                  p_one=0.85, p_big=0.05, big_max=5000, qp_deltas=(-26, 25, 3, -3, 0))
+    # positive levels of 1 keep the coder's low register near zero, so the
+    # packer sees long zero runs and inserts emulation prevention bytes
+    zeros = Style(p_16x16=0.1, p_8x8=0.7, p_no_residual=0.0, p_cbp_luma=1.0,
+                  p_chroma=(0.0, 0.0, 1.0), p_cbf=1.0, density=0.6, p_one=1.0,
+                  p_negative=0.03, qp_deltas=(0,))
+    makers = [MacroblockMaker(rng, sparse), MacroblockMaker(rng, dense),
+              MacroblockMaker(rng, zeros)]
+
+    def chooser(picture):
+        def choose(x, y, top, left):
+            return rng.choice(makers).make(top, left, picture.transform_8x8_mode)
+        return choose
+
+    plans = [
+        dict(slice_qps=[0, 51, 26, 12], transform_8x8_mode=0, idr_pic_id=0),
+        dict(slice_qps=[51, 0, 37, 5], transform_8x8_mode=1, idr_pic_id=1),
+        dict(slice_qps=[20, 51, 0, 30], transform_8x8_mode=1, field_parity=0,
+             frame_mbs_only=False, idr_pic_id=0),
+        dict(slice_qps=[0, 51, 44, 8], transform_8x8_mode=0, field_parity=1,
+             frame_mbs_only=False, idr=False),
+        dict(slice_qps=[51, 0, 16, 33], transform_8x8_mode=1, field_parity=0,
+             frame_mbs_only=False, idr_pic_id=1),
+        dict(slice_qps=[33, 2, 51, 0], transform_8x8_mode=1, field_parity=1,
+             frame_mbs_only=False, idr=False),
+    ]
+    pictures = []
+    for plan in plans:
+        picture = Picture(width, height, band_rows, **plan)
+        picture.fill(None, chooser(picture))
+        pictures.append(picture)
+    config = [(b.FRAME_SIZE, frame_size(width, height, band_rows))]
+    sizes = coded_bytes(pictures, config)
+    case.configure(config + [(b.FRAME_BYTES, max(sizes) + 7)])
+    for picture in pictures:
+        case.picture(picture)
+    case.wait_frames(len(pictures))
+    case.read(b.LAST_FRAME_BYTES)
+    case.read(b.STATUS)
+    return case
+
+
+# padding
+def padding():
+    case = Case('padding', 'Frame padding at coded sizes S to S-4, S-5 and S-6, a nearly '
+                'empty frame, and an overrun with STATUS.OVERRUN cleared by W1C; '
+                'three bands of one row, so band 3 stays unused')
+    width, height, band_rows = 4, 3, 1
+    rng = random.Random(21)
+    maker = MacroblockMaker(rng, Style(density=0.25, p_8x8=0.5))
+    zeros = MacroblockMaker(rng, Style(p_16x16=0.0, p_8x8=0.8, p_no_residual=0.0,
+                                       p_cbp_luma=1.0, p_cbf=1.0, density=0.9, p_one=1.0,
+                                       p_negative=0.03, qp_deltas=(0,)))
+    pads = [0, 1, 2, 3, 4, 5, 6, 'empty', 'overrun']
+    pictures = []
+    for index, pad in enumerate(pads):
+        picture = Picture(width, height, band_rows, [rng.randint(10, 40) for _ in range(3)],
+                          transform_8x8_mode=index % 2, idr_pic_id=index % 2)
+        if pad == 'empty':
+            picture.slice_qps = [51, 51, 51]
+            picture.fill(maker, lambda x, y, top, left: maker.make(top, left, 0, True))
+        elif index in (1, 4, 8):
+            picture.fill(maker, lambda x, y, top, left:
+                         zeros.make(top, left, picture.transform_8x8_mode) if x % 2 else None)
+        else:
+            picture.fill(maker)
+        pictures.append(picture)
+    config = [(b.FRAME_SIZE, frame_size(width, height, band_rows))]
+    sizes = coded_bytes(pictures, config)
+    frame_bytes = []
+    for pad, size in zip(pads, sizes):
+        if pad == 'empty':
+            frame_bytes.append(size + 200)
+        elif pad == 'overrun':
+            frame_bytes.append(size - 5)
+        else:
+            frame_bytes.append(size + pad)
+    case.configure(config + [(b.FRAME_BYTES, frame_bytes[0])])
+    for index, picture in enumerate(pictures):
+        if index:
+            case.wait_frames(index)
+            case.read(b.LAST_FRAME_BYTES)
+            case.write(b.FRAME_BYTES, frame_bytes[index])
+        case.picture(picture)
+    case.wait_frames(len(pictures))
+    case.read(b.LAST_FRAME_BYTES)
+    padded = [frame['padding'] for frame in case.model.frames]
+    expected = [size - coded for size, coded in zip(frame_bytes, sizes)]
+    if padded != expected:
+        raise AssertionError('padding %s, planned %s' % (padded, expected))
+    case.padding = padded
+    case.wait_cycles(2000)
+    case.read(b.STATUS)
+    case.write(b.STATUS, b.OVERRUN)
+    case.read(b.STATUS)
+    return case
+
+
+# quantizer
+def quantizer():
+    case = Case('quantizer', 'Exact quantizer answers with no completed row: 16x8 '
+                'macroblocks in four bands of two rows, OFFSET over all classes, '
+                'clipping at QP_MIN and QP_MAX, no_residual near the frame end')
+    width, height, band_rows = 16, 8, 2
+    total = width * height
+    rng = random.Random(31)
+    worst_mb, worst_nores = 4816, 128
+    with_residual = total - 12
+    b_cap = worst_mb * with_residual + worst_nores * (total - with_residual) + 3000
+    overhead = 8192
+    frame_bytes = -(-(b_cap + overhead) // 8)
+    offsets = [-8, -5, -3, -1, 0, 1, 2, 3, 5, 7, -2, 4, -6, 6, -4, -7]
+    offset_lo = sum((value & 15) << (4 * k) for k, value in enumerate(offsets[:8]))
+    offset_hi = sum((value & 15) << (4 * k) for k, value in enumerate(offsets[8:]))
+
+    # pick est_bits so that qp_row lands near 34, then clip 5 below and 4 above
+    est_per_mb = 5200
+    qp_ref = 28
+    config = [
+        (b.FRAME_SIZE, frame_size(width, height, band_rows)),
+        (b.FRAME_BYTES, frame_bytes),
+        (b.RC_OVERHEAD, overhead),
+        (b.RC_WORST, worst_nores << 16 | worst_mb),
+        (b.ACT_SHIFT, 3),
+        (b.OFFSET_LO, offset_lo),
+        (b.OFFSET_HI, offset_hi),
+    ]
+    records = []
+    for frame in range(2):
+        for y in range(height):
+            for x in range(width):
+                if rng.random() < 0.8:
+                    activity = rng.randint(0, 2047)
+                else:
+                    activity = rng.randint(2048, 65535)
+                est = max(1, min(65535, int(est_per_mb * rng.uniform(0.5, 1.5))))
+                records.append(pa_record(x, y, activity, est))
+    e_total = sum((record >> 16) & 0xFFFF for record in records[:total])
+    b_cap_model = 8 * frame_bytes - overhead
+    qp_row = qp_ref + (6 * (log2_eighths(e_total) - log2_eighths(b_cap_model)) + 4) // 8
+    qp_min, qp_max = qp_row - 5, qp_row + 4
+    case.configure(config + [(b.RC_QP, 2 << 24 | qp_max << 16 | qp_min << 8 | qp_ref)])
+    for record in records:
+        case.pa.append(record)
+        case.model.pa_record(record)
+
+    # requests: bands interleaved in runs of a few macroblocks, raster order within a band
+    positions = {band: [(x, y) for y in range(band * band_rows, (band + 1) * band_rows)
+                        for x in range(width)] for band in range(height // band_rows)}
+    while any(positions.values()):
+        for band in range(len(positions)):
+            run = rng.randint(1, 6)
+            for _ in range(run):
+                if positions[band]:
+                    case.request(*positions[band].pop(0))
+    case.check_answers = True
+    case.qp_row = qp_row
+    return case
+
+
+BUILDERS = {'workload': workload, 'ctx_repeat': ctx_repeat, 'padding': padding,
+            'quantizer': quantizer}
+
+
+def build(name):
+    return BUILDERS[name]()
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__)
+    parser.add_argument('--out', default='tests/cases')
+    parser.add_argument('--bins', default=None, help='directory for bin dumps')
+    parser.add_argument('cases', nargs='*', default=list(CASES))
+    args = parser.parse_args()
+    lines = []
+    for name in args.cases:
+        case = build(name)
+        case.check_interleave()
+        case.write_files(os.path.join(args.out, name), args.bins)
+        counts = case.counts()
+        print('%-11s entries %6d  pa %4d  qreq %4d  frames %d  bins %7d  heaviest %6d  '
+              'bands %d  bytes %s' % (name, counts[0], counts[1], counts[2], counts[4],
+                                      counts[5], counts[6], counts[7],
+                                      '/'.join(str(v) for v in counts[8:8 + counts[7]])))
+        lines.append((name, ' '.join([case.summary + '.'] + [note + '.' for note in case.notes])))
+    if set(args.cases) == set(CASES):
+        with open(os.path.join(args.out, 'README.rst'), 'w') as handle:
+            handle.write('Test cases\n==========\n\n')
+            handle.write('These cases are generated by ``make cases`` from the reference model '
+                         'in ``model/``,\nwhose README describes the file format. Do not edit '
+                         'them by hand.\n\n')
+            for name, summary in lines:
+                handle.write('``%s``\n    %s\n\n' % (name, summary))
+
+
+if __name__ == '__main__':
+    main()
