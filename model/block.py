@@ -6,7 +6,7 @@ from rate import ComplexityPass, RateController, signed4
 from tables import CONTEXT_INIT_I
 import words as w
 
-NUM_ENGINES = 4
+NUM_ENGINES = 3
 NODE_ID = 3
 
 BLOCK_ID = 0x0000

@@ -67,6 +67,7 @@ class Case:
         self.qp = []
         self.check_answers = False
         self.peak_index = 0
+        self.peak_frame = 1 << 30
         self.pictures = []
         self.last_band = None
         self.notes = []
@@ -168,8 +169,15 @@ class Case:
                   len(self.qp) if self.check_answers else 0,
                   self.model.registers.frames_coded, sum(band_bins), max(band_bins), used]
         values += [len(self.model.output[band]) if band < b.NUM_ENGINES else 0 for band in range(5)]
-        values += [max(band_bins), 0, self.peak_index]
+        first_part = [sum(1 for entry in engine.bins if self.frame_of(entry) < self.peak_frame)
+                      for engine in engines]
+        peak_bins = sum(band_bins) - sum(first_part)
+        values += [max(first_part), peak_bins, self.peak_index]
         return values
+
+    @staticmethod
+    def frame_of(entry):
+        return int(entry[3].split()[0][1:])
 
     def write_files(self, directory, bins_directory=None):
         os.makedirs(directory, exist_ok=True)
@@ -240,23 +248,26 @@ def calibrated_picture(seed, width, height, band_rows, targets, transform_8x8_mo
 
 
 def workload():
-    case = Case('workload', 'Throughput: 8x8 macroblocks in four bands of two rows at about '
-                '1,600 bins a macroblock, band 0 at 1.6 times its share (twice each other '
+    case = Case('workload', 'Throughput: 8x6 macroblocks in three bands of two rows at about '
+                '1,600 bins a macroblock, band 0 at 1.6 times its share (16/7 of each other '
                 'band), then a balanced frame for the peak figure')
-    width, height, band_rows = 8, 8, 2
+    width, height, band_rows = 8, 6, 2
     # band 0 carries 1.6 times its share of a frame at 1,600 bins a macroblock
     frame_bins = 1600 * width * height
+    heavy_share = 1.6 / 3
+    light_share = (1 - heavy_share) / 2
     heavy = calibrated_picture(1, width, height, band_rows,
-                               [0.4 * frame_bins] + [0.2 * frame_bins] * 3)
-    balanced = calibrated_picture(2, width, height, band_rows, [750 * 16] * 4)
+                               [heavy_share * frame_bins] + [light_share * frame_bins] * 2)
+    balanced = calibrated_picture(2, width, height, band_rows, [1000 * 16] * 3)
     config = [(b.FRAME_SIZE, frame_size(width, height, band_rows))]
     sizes = coded_bytes([heavy, balanced], config)
     case.configure(config + [(b.FRAME_BYTES, sizes[0] + 2)])
-    case.picture(heavy, {0: 2.0})
+    case.picture(heavy, {0: heavy_share / light_share})
     case.wait_frames(1)
     case.read(b.LAST_FRAME_BYTES)
     case.write(b.FRAME_BYTES, sizes[1] + 5)
     case.peak_index = len(case.script)
+    case.peak_frame = 1
     case.picture(balanced)
     case.wait_frames(2)
     case.read(b.LAST_FRAME_BYTES)
@@ -274,7 +285,7 @@ def ctx_repeat():
                 'significance maps, runs of level 1, big levels, slice QP 0 and 51, '
                 'frame and field pictures, 4x4 and 8x8 transforms, I_16x16 with AC, '
                 'chroma DC and AC, mb_qp_delta -26 and 25')
-    width, height, band_rows = 4, 4, 1
+    width, height, band_rows = 4, 3, 1
     rng = random.Random(11)
     sparse = Style(p_16x16=0.35, p_8x8=0.8, p_no_residual=0.05, p_cbp_luma=0.8,
                    p_chroma=(0.2, 0.3, 0.5), p_16x16_ac=0.8, p_cbf=0.8, zero_runs=True,
@@ -296,15 +307,15 @@ def ctx_repeat():
         return choose
 
     plans = [
-        dict(slice_qps=[0, 51, 26, 12], transform_8x8_mode=0, idr_pic_id=0),
-        dict(slice_qps=[51, 0, 37, 5], transform_8x8_mode=1, idr_pic_id=1),
-        dict(slice_qps=[20, 51, 0, 30], transform_8x8_mode=1, field_parity=0,
+        dict(slice_qps=[0, 51, 26], transform_8x8_mode=0, idr_pic_id=0),
+        dict(slice_qps=[51, 0, 37], transform_8x8_mode=1, idr_pic_id=1),
+        dict(slice_qps=[20, 51, 0], transform_8x8_mode=1, field_parity=0,
              frame_mbs_only=False, idr_pic_id=0),
-        dict(slice_qps=[0, 51, 44, 8], transform_8x8_mode=0, field_parity=1,
+        dict(slice_qps=[0, 51, 44], transform_8x8_mode=0, field_parity=1,
              frame_mbs_only=False, idr=False),
-        dict(slice_qps=[51, 0, 16, 33], transform_8x8_mode=1, field_parity=0,
+        dict(slice_qps=[51, 0, 16], transform_8x8_mode=1, field_parity=0,
              frame_mbs_only=False, idr_pic_id=1),
-        dict(slice_qps=[33, 2, 51, 0], transform_8x8_mode=1, field_parity=1,
+        dict(slice_qps=[33, 51, 0], transform_8x8_mode=1, field_parity=1,
              frame_mbs_only=False, idr=False),
     ]
     pictures = []
@@ -327,8 +338,8 @@ def ctx_repeat():
 def padding():
     case = Case('padding', 'Frame padding at coded sizes S to S-4, S-5 and S-6, a nearly '
                 'empty frame, and an overrun with STATUS.OVERRUN cleared by W1C; '
-                'three bands of one row, so band 3 stays unused')
-    width, height, band_rows = 4, 3, 1
+                'two bands of one row, so the third engine stays unused')
+    width, height, band_rows = 4, 2, 1
     rng = random.Random(21)
     maker = MacroblockMaker(rng, Style(density=0.25, p_8x8=0.5))
     zeros = MacroblockMaker(rng, Style(p_16x16=0.0, p_8x8=0.8, p_no_residual=0.0,
@@ -337,10 +348,10 @@ def padding():
     pads = [0, 1, 2, 3, 4, 5, 6, 'empty', 'overrun']
     pictures = []
     for index, pad in enumerate(pads):
-        picture = Picture(width, height, band_rows, [rng.randint(10, 40) for _ in range(3)],
+        picture = Picture(width, height, band_rows, [rng.randint(10, 40) for _ in range(2)],
                           transform_8x8_mode=index % 2, idr_pic_id=index % 2)
         if pad == 'empty':
-            picture.slice_qps = [51, 51, 51]
+            picture.slice_qps = [51, 51]
             picture.fill(maker, lambda x, y, top, left: maker.make(top, left, 0, True))
         elif index in (1, 4, 8):
             picture.fill(maker, lambda x, y, top, left:
@@ -381,10 +392,10 @@ def padding():
 
 # quantizer
 def quantizer():
-    case = Case('quantizer', 'Exact quantizer answers with no completed row: 16x8 '
-                'macroblocks in four bands of two rows, OFFSET over all classes, '
+    case = Case('quantizer', 'Exact quantizer answers with no completed row: 16x6 '
+                'macroblocks in three bands of two rows, OFFSET over all classes, '
                 'clipping at QP_MIN and QP_MAX, no_residual near the frame end')
-    width, height, band_rows = 16, 8, 2
+    width, height, band_rows = 16, 6, 2
     total = width * height
     rng = random.Random(31)
     worst_mb, worst_nores = 4816, 128
