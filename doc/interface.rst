@@ -128,7 +128,7 @@ Ready may rise and fall at any time.
 
 ``scan_out`` is tied low in the RTL and driven by the chains once they are
 stitched. The top has two parameters. ``NUM_ENGINES`` is the number of
-engines and slice bands, 4 in this design (2 to 5 are legal). ``NODE_ID`` is
+engines and slice bands, 3 in this design (2 to 5 are legal). ``NODE_ID`` is
 the ring node number, 3 in this design.
 
 Pre-analysis records
@@ -574,9 +574,9 @@ write takes effect once, on the core clock, after the crossing.
    * - ``0x0004``
      - ``FRAME_SIZE``
      - RW
-     - ``0x0022_87F0``
+     - ``0x002D_87F0``
      - ``[7:0]`` ``FRAME_WIDTH`` (240), ``[15:8]`` ``FRAME_HEIGHT`` (135),
-       ``[23:16]`` ``BAND_ROWS`` (34)
+       ``[23:16]`` ``BAND_ROWS`` (45)
    * - ``0x0005``
      - ``FRAME_BYTES``
      - RW

@@ -58,13 +58,22 @@ Units
      - Registers, reached from the ring node over a four-phase handshake
      - 2,000
 
-Shared logic totals about 17,500 instances and each engine about 16,000, so
-four engines give about 81,500. The number of engines is chosen after the
-first synthesis: the value from 3 to 5 whose synthesized count is nearest
-80,000 while the level stays under about 110,000 cells, the size that the
-sign-off tools fit on one machine. With one band carrying 1.6 times its share,
-N engines sustain 1.1 x N / 1.6 Gbin/s, so two engines (1.375) cannot hold 4K
-120p at Class 480 (1.6 Gbin/s) and are used only if three do not fit.
+The number of engines is chosen after the first synthesis: the value from 3
+to 5 whose synthesized count is nearest 80,000 while the level stays under
+about 110,000 cells, the size that the sign-off tools fit on one machine.
+With one band carrying 1.6 times its share, N engines sustain 1.1 x N / 1.6
+Gbin/s, so two engines (1.375) cannot hold 4K 120p at Class 480 (1.6 Gbin/s)
+and are used only if three do not fit.
+
+The estimates above proved low. An ASAP7 scan flop has only an inverted
+output, so with register polarity kept every flop brings an inverter, and
+every register with an enable or a reset brings a select as well; a register
+costs about three cells. The first synthesis gave about 29,300 cells an
+engine, of which the 411-context cache is about 10,000, and 16,400 for the
+shared logic. The counts were 104,372 cells at three engines, 133,033 at four
+and 164,396 at five, so the design has three engines (``NUM_ENGINES`` 3) and
+33 SRAMs. Three engines sustain 2.06 Gbin/s with one band at 1.6 times its
+share, above the 1.6 Gbin/s that 4K 120p at Class 480 needs.
 
 Engine
 ------
@@ -102,7 +111,8 @@ Rate control
 
 Rows and bands. Band ``b`` holds rows ``b x BAND_ROWS`` up to
 ``min((b + 1) x BAND_ROWS, FRAME_HEIGHT) - 1``. A 4K frame of 135 rows over
-four bands of 34 rows gives 34, 34, 34 and 33.
+three bands of 45 rows gives 45 rows each; over four bands of 34 rows it
+would give 34, 34, 34 and 33.
 
 Log domain. The controller works on base-2 logarithms in eighths, so it needs
 no divider. For ``x >= 1`` with its leading one at bit ``k``,
@@ -319,27 +329,27 @@ The macros take about two thirds of the core, so their packing sets the die.
      - ``fakeram_256x64``
      - 2 + 2N
      - 16.72 x 42.0
-     - 7,022 at N = 4
+     - 5,618
    * - Context tables
      - ``fakeram7_128x64``
      - N
      - 16.72 x 21.6
-     - 1,445
+     - 1,083
    * - Row-above data
      - ``fakeram7_256x32``
      - N
      - 8.36 x 42.0
-     - 1,404
+     - 1,053
    * - Output staging
      - ``fakeram7_64x256``
      - N
      - 33.25 x 46.8
-     - 6,224
+     - 4,668
    * - Total
      -
-     - 38
+     - 33
      -
-     - 38,566
+     - 34,894
 
 Utilization here is standard-cell area (taps and buffers in, fill and decap
 out) over the core less the SRAM footprints and their halos; the sign-off
@@ -397,9 +407,8 @@ seconds together:
   bins a macroblock), as fast as ``se_ready`` allows, one band carrying 1.6
   times its share. It prints ``FIGURE gbin_per_s``, the bins coded over the
   time until the heaviest band's last beat at the bench's period (bins from
-  the case file; about 2.75 at four engines), and ``FIGURE peak_gbin_per_s``
-  over a window with balanced bands once the bin buffers have filled (about
-  4.4).
+  the case file; about 2.06 at three engines), and ``FIGURE peak_gbin_per_s``
+  over a frame with balanced bands (about 3.3).
 * Context repeats one and two bins apart, against the model.
 * Each reset alone and both together at the minimum length, in every cycle of
   a ring read and a ring write, after odd and even access counts.

@@ -33,7 +33,7 @@ PA_ORDER = 1 << 4
 
 # address: (reset value, writable mask)
 CONFIG = {
-    FRAME_SIZE: (0x002287F0, 0x00FFFFFF),
+    FRAME_SIZE: (0x002D87F0, 0x00FFFFFF),
     FRAME_BYTES: (500000, 0xFFFFFFFF),
     RC_QP: (0x02330A1A, 0x0F3F3F3F),
     RC_OVERHEAD: (8192, 0xFFFFFFFF),
