@@ -708,11 +708,12 @@ Core reset (``core_rst_n`` low) alone:
 * Every core register returns to its reset value, configuration registers
   included. The SRAM contents are kept but not trusted: activity sets are
   free, no frame is in progress, frame counts start at 0.
-* The pin passes a two-stage synchronizer, so the logic enters reset at the
-  third ``core_clk`` edge after the pin falls. From then until the logic
-  leaves reset, ``pa_ready``, ``qreq_ready``, ``se_ready``, ``qp_valid`` and
-  ``bs_valid`` are low. A transfer in the two cycles before is taken and then
-  lost in the reset. The readies rise again at most 8 cycles after the pin
+* The pin passes a two-stage synchronizer and two pipeline stages that carry
+  the reset to the regions of the die, so the logic enters reset at the fifth
+  ``core_clk`` edge after the pin falls and leaves it at the fifth edge after
+  the pin rises. From then until the logic leaves reset, ``pa_ready``,
+  ``qreq_ready``, ``se_ready``, ``qp_valid`` and ``bs_valid`` are low. A
+  transfer in the four cycles before is taken and then lost in the reset. The readies rise again at most 8 cycles after the pin
   rises; the valids stay low until there is new data. A beat or an answer
   that was offered and not taken is lost.
 * The ring node refuses requests (status 1) while it sees the core in reset.

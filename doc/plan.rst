@@ -224,12 +224,13 @@ The only crossing between the domains is the register access between
 high. Each side also receives the other side's reset state through a
 synchronizer.
 
-Minimum length. The core logic is in reset from 3 cycles after the pin falls
-and must stay there long enough for the ring side to see it: the ring side
-samples the synchronized core reset state through two ``ring_clk`` stages,
-and a pulse is caught for certain only if it spans three ring edges, so the
-core must be held for at least 3 ring cycles (30 ns) plus the 3 core cycles of
-its own synchronizer and distribution, 33 ns. The ring reset must likewise be
+Minimum length. The core logic is in reset from the fifth core edge after the
+pin falls (two synchronizer and two distribution stages) and must stay there
+long enough for the ring side to see it: the ring side samples the core reset
+state through two ``ring_clk`` stages, and a pulse is caught for certain only
+if it spans three ring edges, so the core must be held for at least 3 ring
+cycles (30 ns) plus the 5 core cycles of its own synchronizer and
+distribution, 34.5 ns. The ring reset must likewise be
 seen by the core side (3 core cycles) and clear the ring node (2 ring cycles of
 synchronizer and 1 of action, 30 ns). Both minimums are set to 40 ns, 4 ring
 cycles and 44 core cycles, which leaves a ring cycle of margin.
