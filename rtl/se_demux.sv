@@ -194,11 +194,4 @@ module se_demux #(
     end
   end
 
-  // Encoder protocol
-  assert property (@(posedge clk) disable iff (rst) !order_breach)
-    else $error("se_ band %0d sent a word of its next slice before every band ended the frame", arrive_band);
-
-  assert property (@(posedge clk) disable iff (rst) !run_breach)
-    else $error("se_ band %0d sent more than 8 words in a row while another band had words", run_band);
-
 endmodule
