@@ -219,7 +219,8 @@ different bands may interleave in any way.
    * - ``[6]``
      - ``no_residual``
      - 1: the encoder must code this macroblock as ``I_16x16`` with
-       ``coded_block_pattern`` 0 and no luma DC coefficient
+       ``coded_block_pattern`` 0, no luma DC coefficient,
+       ``intra_chroma_pred_mode`` 0 and ``mb_qp_delta`` 0
    * - ``[7]``
      - reserved
      - Zero
@@ -596,8 +597,8 @@ write takes effect once, on the core clock, after the crossing.
    * - ``0x0008``
      - ``RC_WORST``
      - RW
-     - ``0x0080_12D0``
-     - ``[15:0]`` ``WORST_MB`` (4816), ``[31:16]`` ``WORST_NORES`` (128):
+     - ``0x0050_12D0``
+     - ``[15:0]`` ``WORST_MB`` (4816), ``[31:16]`` ``WORST_NORES`` (80):
        worst-case stream bits of a macroblock after emulation prevention,
        normal and without residual
    * - ``0x0009``

@@ -154,13 +154,15 @@ band has coded.
 Frame size cap. The encoder keeps every macroblock under 3,200 bits
 (``128 + RawMbBits`` for 8-bit 4:2:0, ITU-T H.264, clause 7.4.5), and
 emulation prevention adds at most one byte for every two, so a macroblock
-takes at most ``WORST_MB = 4816`` bits in the stream. A macroblock coded as
-``I_16x16`` with pattern 0 and no luma DC coefficient has at most 13 bins:
-``mb_type`` 7, ``intra_chroma_pred_mode`` 3, ``mb_qp_delta`` 1,
-``coded_block_flag`` 1 and ``end_of_slice_flag`` 1. A context-coded bin
-costs at most 6 bits (the smallest LPS range, 6, at a range of 256, shifts six
-times) and a terminating bin at most 1, so such a macroblock takes at most 68
-bits, 102 with emulation prevention; ``WORST_NORES = 128``.
+takes at most ``WORST_MB = 4816`` bits in the stream. A macroblock without
+residual is coded as ``I_16x16`` with pattern 0, no luma DC coefficient,
+``intra_chroma_pred_mode`` 0 and ``mb_qp_delta`` 0. It has 10 bins:
+``mb_type`` 6 (one of them terminating), ``intra_chroma_pred_mode`` 1,
+``mb_qp_delta`` 1, ``coded_block_flag`` 1 and ``end_of_slice_flag`` 1
+(terminating). A context-coded bin costs at most 6 bits (the smallest LPS
+range, 6, at a range of 256, shifts six times) and a terminating bin with
+value 0 at most 1, so such a macroblock takes at most 50 bits, 75 with
+emulation prevention; ``WORST_NORES = 80``.
 
 When a request of band ``b`` is answered, let ``counted = sum of counted[b]``,
 ``P_n`` and ``P_0`` be the answered macroblocks not yet covered by a count
@@ -172,8 +174,9 @@ set.
 
 Why the frame cannot overrun. Let ``I = counted + WORST_MB x P_n +
 WORST_NORES x (P_0 + U)``. At the frame's first answer ``I = WORST_NORES x
-W x H``, and the registers must give ``B_cap >= WORST_NORES x W x H`` (1,044,480
-bits at 4K, against 3,991,808 for a 500,000-byte frame). An answer with
+W x H``, and the registers must give ``B_cap >= WORST_NORES x W x H``. A 4K
+frame has 32,400 macroblocks, so that is 2,592,000 bits, against 3,991,808 for
+the 500,000-byte frame of 4K 120p at Class 480. An answer with
 residual is given only when it keeps ``I <= B_cap``, and one without residual
 moves one macroblock from ``U`` to ``P_0`` and leaves ``I`` unchanged. A count
 replaces the reserves of the macroblocks that it covers by their actual bits,

@@ -150,7 +150,7 @@ module act_map (
   end
 
   // A write and a read never meet on one bank, since they use different sets
-  a_no_bank_collision : assert property (@(posedge clk) disable iff (rst)
+  a_no_bank_collision : assert property (@(posedge clk) disable iff (rst !== 1'b0)
     (bank_read & bank_write) == '0);
 
 endmodule

@@ -1153,7 +1153,7 @@ module binarizer (
   assign err_se_kind = kind_error;
 
   // A macroblock beyond the band's last row means the encoder sent too many
-  assert property (@(posedge clk) disable iff (rst) !take_mb || (head_mb_y <= last_row))
+  assert property (@(posedge clk) disable iff (rst !== 1'b0) !take_mb || (head_mb_y <= last_row))
     else $error("macroblock row %0d is past the band's last row %0d", head_mb_y, last_row);
 
 endmodule

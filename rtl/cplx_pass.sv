@@ -464,10 +464,10 @@ module cplx_pass #(
     end
   end
 
-  a_start_free : assert property (@(posedge clk) disable iff (rst)
+  a_start_free : assert property (@(posedge clk) disable iff (rst !== 1'b0)
     !(pop && !frame_active && occupied[current_set]));
 
-  a_taken_free : assert property (@(posedge clk) disable iff (rst)
+  a_taken_free : assert property (@(posedge clk) disable iff (rst !== 1'b0)
     !(take_input && !accept_started && occupied[accept_set]));
 
 endmodule

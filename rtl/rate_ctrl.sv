@@ -991,7 +991,7 @@ module rate_ctrl #(
       end
     end
 
-    a_row_queue : assert property (@(posedge clk) disable iff (rst)
+    a_row_queue : assert property (@(posedge clk) disable iff (rst !== 1'b0)
       !(push_row && row_queue_valid[b][1] && !pop_row));
   end
 
@@ -1462,10 +1462,10 @@ module rate_ctrl #(
 
   // Checks
 
-  a_fifo_room : assert property (@(posedge clk) disable iff (rst)
+  a_fifo_room : assert property (@(posedge clk) disable iff (rst !== 1'b0)
     !(fifo_push && fifo_count == 4'(FIFO_DEPTH)));
 
-  a_map_latency : assert property (@(posedge clk) disable iff (rst)
+  a_map_latency : assert property (@(posedge clk) disable iff (rst !== 1'b0)
     !(stage_valid[4] && !map_rd_data_valid));
 
 endmodule

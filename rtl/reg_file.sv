@@ -226,7 +226,7 @@ module reg_file #(
       boost <= 4'd2;
       rc_overhead <= 32'd8192;
       worst_mb <= 16'd4816;
-      worst_nores <= 16'd128;
+      worst_nores <= 16'd80;
       act_shift <= 4'd4;
       offsets <= '0;
     end else begin
