@@ -127,13 +127,18 @@ module bs_arbiter #(
                          || (push && !port_free && skid_count == 2'd0);
   assign skid_second_load = push && ((port_free && skid_count == 2'd2) || (!port_free && skid_count == 2'd1));
 
+  // bs_last is a control output, so it keeps a reset and falls with bs_valid
+  logic port_last;
+
   always_ff @(posedge clk) begin
     if (rst) begin
       bs_valid <= 1'b0;
+      port_last <= 1'b0;
       skid_count <= 2'd0;
     end else begin
       if (port_free) begin
         bs_valid <= skid_count != 2'd0 || push;
+        port_last <= port_load && ((skid_count != 2'd0) ? skid_first.last : incoming.last);
       end
       if (push && !skid_shift) begin
         if (!port_free) begin
@@ -184,7 +189,7 @@ module bs_arbiter #(
 
   assign bs_band = port_beat.band;
   assign bs_data = port_beat.data;
-  assign bs_last = port_beat.last;
+  assign bs_last = port_last;
   assign bs_bytes = port_beat.bytes;
 
   // The grant rule keeps the skid buffer from overflowing

@@ -1,0 +1,220 @@
+Project checks
+==============
+
+Sign-off does not trace scan chains, and it does not look for unknown values
+at the ports after reset. We cover both with two checks of our own, which run
+the simulator on the RTL and on netlists from the layout flow. Each run ends
+with one line that starts with ``SCAN CHECK`` or ``RESET CHECK`` followed by
+``PASS`` or ``FAIL``, and exits non-zero on failure. A missing file or tool, a
+simulator error, a time-out or a log line that the script does not recognise
+counts as a failure. The command lines are in ``tools/checks.mk``, and every
+run writes its files under ``build/checks/``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Target
+     - Input
+     - Time
+   * - ``make scan-check``
+     - Stitched netlist, ``SCAN_NETLIST`` (default ``build/flow/3_3_place.v``)
+     - about 10 s
+   * - ``make reset-check``
+     - RTL from ``rtl/files.f``, then ``RESET_NETLIST`` (default
+       ``build/flow/1_synth.v``)
+     - about 5 s
+   * - ``make scan-check-inject``, ``make reset-check-inject``
+     - Copies of the same inputs with one fault added
+     - about 20 s
+
+Scan shift
+----------
+
+The placed netlist has 16 chains. Chains 0 to 14 run on ``core_clk`` and
+chain 15 on ``ring_clk``. Every flop is an ``SDFH``, which has only a ``QN``
+output, so each flop inverts the data on its way through, and repair can add
+buffers or inverter pairs between flops. We therefore take the expected
+behaviour from the netlist rather than from the layout's own chain list.
+
+The script reads the netlist and follows each ``SI`` pin back through buffers
+and inverters to the flop or ``scan_in`` port that feeds it. Chain ``i`` is
+then the sequence from ``scan_in[i]`` to the flop that drives
+``scan_out[i]``. For every flop of a chain, the clock pin is followed back
+through buffers, inverters and clock gates to a clock port, and the ``SE`` pin
+must come from ``scan_en`` without inversion. A chain is expected to invert
+when its flops and inverters add up to an odd number.
+
+The simulation then runs the netlist from an unknown state with the kit's
+cell models (without timing) and the SRAM models. The LVT and SLVT cells are
+mapped onto the kit's RVT models in a copy of the netlist, since they share
+function and pins. ``test_mode`` and ``scan_en`` are held at 1, and every
+other input is idle. The core clock has a 10 ns period and the ring clock
+14 ns, out of phase, so a chain that crossed between them would not shift
+in step. Each chain receives 8 zeros, a single one, ``L + 8`` more zeros and
+then random bits, where ``L`` is the longest chain of its clock. Each domain
+shifts ``3 L + 72`` cycles, so the random part is also longer than any chain
+and leaves the chain completely.
+
+A chain passes when all of the following hold:
+
+* It runs from ``scan_in[i]`` to ``scan_out[i]`` without a break, fork or
+  loop, and every scan flop of the netlist lies in exactly one chain.
+* All its flops shift on the rising edge of one clock, and that clock is the
+  one the interface gives for the chain.
+* Its length equals the layout flow's chain report
+  (``build/flow/reports/scan_chains.txt``, which must exist unless
+  ``SCAN_FLOW_REPORT`` is set empty).
+* ``scan_out[i]`` is unknown until exactly cycle ``L_i`` (the flops start
+  unknown), the single one appears at cycle ``L_i + 8`` and nowhere else in
+  the first part, and every later bit equals the input of ``L_i`` cycles
+  before, inverted where the chain inverts.
+
+Result on ``build/flow/3_3_place.v`` (5,751 core and 795 ring shift cycles,
+7 s):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Chains
+     - Clock
+     - Length
+     - Inverters in the chain
+     - Output
+     - Bits compared per chain
+     - Errors
+   * - 0 to 14
+     - ``core_clk``
+     - 1,893 each
+     - 0 to 20
+     - inverted
+     - 3,859
+     - 0
+   * - 15
+     - ``ring_clk``
+     - 241
+     - 0
+     - inverted
+     - 555
+     - 0
+
+That is 28,636 scan flops in all, which matches the flow's chain report.
+
+Fault injection
+~~~~~~~~~~~~~~~
+
+``--inject`` writes a copy of the netlist with one fault into the run folder
+and checks that copy instead. ``--expect-failure CHAIN`` turns the verdict
+round, so that the run passes only if the check fails on that chain.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Injection
+     - Fault
+     - Result
+   * - ``cut:3``
+     - ``SI`` of the middle flop of chain 3 tied low
+     - Fails in the trace: chain 3 ends at the flop before the cut, 947 flops
+       lie in no chain
+   * - ``gate:7``
+     - Test enable of a clock gate behind chain 7 tied low
+     - Trace passes, simulation fails: chains 3, 5, 7, 9 and 10 never show a
+       known bit
+   * - ``swap:12``
+     - ``SI`` of two neighbouring flops in chain 12 swapped
+     - One flop falls out of the chain, so chain 12 is one flop short. This is
+       caught by the comparison with the flow report and the count of loose
+       flops. Without the report, the chain itself still shifts correctly at
+       1,892 flops.
+
+Not covered
+~~~~~~~~~~~
+
+* Timing. The models run without delays, so hold on the shift paths is left to
+  static timing.
+* Capture. Only shift is simulated, and no pattern is generated for faults
+  in the logic.
+* A chain that the layout built in the wrong order but with the right length
+  and clock still passes. Order matters only to pattern generation, which
+  reads it from the netlist.
+
+Reset
+-----
+
+The interface specification sets the minimum length of either reset at 40 ns
+with both clocks running. The testbench holds ``core_rst_n`` and
+``ring_rst_n`` low from power-up, with every register and SRAM unknown, and
+releases them at a falling edge after 44 ``core_clk`` cycles of 0.909 ns
+(39.996 ns) and 4 ``ring_clk`` cycles of 10 ns (40.000 ns). All valids, data,
+``test_mode`` and ``scan_en`` stay at 0 and all readies at 1.
+
+The core logic leaves reset at the fifth rising ``core_clk`` edge after
+``core_rst_n`` rises, and the ring node takes words from the third rising
+``ring_clk`` edge after ``ring_rst_n`` rises. From there, the outputs are
+sampled at every falling edge for 500 core cycles and 300 ring cycles. An
+output fails if it is X or Z in any sampled cycle.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Outputs
+     - Checked
+   * - ``pa_ready``, ``qreq_ready``, ``qp_valid``, ``se_ready``, ``bs_valid``,
+       ``bs_last``
+     - Every core cycle
+   * - ``ring_out_valid``
+     - Every ring cycle
+   * - ``qp_data``
+     - Core cycles with ``qp_valid`` high
+   * - ``bs_band``, ``bs_data``, ``bs_bytes``
+     - Core cycles with ``bs_valid`` high
+   * - ``ring_out_data``
+     - Ring cycles with ``ring_out_valid`` high
+
+The check runs twice, on the RTL and on the synthesized netlist with the
+kit's cell models. Both runs currently fail on ``bs_last``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Control outputs known
+     - ``bs_last``
+   * - RTL
+     - All, every cycle
+     - Unknown in all 500 cycles
+   * - ``build/flow/1_synth.v``
+     - All, every cycle
+     - Unknown in all 500 cycles
+   * - ``build/flow/3_3_place.v`` (scan inputs at 0)
+     - All, every cycle
+     - Unknown in all 500 cycles
+
+``bs_last`` comes straight from the ``last`` field of ``port_beat`` in
+``bs_arbiter``, and that register has no reset. The check stays red until
+that field is given a reset, or until ``bs_last`` is treated like the other
+beat fields and checked only while ``bs_valid`` is high.
+
+Fault injection
+~~~~~~~~~~~~~~~
+
+``--inject`` takes the reset away from one register in a copy of the input.
+For the RTL, ``FILE:REGISTER`` deletes the register's constant assignment in
+the reset branch of that file. For a netlist, an instance name prefix makes
+every flop under that prefix hold its value through an added inverter, so it
+keeps its unknown start value. ``make reset-check-inject`` removes the reset of
+``skid_count`` in ``bs_arbiter`` (``u_bs_arbiter.skid_count`` in the netlist).
+Both runs then fail with ``bs_valid`` unknown in all 500 cycles, and the
+target passes.
+
+Not covered
+~~~~~~~~~~~
+
+* Each reset alone, a reset in mid-traffic and a random start state. These
+  are runs of the testbench.
+* The cycles in reset. The interface requires the readies and valids to be low
+  there, but that is not checked here.
+* With idle inputs, the valids stay low for the whole run, so the data fields
+  are never actually checked.
+* Four-state RTL simulation can hide an unknown value behind an ``if`` or a
+  ``case``. The netlist run is there to catch that.
