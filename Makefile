@@ -3,6 +3,7 @@
 .DEFAULT_GOAL := flow
 
 include tools/tools.mk
+include tools/checks.mk
 include flow/flow.mk
 
 # Testbench

@@ -1,0 +1,138 @@
+# Anglesite-CABAC constraints in ps and fF, for the modes func, capture and shift, and for layout
+
+set mode func
+if {[info exists ::env(FLOW_MODE)]} { set mode $::env(FLOW_MODE) }
+if {[info exists ::env(SIGNOFF_MODE)]} { set mode $::env(SIGNOFF_MODE) }
+if {[info exists ::SIGNOFF_MODE]} { set mode $::SIGNOFF_MODE }
+if {[lsearch -exact {func capture shift layout} $mode] < 0} { error "unknown mode $mode" }
+
+# Clocks
+set core_period [expr {$mode in {func layout} ? 909.0 : 10000.0}]
+set ring_period 10000.0
+create_clock -name core_clk -period $core_period [get_ports core_clk]
+create_clock -name ring_clk -period $ring_period [get_ports ring_clk]
+if {[info exists ::clock_tree_built] && $::clock_tree_built} {
+  set_propagated_clock [all_clocks]
+}
+set_clock_uncertainty -setup 27 [all_clocks]
+set_clock_uncertainty -hold 8 [all_clocks]
+
+# On-chip variation
+set_timing_derate -early 0.95 -cell_delay
+set_timing_derate -late 1.05 -cell_delay
+set_timing_derate -early 0.95 -net_delay
+set_timing_derate -late 1.05 -net_delay
+# The SRAM views are typical only, so they take 10% in place of 5%.
+set_timing_derate -early 0.90 -cell_delay [get_lib_cells */fakeram*]
+set_timing_derate -late 1.10 -cell_delay [get_lib_cells */fakeram*]
+
+# Mode
+if {$mode eq "func"} {
+  # Function mode: test logic held off.
+  set_case_analysis 0 [get_ports test_mode]
+  # Function mode: scan multiplexers pass functional data.
+  set_case_analysis 0 [get_ports scan_en]
+} elseif {$mode eq "capture"} {
+  # Stuck-at capture: reset pins drive the registers directly, clock gates stay under their enables.
+  set_case_analysis 1 [get_ports test_mode]
+  # Stuck-at capture: scan multiplexers pass functional data.
+  set_case_analysis 0 [get_ports scan_en]
+} elseif {$mode eq "shift"} {
+  # Scan shift: reset pins drive the registers directly.
+  set_case_analysis 1 [get_ports test_mode]
+  # Scan shift: every flop takes its scan input and every clock gate is open.
+  set_case_analysis 1 [get_ports scan_en]
+}
+# Layout leaves test_mode and scan_en free, so one run buffers and times the scan enable and
+# the shift paths at the function clock as well.
+
+# Port environment
+set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+set_load 10 [all_outputs]
+
+source /opt/signoff/sdc.tcl
+set core_clock [at_mean_arrival core_clk]
+set ring_clock [at_mean_arrival ring_clk]
+
+set periods [dict create core_clk $core_period ring_clk $ring_period]
+proc port_budget {clock share inputs outputs} {
+  set delay [expr {$share * [dict get $::periods [lindex $clock 1]]}]
+  if {$inputs ne ""} {
+    set_input_delay {*}$clock -max $delay [get_ports $inputs]
+    set_input_delay {*}$clock -min 0 [get_ports $inputs]
+  }
+  if {$outputs ne ""} {
+    set_output_delay {*}$clock -max $delay [get_ports $outputs]
+    set_output_delay {*}$clock -min 0 [get_ports $outputs]
+  }
+}
+
+# West activity input
+port_budget $core_clock 0.50 {pa_valid pa_data[*]} {pa_ready}
+
+# West syntax elements
+port_budget $core_clock 0.40 {se_valid se_band[*] se_data[*]} {se_ready}
+
+# West quantizer request and output
+port_budget $core_clock 0.40 {qreq_valid qreq_data[*] qp_ready} {qreq_ready qp_valid qp_data[*]}
+
+# East bitstream
+port_budget $core_clock 0.45 {bs_ready} {bs_valid bs_band[*] bs_data[*] bs_last bs_bytes[*]}
+
+# South register ring
+set_input_delay {*}$ring_clock -max 4000 [get_ports {ring_in_valid ring_in_data[*]}]
+set_input_delay {*}$ring_clock -min 0 [get_ports {ring_in_valid ring_in_data[*]}]
+set_output_delay {*}$ring_clock -max 4000 [get_ports {ring_out_valid ring_out_data[*]}]
+set_output_delay {*}$ring_clock -min 0 [get_ports {ring_out_valid ring_out_data[*]}]
+
+# Scan chains: 0 to 14 on the core clock, 15 on the ring clock
+set core_chains {}
+for {set chain 0} {$chain < 15} {incr chain} {
+  lappend core_chains scan_in[$chain]
+}
+port_budget $core_clock 0.20 $core_chains [string map {scan_in scan_out} $core_chains]
+port_budget $ring_clock 0.20 {scan_in[15]} {scan_out[15]}
+
+# Test controls, static in each sign-off mode
+if {$mode eq "layout"} {
+  set_input_delay {*}$core_clock 0 [get_ports {test_mode scan_en}]
+  # Layout only: test_mode and scan_en change while both clocks are stopped, so their trees need
+  # only a bound of one core period to every flop and clock gate, in either domain.
+  set_max_delay -ignore_clock_latency 909 -from [get_ports {test_mode scan_en}]
+  # Layout only: no hold check on the static test controls.
+  set_false_path -hold -from [get_ports {test_mode scan_en}]
+}
+
+# Resets
+# Each reset pin reaches the first stage of its reset_sync (stage1), and in test mode every
+# register through the bypass.
+set reset_first [get_pins {*.stage1*/D}]
+if {$mode in {func layout}} {
+  # The reset pins are asynchronous to both clocks. The zero input delay only gives the bound
+  # below a launching clock.
+  set_input_delay {*}$core_clock 0 [get_ports core_rst_n]
+  set_input_delay {*}$ring_clock 0 [get_ports ring_rst_n]
+  # An asynchronous reset pin must reach its synchronizer within one core period.
+  set_max_delay -ignore_clock_latency 909 -from [get_ports {core_rst_n ring_rst_n}] -to $reset_first
+  # No hold check on an asynchronous reset pin.
+  set_false_path -hold -from [get_ports {core_rst_n ring_rst_n}] -to $reset_first
+} else {
+  port_budget $core_clock 0.40 {core_rst_n} {}
+  port_budget $ring_clock 0.40 {ring_rst_n} {}
+}
+
+# Crossings between ring_node and reg_file
+# The request, the acknowledge and each side's reset state cross through sync_2ff. Address,
+# write data and read data are held stable while the request is high and are captured once the
+# synchronized request or acknowledge is seen.
+set into_core [get_pins {u_reg_file.u_sync_*.stage1*/D u_reg_file.access_write*/D u_reg_file.access_addr*/D u_reg_file.access_wdata*/D}]
+set into_ring [get_pins {u_ring_node.u_sync_*.stage1*/D u_ring_node.response_status*/D u_ring_node.response_data*/D}]
+# One core period from ring register to core register keeps the held data ahead of the
+# synchronized request, whatever the clock tree adds on either side.
+set_max_delay -ignore_clock_latency 909 -from [get_clocks ring_clk] -to $into_core
+# The clocks are unrelated, so a hold check across has no meaning.
+set_false_path -hold -from [get_clocks ring_clk] -to $into_core
+# As above, from the core side back to the ring node.
+set_max_delay -ignore_clock_latency 909 -from [get_clocks core_clk] -to $into_ring
+# The clocks are unrelated, so a hold check across has no meaning.
+set_false_path -hold -from [get_clocks core_clk] -to $into_ring

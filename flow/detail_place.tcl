@@ -1,0 +1,27 @@
+# Electrical repair, setup repair and legal placement
+
+source [file join [file dirname [info script]] load.tcl]
+source [file join [file dirname [info script]] supply.tcl]
+read_stage 3_2_stitch
+
+set_routing_layers -signal $signal_layers -clock $clock_layers
+estimate_parasitics -placement
+repair_design
+if {$setup_repair} {
+  repair_timing -setup
+}
+detailed_placement
+connect_supplies
+check_placement
+
+estimate_parasitics -placement
+check_endpoints 3_3_place
+check_supplies
+write_stage 3_3_place
+write_verilog $build_dir/3_3_place.v
+report_stage 3_3_place
+
+# The same layout timed in the function mode alone
+set ::env(FLOW_MODE) func
+read_sdc $::env(FLOW_SDC)
+report_stage 3_3_place_func

@@ -1,0 +1,104 @@
+# Layout flow: synthesis, floorplan, macros, pins, taps, grid, scan, placement
+
+TOP ?= anglesite_cabac
+NUM_ENGINES ?=
+FLOW_BUILD ?= build/flow
+FLOW_SDC ?= constraints/anglesite_cabac.sdc
+PYTHON ?= python3
+KLAYOUT_PYTHON ?= $(or $(PYTHON_EXE),python3)
+
+# Sources come from design.json unless FLOW_SOURCES names them.
+FLOW_SOURCES ?= $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))' 2>/dev/null)
+
+SYNTH_DIR := $(FLOW_BUILD)/synth
+NETLIST := $(FLOW_BUILD)/1_synth.v
+HASH_DIR := $(FLOW_BUILD)/hash
+LOG_DIR := $(FLOW_BUILD)/logs
+FLOW_COMMON := flow/settings.tcl flow/load.tcl flow/bands.tcl flow/supply.tcl flow/scan.tcl $(FLOW_SDC)
+
+export FLOW_BUILD
+export FLOW_SDC
+export FLOW_NETLIST := $(NETLIST)
+export FLOW_TOP := $(TOP)
+export FLOW_MODE := layout
+
+.PHONY: synth floorplan place flow flow-ci summary picture early equiv check-floorplan check-floorplan-test clean-flow FORCE
+
+synth: $(NETLIST)
+floorplan: $(FLOW_BUILD)/2_5_pdn.odb
+place: $(FLOW_BUILD)/3_3_place.odb
+flow: place picture check-floorplan summary
+
+# What a landing must pass: the placed layout, its floorplan check, the early sign-off and equivalence
+flow-ci: flow early equiv
+
+summary:
+	@$(PYTHON) flow/summary.py $(FLOW_BUILD)/reports
+
+# A stage is redone when the content of its inputs changes: each stage depends on a digest
+# of its inputs, and the digest file is rewritten only when it differs.
+define digest
+$(HASH_DIR)/$(1).sha256: FORCE $(2)
+	@mkdir -p $$(@D)
+	@sha256sum $(2) > $$@.new
+	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; fi
+endef
+
+# Synthesis
+$(eval $(call digest,1_synth,$(FLOW_SOURCES) tools/synth.tcl tools/tools.mk $(FLOW_SDC) $(HASH_DIR)/sources.list))
+
+$(HASH_DIR)/sources.list: FORCE
+	@mkdir -p $(@D)
+	@test -n "$(FLOW_SOURCES)" || { echo "no RTL: design.json lists no files and FLOW_SOURCES is empty"; exit 1; }
+	@printf '%s\n' $(abspath $(FLOW_SOURCES)) NUM_ENGINES=$(NUM_ENGINES) > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+$(NETLIST): $(HASH_DIR)/1_synth.sha256
+	@mkdir -p $(SYNTH_DIR) $(LOG_DIR)
+	grep -v NUM_ENGINES= $(HASH_DIR)/sources.list > $(SYNTH_DIR)/sources.f
+	$(call synthesize,$(SYNTH_DIR)/sources.f,$(TOP),$(FLOW_SDC),$@.new,$(SYNTH_DIR),$(LOG_DIR)/1_synth.log)
+	mv $@.new $@
+
+# Layout stages, each reading the database of the one before
+LAYOUT_STAGES := 2_1_floorplan:floorplan:1_synth.v 2_2_macros:macros:2_1_floorplan.odb 2_3_pins:pins:2_2_macros.odb \
+  2_4_taps:taps:2_3_pins.odb 2_5_pdn:pdn:2_4_taps.odb 2_6_scan:scan_swap:2_5_pdn.odb \
+  3_1_global:global_place:2_6_scan.odb 3_2_stitch:scan_stitch:3_1_global.odb 3_3_place:detail_place:3_2_stitch.odb
+
+stage_name = $(word 1,$(subst :, ,$(1)))
+stage_script = flow/$(word 2,$(subst :, ,$(1))).tcl
+stage_input = $(FLOW_BUILD)/$(word 3,$(subst :, ,$(1)))
+
+define layout_stage
+$(call digest,$(call stage_name,$(1)),$(call stage_script,$(1)) $(FLOW_COMMON) $(call stage_input,$(1)))
+$(FLOW_BUILD)/$(call stage_name,$(1)).odb: $(HASH_DIR)/$(call stage_name,$(1)).sha256
+	@mkdir -p $(LOG_DIR)
+	$$(call layout,$(call stage_script,$(1)),$(LOG_DIR)/$(call stage_name,$(1)).log)
+endef
+$(foreach spec,$(LAYOUT_STAGES),$(eval $(call layout_stage,$(spec))))
+
+# Picture of the placed block
+picture: $(FLOW_BUILD)/anglesite_cabac.png
+$(FLOW_BUILD)/anglesite_cabac.png: $(FLOW_BUILD)/3_3_place.odb flow/picture.py
+	$(KLAYOUT_PYTHON) flow/picture.py --def $(FLOW_BUILD)/3_3_place.def --image $@
+
+# Early sign-off on the placed DEF
+early: $(FLOW_BUILD)/3_3_place.odb
+	signoff run signoff/$(TOP).toml --early $(FLOW_BUILD)/3_3_place.def
+
+# Equivalence of the placed, scan-stitched netlist with the RTL
+equiv: $(FLOW_BUILD)/3_3_place.odb
+	$(call equivalence,$(FLOW_BUILD)/3_3_place.v,$(SYNTH_DIR)/sources.f,$(TOP),$(FLOW_BUILD)/equiv,$(SYNTH_DIR)/stages)
+
+# Floorplan and scan targets on the placed DEF
+check-floorplan: $(FLOW_BUILD)/3_3_place.odb
+	$(PYTHON) scripts/check_floorplan.py --def $(FLOW_BUILD)/3_3_place.def --settings flow/settings.tcl \
+	  --report $(FLOW_BUILD)/reports/floorplan_check.txt
+
+# The same check must also reject copies of the layout with one target broken
+check-floorplan-test: $(FLOW_BUILD)/3_3_place.odb
+	$(PYTHON) scripts/check_floorplan.py --def $(FLOW_BUILD)/3_3_place.def --settings flow/settings.tcl --self-test
+
+clean-flow:
+	rm -rf $(FLOW_BUILD)/[0-9]_* $(HASH_DIR) $(LOG_DIR) $(FLOW_BUILD)/reports $(SYNTH_DIR)
+
+FORCE:

@@ -1,0 +1,169 @@
+# Libraries, views and procedures for every layout stage
+
+source [file join [file dirname [info script]] settings.tcl]
+
+set build_dir $::env(FLOW_BUILD)
+set report_dir $build_dir/reports
+file mkdir $report_dir
+
+set macro_masters {fakeram_256x128 fakeram_256x64 fakeram7_128x64 fakeram7_256x32 fakeram7_64x256}
+
+# Physical views
+read_lef $platform_dir/lef/asap7_tech_1x_201209.lef
+foreach vt {L SL R} {
+  read_lef $platform_dir/lef/asap7sc7p5t_28_${vt}_1x_220121a.lef
+}
+foreach master $macro_masters {
+  read_lef $platform_dir/lef/$master.lef
+}
+
+# Timing views, slow corner
+set lib_dir $platform_dir/lib/NLDM
+foreach vt {LVT SLVT RVT} {
+  foreach group {AO INVBUF OA SIMPLE SEQ} {
+    read_liberty [lindex [lsort [glob $lib_dir/asap7sc7p5t_${group}_${vt}_SS_nldm_2*.lib*]] 0]
+  }
+}
+foreach master $macro_masters {
+  read_liberty $lib_dir/$master.lib
+}
+
+proc read_stage {name} {
+  read_db $::build_dir/$name.odb
+  read_constraints
+}
+
+proc read_constraints {} {
+  read_sdc $::env(FLOW_SDC)
+  source $::platform_dir/setRC.tcl
+  set_dont_use $::dont_use_cells
+}
+
+proc write_stage {name} {
+  write_db $::build_dir/$name.odb
+  write_def $::build_dir/$name.def
+}
+
+proc fail {message} {
+  puts "FLOW FAIL: $message"
+  exit 1
+}
+
+# Every timing endpoint must be constrained; the list goes to the stage report.
+proc check_endpoints {name} {
+  set file $::report_dir/$name.unconstrained
+  check_setup -verbose -unconstrained_endpoints > $file
+  set stream [open $file]
+  set text [read $stream]
+  close $stream
+  if {[regexp {There (are|is) ([0-9]+) unconstrained endpoint} $text -> verb count] && $count > 0} {
+    fail "$count unconstrained endpoints, listed in $file"
+  }
+}
+
+proc std_cell_area {} {
+  set area 0.0
+  foreach inst [[ord::get_db_block] getInsts] {
+    set master [$inst getMaster]
+    if {[$master isBlock]} { continue }
+    set area [expr {$area + [$master getWidth] * [$master getHeight]}]
+  }
+  set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+  return [expr {$area / double($dbu * $dbu)}]
+}
+
+proc macro_insts {} {
+  set macros {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] isBlock]} { lappend macros $inst }
+  }
+  return $macros
+}
+
+# Area covered by a set of rectangles {x0 y0 x1 y1}, overlaps counted once
+proc union_area {rects} {
+  set xs {}
+  foreach rect $rects {
+    lappend xs [lindex $rect 0] [lindex $rect 2]
+  }
+  set xs [lsort -real -unique $xs]
+  set area 0.0
+  for {set i 0} {$i < [llength $xs] - 1} {incr i} {
+    set left [lindex $xs $i]
+    set right [lindex $xs [expr {$i + 1}]]
+    set spans {}
+    foreach rect $rects {
+      lassign $rect x0 y0 x1 y1
+      if {$x0 <= $left && $x1 >= $right} { lappend spans [list $y0 $y1] }
+    }
+    set covered 0.0
+    set top -1e9
+    foreach span [lsort -real -index 0 $spans] {
+      lassign $span low high
+      if {$high <= $top} { continue }
+      set covered [expr {$covered + $high - max($low, $top)}]
+      set top $high
+    }
+    set area [expr {$area + $covered * ($right - $left)}]
+  }
+  return $area
+}
+
+# Stage figures: timing at the slow corner, cell count and utilization as the plan defines it
+proc report_stage {name} {
+  set block [ord::get_db_block]
+  set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+  set core [$block getCoreArea]
+  set core_area [expr {double([$core dx]) * [$core dy] / ($dbu * $dbu)}]
+  set footprints {}
+  set offset 0.0
+  foreach inst [macro_insts] {
+    set box [$inst getBBox]
+    set x0 [expr {[$box xMin] / double($dbu)}]
+    set y0 [expr {[$box yMin] / double($dbu)}]
+    if {![$inst isPlaced]} {
+      # Unplaced macros all sit at the origin, so lay them apart to count their area.
+      set x0 $offset
+      set offset [expr {$offset + [$box dx] / double($dbu) + 2 * $::macro_halo}]
+    }
+    lappend footprints [list [expr {$x0 - $::macro_halo}] [expr {$y0 - $::macro_halo}] \
+      [expr {$x0 + [$box dx] / double($dbu) + $::macro_halo}] [expr {$y0 + [$box dy] / double($dbu) + $::macro_halo}]]
+  }
+  set macro_area [union_area $footprints]
+  set cells 0
+  set slvt 0
+  foreach inst [$block getInsts] {
+    set master [[$inst getMaster] getName]
+    if {[[$inst getMaster] isBlock]} { continue }
+    incr cells
+    if {[string match *_ASAP7_75t_SL $master]} { incr slvt }
+  }
+  set area [std_cell_area]
+  set utilization [expr {$area / ($core_area - $macro_area)}]
+
+  set figures [dict create stage $name cells $cells macros [llength [macro_insts]] \
+    std_cell_area_um2 [format %.1f $area] core_area_um2 [format %.1f $core_area] \
+    utilization_pct [format %.1f [expr {100 * $utilization}]] slvt_pct [format %.1f [expr {100.0 * $slvt / max(1, $cells)}]]]
+  # Timing before placement has neither wires nor buffers on the large nets, so it is left out.
+  set placed 0
+  foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock] && [$inst getPlacementStatus] eq "PLACED"} { set placed 1; break }
+  }
+  if {$placed && [llength [all_clocks]] > 0} {
+    dict set figures setup_wns_ps [format %.1f [sta::worst_slack -max]]
+    dict set figures setup_tns_ps [format %.1f [sta::total_negative_slack -max]]
+    dict set figures hold_wns_ps [format %.1f [sta::worst_slack -min]]
+  }
+
+  set stream [open $::report_dir/$name.metrics w]
+  dict for {key value} $figures {
+    puts $stream "$key $value"
+    puts [format "%-20s %s" $key $value]
+  }
+  close $stream
+
+  if {$placed} {
+    report_checks -path_delay max -group_path_count 5 -format full_clock_expanded -digits 1 > $::report_dir/$name.setup.rpt
+    report_checks -path_delay min -group_path_count 5 -format full_clock_expanded -digits 1 > $::report_dir/$name.hold.rpt
+  }
+}

@@ -1,0 +1,55 @@
+# Anglesite-CABAC layout settings, by stage
+
+# Platform
+set platform_dir $::env(FLOW_HOME)/platforms/asap7
+set site asap7sc7p5t
+set tap_cell TAPCELL_ASAP7_75t_L
+set hold_buffer BUFx2_ASAP7_75t_L
+set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* SDFL* ICG* DFFHQx4* DFFLQx4* DFFLQN* DFFASRHQN* *_ASAP7_75t_R}
+set signal_layers M2-M7
+set clock_layers M4-M7
+
+# Floorplan
+set core_utilization 0.60
+set aspect_ratio 1.6
+set core_margin 1.08
+set north_band_margin 2.0
+set south_band_margin 1.2
+
+# Macros and channels
+set macro_halo 1.0
+set macro_pin_layer M4
+set channel_density 0.6
+set channel_escape 1.5
+set hold_buffers_per_input 5
+set clock_entry_width 6.0
+set ring_channel_min 8.0
+set channel_extra_max 3.0
+set logic_macro_corridor 8.0
+
+# Pins
+set pin_band_height 64.0
+set pin_centre_span 30.0
+set pin_layer_horizontal M4
+set pin_layer_vertical M5
+
+# Power grid
+set rail_pitch 0.54
+set strap_m5 {width 0.12 spacing 0.072 pitch 5.4 offset 0.3}
+set strap_m6 {width 0.288 spacing 0.096 pitch 5.4 offset 0.513}
+set strap_m7 {width 0.544 spacing 0.256 pitch 10.8 offset 2.0}
+set via_cut_pitch_m6_m7 0.078
+
+# Taps
+set tap_distance 25
+
+# Scan
+set scan_chains 16
+set scan_ring_chain 15
+set scan_core_clock core_clk
+set scan_ring_clock ring_clk
+set async_ports {core_rst_n ring_rst_n}
+
+# Placement
+set place_density 0.62
+set setup_repair 1
