@@ -392,10 +392,11 @@ def padding():
 
 # quantizer
 def quantizer():
-    case = Case('quantizer', 'Exact quantizer answers with no completed row: 16x6 '
-                'macroblocks in three bands of two rows, OFFSET over all classes, '
-                'clipping at QP_MIN and QP_MAX, no_residual near the frame end')
-    width, height, band_rows = 16, 6, 2
+    case = Case('quantizer', 'Exact quantizer answers with no completed row: two frames '
+                'of 16x9 macroblocks in three bands of three rows, so every bank of both '
+                'activity sets is read, OFFSET over all classes, clipping at QP_MIN and '
+                'QP_MAX, no_residual near each frame end')
+    width, height, band_rows = 16, 9, 3
     total = width * height
     rng = random.Random(31)
     worst_mb, worst_nores = 4816, 128
@@ -438,15 +439,20 @@ def quantizer():
         case.pa.append(record)
         case.model.pa_record(record)
 
-    # requests: bands interleaved in runs of a few macroblocks, raster order within a band
-    positions = {band: [(x, y) for y in range(band * band_rows, (band + 1) * band_rows)
-                        for x in range(width)] for band in range(height // band_rows)}
-    while any(positions.values()):
-        for band in range(len(positions)):
-            run = rng.randint(1, 6)
-            for _ in range(run):
-                if positions[band]:
-                    case.request(*positions[band].pop(0))
+    # requests of both frames: bands interleaved in runs of a few macroblocks,
+    # raster order within a band
+    # No slice is coded, so frame 0 never ends and its set stays occupied.
+    # Records stop after frame 1 for that reason, while the answers of frame 1
+    # come from the other set once frame 0 has had all its answers.
+    for frame in range(2):
+        positions = {band: [(x, y) for y in range(band * band_rows, (band + 1) * band_rows)
+                            for x in range(width)] for band in range(height // band_rows)}
+        while any(positions.values()):
+            for band in range(len(positions)):
+                run = rng.randint(1, 6)
+                for _ in range(run):
+                    if positions[band]:
+                        case.request(*positions[band].pop(0))
     case.check_answers = True
     case.qp_row = qp_row
     return case

@@ -657,9 +657,15 @@ module anglesite_cabac_tb;
   int se_window_word = -1;
   longint unsigned first_word_at = 0;
   longint unsigned window_word_at = 0;
+  longint unsigned slice_open_at [BANDS];
 
   always @(posedge core_clk) begin
+    if (core_rst_n !== 1'b1) foreach (slice_open_at[band]) slice_open_at[band] = 0;
     if (monitors_on && core_rst_n === 1'b1) begin
+      if (se_valid && se_ready === 1'b1 && int'(se_band) < BANDS) begin
+        if (se_data[255:252] == KIND_SLICE_START) slice_open_at[se_band] = cycle;
+        if (se_data[255:252] == KIND_SLICE_END) slice_open_at[se_band] = 0;
+      end
       if (qreq_valid && qreq_ready === 1'b1) begin
         if (verbose) $display("request %0d: %h at cycle %0d", qreq_taken_at.size(), qreq_data, cycle);
         qreq_taken_at.push_back(cycle);
@@ -890,6 +896,7 @@ module anglesite_cabac_tb;
     int padding;
     int coded;
     int upto = frames_on_all_bands();
+    int checked_before = frames_checked;
     if (used_bands.size() == 0) return;
     last_band = used_bands[used_bands.size() - 1];
     while (frames_checked < upto) begin
@@ -939,6 +946,47 @@ module anglesite_cabac_tb;
       if (value[STATUS_OVERRUN] != overrun_expected)
         fail($sformatf("STATUS.OVERRUN is %0d, expected %0d", value[STATUS_OVERRUN], overrun_expected));
       compared += 3;
+      if (row_bits_checks && frames_checked > checked_before) check_row_bits(frames_checked - 1);
+    end
+  endtask
+
+  // ROW_BITS after a frame has ended and before any word of the next frame.
+  // A band's row counts add up to its last count. The flush writes out the
+  // held bits, and the count at the slice end still holds the 10 bits of the
+  // low register, so the sum is 8N + 26 less the alignment bits (0 to 7) and
+  // any emulation prevention byte in the flushed tail, for a band of N bytes
+  // from its start code up to the padding.
+  bit row_bits_checks = 1'b1;
+
+  task automatic check_row_bits(int frame);
+    int width = int'(shadow_frame_size[7:0]);
+    int height = int'(shadow_frame_size[15:8]);
+    int band_rows = int'(shadow_frame_size[23:16]);
+    int last_band = used_bands[used_bands.size() - 1];
+    logic [31:0] value;
+    if (frame >= FRAME_LIMIT || band_rows == 0) return;
+    foreach (used_bands[i]) begin
+      int band = used_bands[i];
+      int first = (frame == 0) ? 0 : int'(frame_end_at[band][frame - 1]);
+      int last = int'(frame_end_at[band][frame]);
+      int nal_bytes = last - first;
+      longint sum = 0;
+      int low;
+      int high;
+      if (band == last_band) nal_bytes -= padding_length(band, first, last);
+      for (int row = band * band_rows; row < (band + 1) * band_rows && row < height; row++) begin
+        reg_read(REG_ROW_BITS + 16'(row), value);
+        if (value == 32'd0) fail($sformatf("frame %0d: ROW_BITS of row %0d is 0", frame, row));
+        sum += longint'(value);
+        compared++;
+      end
+      low = 8 * nal_bytes + 3;
+      high = 8 * nal_bytes + 26;
+      if (verbose) note($sformatf("frame %0d band %0d: ROW_BITS add up to 8 x %0d + %0d", frame, band, nal_bytes,
+                                  int'(sum) - 8 * nal_bytes));
+      if (sum < longint'(low) || sum > longint'(high))
+        fail($sformatf("frame %0d band %0d: ROW_BITS add up to %0d bits, %0d bytes allow %0d to %0d",
+                       frame, band, sum, nal_bytes, low, high));
     end
   endtask
 
@@ -1046,6 +1094,7 @@ module anglesite_cabac_tb;
     logic [31:0] value;
     reg_read(REG_STATUS, value);
     if (value[4:1] != 4'd0) fail($sformatf("%s: STATUS shows error bits %h", what, value));
+    if (value[20:16] != 5'd0) fail($sformatf("%s: STATUS shows busy engines %b with no slice left", what, value[20:16]));
     if (value[STATUS_OVERRUN] != overrun_expected)
       fail($sformatf("%s: STATUS.OVERRUN is %0d, expected %0d", what, value[STATUS_OVERRUN], overrun_expected));
     compared++;
@@ -1225,12 +1274,27 @@ module anglesite_cabac_tb;
       note("quantizer: fewer records than one frame, so the answers are not derived again");
       return;
     end
-    for (int i = 0; i < frame_mbs; i++) e_total += longint'(records[i][31:16]);
     for (int i = 0; i < int'(counts[3]); i++) begin
+      int k = i % frame_mbs;
+      int frame = i / frame_mbs;
       int x = int'(requests[i][7:0]);
       int y = int'(requests[i][15:8]);
-      logic [15:0] want = rule_answer(x, int'(records[y * width + x][15:0]), e_total, frame_mbs, i,
-                                      with_residual, without_residual);
+      logic [15:0] want;
+
+      // new frame: its own estimate total and reserve
+      if (k == 0) begin
+        if ((frame + 1) * frame_mbs > int'(counts[1])) begin
+          fail($sformatf("quantizer: answers of frame %0d without its records", frame));
+          break;
+        end
+        e_total = 0;
+        for (int j = 0; j < frame_mbs; j++) e_total += longint'(records[frame * frame_mbs + j][31:16]);
+        with_residual = 0;
+        without_residual = 0;
+      end
+
+      want = rule_answer(x, int'(records[frame * frame_mbs + y * width + x][15:0]), e_total, frame_mbs, k,
+                         with_residual, without_residual);
       if (want[6]) without_residual++;
       else with_residual++;
       if (want != expected_answers[i]) begin
@@ -2138,6 +2202,26 @@ module anglesite_cabac_tb;
     if (writes != 230) fail($sformatf("case %s has %0d context table writes, 230 expected", name, writes));
   endtask
 
+  // An engine whose SLICE_START went in before a STATUS read was sent and
+  // whose SLICE_END has not gone in by its response must show busy. The 32
+  // cycles give the word time to reach the engine.
+  int busy_reads = 0;
+
+  task automatic check_busy_bits();
+    longint unsigned opened [BANDS];
+    longint unsigned sent = cycle;
+    logic [31:0] value;
+    foreach (opened[band]) opened[band] = slice_open_at[band];
+    reg_read(REG_STATUS, value);
+    foreach (opened[band]) begin
+      if (opened[band] == 0 || opened[band] + 32 > sent || slice_open_at[band] != opened[band]) continue;
+      if (!value[16 + band])
+        fail($sformatf("STATUS busy bit of engine %0d is 0 while its slice is open (STATUS %h)", band, value));
+      busy_reads++;
+      compared++;
+    end
+  endtask
+
   // --------------------------------------------------------------------------
   // Frame size cap: the last rows are far busier than their estimates.
 
@@ -2178,7 +2262,11 @@ module anglesite_cabac_tb;
         encode_band(first_row / band_rows, width, first_row, first_row + band_rows - 1, 26);
       join_none
     end
-    while (parts_done < 2) @(posedge core_clk);
+    while (parts_done < 2) begin
+      check_busy_bits();
+      core_cycles(int'(random_below(64)));
+    end
+    if (busy_reads == 0) fail("frame cap: no STATUS read fell inside an open slice");
     wait_frames(1, 400000);
     note($sformatf("frame cap: %0d busy macroblocks, %0d without residual", busy_mbs, plain_mbs));
     if (plain_mbs == 0) fail("frame cap: no answer set no_residual, so the cap was never reached");
