@@ -153,7 +153,7 @@ def run_mutations(work, seeds):
     return missed
 
 
-SHAPES = [(6, 5, 2), (11, 4, 1), (3, 9, 3), (20, 8, 2), (1, 4, 1), (7, 7, 7)]
+SHAPES = [(6, 5, 2), (11, 3, 1), (3, 9, 3), (20, 6, 2), (1, 3, 1), (7, 7, 7)]
 I_SLICE_CONTEXTS = [ctx for ctx in range(460)
                     if 3 <= ctx <= 10 or 60 <= ctx <= 69 or 73 <= ctx <= 459 and ctx != 276]
 
