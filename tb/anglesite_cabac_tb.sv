@@ -1244,6 +1244,24 @@ module anglesite_cabac_tb;
   task automatic test_quantizer();
     qp_ready_mode = 0;
     run_quantizer(case_override == "" ? "quantizer" : case_override, 1'b1);
+    check_third_frame_held();
+  endtask
+
+  // Both activity sets now hold a frame that no slice has coded, so the first
+  // record of the next frame must wait: it would overwrite frame 0's classes.
+  // The record stays offered to the end of the run, as the link requires.
+  task automatic check_third_frame_held();
+    core_low_phase();
+    pa_data = {16'd0, 8'd0, 8'd0, 16'd100, 16'd100};
+    pa_valid = 1'b1;
+    for (int i = 0; i < 300; i++) begin
+      @(negedge core_clk);
+      if (pa_ready === 1'b1) begin
+        fail("pa_ready rose for a third frame while frame 0 still waits to be coded");
+        break;
+      end
+    end
+    compared++;
   endtask
 
   // The answers again from the rules of rate control, for a frame in which no
