@@ -114,8 +114,12 @@ if {$mode in {func layout}} {
   set_input_delay {*}$ring_clock 0 [get_ports ring_rst_n]
   # An asynchronous reset pin must reach its synchronizer within one core period.
   set_max_delay -ignore_clock_latency 909 -from [get_ports {core_rst_n ring_rst_n}] -to $reset_first
-  # No hold check on an asynchronous reset pin.
-  set_false_path -hold -from [get_ports {core_rst_n ring_rst_n}] -to $reset_first
+  if {$mode eq "func"} {
+    # No hold check on an asynchronous reset pin.
+    set_false_path -hold -from [get_ports {core_rst_n ring_rst_n}] -to $reset_first
+  }
+  # Layout keeps the hold check, so that the pin is padded for the capture and shift modes, which
+  # time the reset pins against their clocks.
 } else {
   port_budget $core_clock 0.40 {core_rst_n} {}
   port_budget $ring_clock 0.40 {ring_rst_n} {}
