@@ -6,6 +6,7 @@ read_stage 3_2_stitch
 
 set_routing_layers -signal $signal_layers -clock $clock_layers
 estimate_parasitics -placement
+buffer_ports -inputs -outputs
 repair_design
 if {$setup_repair} {
   repair_timing -setup

@@ -1,4 +1,4 @@
-# Layout flow: synthesis, floorplan, macros, pins, taps, grid, scan, placement
+# Layout flow: synthesis, floorplan, macros, pins, taps, grid, scan, placement, clock tree, routing, fill
 
 TOP ?= anglesite_cabac
 NUM_ENGINES ?=
@@ -14,7 +14,10 @@ SYNTH_DIR := $(FLOW_BUILD)/synth
 NETLIST := $(FLOW_BUILD)/1_synth.v
 HASH_DIR := $(FLOW_BUILD)/hash
 LOG_DIR := $(FLOW_BUILD)/logs
-FLOW_COMMON := flow/settings.tcl flow/load.tcl flow/bands.tcl flow/supply.tcl flow/scan.tcl $(FLOW_SDC)
+FLOW_COMMON := flow/settings.tcl flow/load.tcl flow/bands.tcl flow/supply.tcl flow/scan.tcl flow/clock.tcl $(FLOW_SDC)
+CLOCK_CORNERS := slow typical fast
+UTILIZATION_MAX ?= 80
+SLVT_MAX ?= 35
 
 export FLOW_BUILD
 export FLOW_SDC
@@ -22,11 +25,14 @@ export FLOW_NETLIST := $(NETLIST)
 export FLOW_TOP := $(TOP)
 export FLOW_MODE := layout
 
-.PHONY: synth floorplan place flow flow-ci summary picture early equiv check-floorplan check-floorplan-test clean-flow FORCE
+.PHONY: synth floorplan place cts route final clock-report clock-report-test utilization slvt flow flow-ci summary picture early equiv check-floorplan check-floorplan-test clean-flow FORCE
 
 synth: $(NETLIST)
 floorplan: $(FLOW_BUILD)/2_5_pdn.odb
 place: $(FLOW_BUILD)/3_3_place.odb
+cts: $(FLOW_BUILD)/4_1_cts.odb
+route: $(FLOW_BUILD)/5_2_route.odb
+final: $(FLOW_BUILD)/6_final.odb clock-report utilization slvt
 flow: place picture check-floorplan summary
 
 # What a landing must pass: the placed layout, its floorplan check, the early sign-off and equivalence
@@ -62,7 +68,8 @@ $(NETLIST): $(HASH_DIR)/1_synth.sha256
 # Layout stages, each reading the database of the one before
 LAYOUT_STAGES := 2_1_floorplan:floorplan:1_synth.v 2_2_macros:macros:2_1_floorplan.odb 2_3_pins:pins:2_2_macros.odb \
   2_4_taps:taps:2_3_pins.odb 2_5_pdn:pdn:2_4_taps.odb 2_6_scan:scan_swap:2_5_pdn.odb \
-  3_1_global:global_place:2_6_scan.odb 3_2_stitch:scan_stitch:3_1_global.odb 3_3_place:detail_place:3_2_stitch.odb
+  3_1_global:global_place:2_6_scan.odb 3_2_stitch:scan_stitch:3_1_global.odb 3_3_place:detail_place:3_2_stitch.odb \
+  4_1_cts:cts:3_3_place.odb 5_1_grt:global_route:4_1_cts.odb 5_2_route:detail_route:5_1_grt.odb 6_final:final:5_2_route.odb
 
 stage_name = $(word 1,$(subst :, ,$(1)))
 stage_script = flow/$(word 2,$(subst :, ,$(1))).tcl
@@ -75,6 +82,25 @@ $(FLOW_BUILD)/$(call stage_name,$(1)).odb: $(HASH_DIR)/$(call stage_name,$(1)).s
 	$$(call layout,$(call stage_script,$(1)),$(LOG_DIR)/$(call stage_name,$(1)).log)
 endef
 $(foreach spec,$(LAYOUT_STAGES),$(eval $(call layout_stage,$(spec))))
+
+# Clock insertion, skew and slew of the final layout at each corner
+clock-report: $(FLOW_BUILD)/6_final.odb
+	@mkdir -p $(LOG_DIR)
+	@status=0; for corner in $(CLOCK_CORNERS); do \
+	  ( CLOCK_CORNER=$$corner $(call layout,scripts/clock_report.tcl,$(LOG_DIR)/clock_$$corner.log) ) || status=1; \
+	  cat $(FLOW_BUILD)/reports/clock_$$corner.txt; \
+	done; exit $$status
+
+# The clock report must fail a skew limit that no tree meets
+clock-report-test: $(FLOW_BUILD)/6_final.odb
+	@if ( CLOCK_CORNER=typical CLOCK_MAX_SKEW=1 $(call layout,scripts/clock_report.tcl,$(LOG_DIR)/clock_test.log) ); \
+	then echo "clock report passed a 1 ps skew limit"; exit 1; else echo "clock report rejects a 1 ps skew limit"; fi
+
+utilization: $(FLOW_BUILD)/6_final.odb
+	$(PYTHON) scripts/utilization.py --def $(FLOW_BUILD)/6_final.def --settings flow/settings.tcl --max $(UTILIZATION_MAX)
+
+slvt: $(FLOW_BUILD)/6_final.odb
+	$(PYTHON) scripts/slvt_share.py --def $(FLOW_BUILD)/6_final.def --max $(SLVT_MAX)
 
 # Picture of the placed block
 picture: $(FLOW_BUILD)/anglesite_cabac.png

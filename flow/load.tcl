@@ -17,15 +17,30 @@ foreach master $macro_masters {
   read_lef $platform_dir/lef/$master.lef
 }
 
-# Timing views, slow corner
+# Timing views: the slow corner alone, or the corners that the stage names in flow_corners.
+# The SRAMs have one view, which serves every corner.
 set lib_dir $platform_dir/lib/NLDM
-foreach vt {LVT SLVT RVT} {
-  foreach group {AO INVBUF OA SIMPLE SEQ} {
-    read_liberty [lindex [lsort [glob $lib_dir/asap7sc7p5t_${group}_${vt}_SS_nldm_2*.lib*]] 0]
+set corner_suffix {slow SS typical TT fast FF}
+if {[info exists ::flow_corners]} {
+  define_corners {*}$::flow_corners
+  set corner_args {}
+  foreach corner $::flow_corners {
+    lappend corner_args [list $corner [dict get $corner_suffix $corner]]
   }
+} else {
+  set corner_args {{"" SS}}
 }
-foreach master $macro_masters {
-  read_liberty $lib_dir/$master.lib
+foreach pair $corner_args {
+  lassign $pair corner suffix
+  set option [expr {$corner eq "" ? {} : [list -corner $corner]}]
+  foreach vt {LVT SLVT RVT} {
+    foreach group {AO INVBUF OA SIMPLE SEQ} {
+      read_liberty {*}$option [lindex [lsort [glob $lib_dir/asap7sc7p5t_${group}_${vt}_${suffix}_nldm_2*.lib*]] 0]
+    }
+  }
+  foreach master $macro_masters {
+    read_liberty {*}$option $lib_dir/$master.lib
+  }
 }
 
 proc read_stage {name} {
@@ -56,16 +71,33 @@ proc check_endpoints {name} {
   set stream [open $file]
   set text [read $stream]
   close $stream
-  if {[regexp {There (are|is) ([0-9]+) unconstrained endpoint} $text -> verb count] && $count > 0} {
+  # An input port that drives nothing ends no path, though the timer lists it once the port
+  # delays follow the clock tree.
+  set count 0
+  foreach line [split $text \n] {
+    set name [string trim $line]
+    if {$name eq "" || [string match Warning* $name]} { continue }
+    set bterm [[ord::get_db_block] findBTerm $name]
+    if {$bterm ne "NULL" && [$bterm getIoType] eq "INPUT" && [llength [[$bterm getNet] getITerms]] == 0} {
+      puts "Input $name drives nothing"
+      continue
+    }
+    incr count
+  }
+  if {$count > 0} {
     fail "$count unconstrained endpoints, listed in $file"
   }
+}
+
+proc is_fill {master} {
+  return [regexp {^(FILLER|DECAP)} [$master getName]]
 }
 
 proc std_cell_area {} {
   set area 0.0
   foreach inst [[ord::get_db_block] getInsts] {
     set master [$inst getMaster]
-    if {[$master isBlock]} { continue }
+    if {[$master isBlock] || [is_fill $master]} { continue }
     set area [expr {$area + [$master getWidth] * [$master getHeight]}]
   }
   set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
@@ -134,7 +166,7 @@ proc report_stage {name} {
   set slvt 0
   foreach inst [$block getInsts] {
     set master [[$inst getMaster] getName]
-    if {[[$inst getMaster] isBlock]} { continue }
+    if {[[$inst getMaster] isBlock] || [is_fill [$inst getMaster]]} { continue }
     incr cells
     if {[string match *_ASAP7_75t_SL $master]} { incr slvt }
   }
@@ -166,4 +198,28 @@ proc report_stage {name} {
     report_checks -path_delay max -group_path_count 5 -format full_clock_expanded -digits 1 > $::report_dir/$name.setup.rpt
     report_checks -path_delay min -group_path_count 5 -format full_clock_expanded -digits 1 > $::report_dir/$name.hold.rpt
   }
+}
+
+# A stage behind the clock tree times propagated clocks, with port budgets at the mean arrival.
+proc read_routed_stage {name} {
+  set ::clock_tree_built 1
+  read_stage $name
+}
+
+# Negative slack stops the flow unless signoff/pending names it for this design.
+proc check_slack {name} {
+  set setup [sta::worst_slack -max]
+  set hold [sta::worst_slack -min]
+  if {$setup >= 0 && $hold >= 0} { return }
+  set pending [file join [file dirname $::env(FLOW_SDC)] .. signoff pending]
+  if {[file exists $pending]} {
+    set stream [open $pending]
+    set text [read $stream]
+    close $stream
+    if {[regexp -line "^$::env(FLOW_TOP):slack " $text]} {
+      puts [format "Slack of %s pending: setup %.1f ps, hold %.1f ps" $name $setup $hold]
+      return
+    }
+  }
+  fail [format "%s: setup %.1f ps, hold %.1f ps" $name $setup $hold]
 }

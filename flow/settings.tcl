@@ -53,3 +53,24 @@ set async_ports {core_rst_n ring_rst_n}
 # Placement
 set place_density 0.62
 set setup_repair 1
+
+# Clock tree
+set clock_corners {slow fast}
+set clock_trunk_cell BUFx16f_ASAP7_75t_L
+set clock_tree_cells {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L}
+set clock_trunk_layers M6-M7
+set clock_wire_layer M5
+set clock_max_skew 40
+set clock_sink_slew 70
+set clock_tap_gap 2.0
+set hold_margin 15
+set clock_delay_cell BUFx2_ASAP7_75t_L
+set clock_delay_step 20
+set clock_level_rounds 4
+set clock_gates_per_buffer 12
+set clock_sram_cell BUFx4_ASAP7_75t_L
+
+# Routing
+set filler_cells {FILLER_ASAP7_75t_* FILLERxp5_ASAP7_75t_*}
+set gds_allow_empty {fakeram.*}
+set routed_hold_margin 5

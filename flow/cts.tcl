@@ -1,0 +1,325 @@
+# Clock trees: core_clk trunk and taps, leaves by the tree builder, ring_clk, then repair on propagated clocks
+
+source [file join [file dirname [info script]] settings.tcl]
+set flow_corners $clock_corners
+source [file join [file dirname [info script]] load.tcl]
+source [file join [file dirname [info script]] supply.tcl]
+source [file join [file dirname [info script]] bands.tcl]
+source [file join [file dirname [info script]] clock.tcl]
+read_stage 3_3_place
+
+set block [ord::get_db_block]
+set_routing_layers -signal $signal_layers -clock $clock_layers
+set core_net [[$block findBTerm core_clk] getNet]
+set ring_net [[$block findBTerm ring_clk] getNet]
+
+# SRAM clock pins off the tree
+# The tree builder would give the SRAMs a macro tree of their own, clocked well ahead of the registers.
+# They are taken off here and hung on the register tree's leaves once it is built.
+set sram_clock_pins {}
+foreach inst [macro_insts] {
+  set iterm [$inst findITerm clk]
+  if {[$iterm getNet] ne $core_net} { fail "SRAM [$inst getName] is not on core_clk" }
+  $iterm disconnect
+  lappend sram_clock_pins $iterm
+}
+
+# Clock gates to LVT
+# The gates come from synthesis as the RVT cell that the RTL names, which takes over 300 ps from
+# CLK to GCLK at the slow corner. The LVT cell of the same drive has the same footprint.
+foreach inst [$block getInsts] {
+  set master [[$inst getMaster] getName]
+  if {[regexp {^(ICG.*)_ASAP7_75t_R$} $master -> base]} {
+    $inst swapMaster [[ord::get_db] findMaster ${base}_ASAP7_75t_L]
+  }
+}
+
+# Logic band and trunk height
+set north_bottom [microns [[$block getCoreArea] yMax]]
+foreach inst [dict get [macro_groups] north] {
+  set north_bottom [expr {min($north_bottom, [microns [[$inst getBBox] yMin]])}]
+}
+set pin_box [[$block findBTerm core_clk] getBBox]
+set pin_x [microns [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]]
+set sinks [clock_sinks $core_net]
+set sum_y 0.0
+foreach iterm $sinks {
+  set sum_y [expr {$sum_y + [lindex [iterm_centre $iterm] 1]}]
+}
+set trunk_y [expr {$sum_y / [llength $sinks]}]
+
+# Tap positions: one at each engine, and one for each end of the band beyond the outer engines
+set engine_x [dict create]
+set other_x {}
+foreach iterm $sinks {
+  set x [lindex [iterm_centre $iterm] 0]
+  set engine [engine_of [$iterm getInst]]
+  if {$engine >= 0} { dict lappend engine_x $engine $x } else { lappend other_x $x }
+}
+proc mean {values} {
+  return [expr {[tcl::mathop::+ {*}$values] / double([llength $values])}]
+}
+set taps {}
+foreach engine [lsort -integer [dict keys $engine_x]] {
+  lappend taps [list engine$engine [mean [dict get $engine_x $engine]]]
+}
+set first_x [lindex $taps 0 1]
+set last_x [lindex $taps end 1]
+set spacing [expr {($last_x - $first_x) / max(1, [llength $taps] - 1)}]
+set west {}
+set east {}
+foreach x $other_x {
+  if {$x < $first_x - $spacing / 2} { lappend west $x }
+  if {$x > $last_x + $spacing / 2} { lappend east $x }
+}
+if {[llength $west] > 0} { set taps [linsert $taps 0 [list west [mean $west]]] }
+if {[llength $east] > 0} { lappend taps [list east [mean $east]] }
+
+# Trunk
+# Every tap is the same two buffers from the root at the foot of the centre channel, a driver at the
+# centre and the tap buffer at the end of its own wire, so the taps differ only by their wire. Each tap has one buffer for its registers, and its clock gates are
+# driven in small groups by buffers of their own, so that the gates sit at the top of the tap and the
+# tree under each gate can stand level with the register tree beside it.
+set root [trunk_buffer clock_trunk_root $clock_trunk_cell $pin_x [expr {$north_bottom - $macro_halo - 2.0}] $core_net]
+set root_net [[$root findITerm Y] getNet]
+set trunk_nets [list core_clk [$root_net getName]]
+set tap_nets [dict create]
+set driver_nets [dict create]
+set offset 0
+foreach tap $taps {
+  lassign $tap name x
+  set driver [trunk_buffer clock_trunk_$name $clock_trunk_cell [expr {$pin_x + $offset}] $trunk_y $root_net]
+  set offset [expr {$offset + $clock_tap_gap}]
+  set driver_net [[$driver findITerm Y] getNet]
+  lappend trunk_nets [$driver_net getName]
+  dict set driver_nets $name $driver_net
+  set buffer [trunk_buffer clock_tap_$name $clock_trunk_cell $x $trunk_y $driver_net]
+  dict set tap_nets $name [[$buffer findITerm Y] getNet]
+}
+
+# Sinks to the nearest tap along the band, clock gates gathered by tap
+set tap_gates [dict create]
+foreach iterm $sinks {
+  set x [lindex [iterm_centre $iterm] 0]
+  set best ""
+  foreach tap $taps {
+    set distance [expr {abs([lindex $tap 1] - $x)}]
+    if {$best eq "" || $distance < $best_distance} {
+      set best [lindex $tap 0]
+      set best_distance $distance
+    }
+  }
+  $iterm disconnect
+  if {[regexp {^ICG} [[[$iterm getInst] getMaster] getName]]} {
+    dict lappend tap_gates $best $iterm
+  } else {
+    $iterm connect [dict get $tap_nets $best]
+  }
+}
+
+# Gate groups in order along the band, each on a buffer at its centre
+set gate_nets [dict create]
+dict for {name gates} $tap_gates {
+  set ordered {}
+  foreach iterm $gates {
+    lappend ordered [list [lindex [iterm_centre $iterm] 0] $iterm]
+  }
+  set ordered [lsort -real -index 0 $ordered]
+  set groups [expr {int(ceil([llength $ordered] / double($clock_gates_per_buffer)))}]
+  set size [expr {int(ceil([llength $ordered] / double($groups)))}]
+  for {set group 0} {$group < $groups} {incr group} {
+    set members [lrange $ordered [expr {$group * $size}] [expr {($group + 1) * $size - 1}]]
+    set sum_x 0.0
+    set sum_y 0.0
+    foreach member $members {
+      lassign [iterm_centre [lindex $member 1]] x y
+      set sum_x [expr {$sum_x + $x}]
+      set sum_y [expr {$sum_y + $y}]
+    }
+    set count [llength $members]
+    set buffer [trunk_buffer clock_gates_${name}_$group $clock_trunk_cell [expr {$sum_x / $count}] [expr {$sum_y / $count}] [dict get $driver_nets $name]]
+    set net [[$buffer findITerm Y] getNet]
+    foreach member $members {
+      [lindex $member 1] connect $net
+    }
+    dict lappend gate_nets $name $net
+  }
+}
+
+# Ring clock: registers and clock gates on buffers of their own at the ring registers
+set ring_sinks [clock_sinks $ring_net]
+set sum_x 0.0
+set sum_y 0.0
+foreach iterm $ring_sinks {
+  lassign [iterm_centre $iterm] x y
+  set sum_x [expr {$sum_x + $x}]
+  set sum_y [expr {$sum_y + $y}]
+}
+set ring_x [expr {$sum_x / [llength $ring_sinks]}]
+set ring_y [expr {$sum_y / [llength $ring_sinks]}]
+set ring_root [trunk_buffer clock_ring_root $clock_trunk_cell $ring_x $ring_y $ring_net]
+set ring_gates [trunk_buffer clock_ring_gates $clock_trunk_cell [expr {$ring_x + $clock_tap_gap}] $ring_y $ring_net]
+foreach iterm $ring_sinks {
+  set gate [regexp {^ICG} [[[$iterm getInst] getMaster] getName]]
+  $iterm disconnect
+  $iterm connect [[[expr {$gate ? $ring_gates : $ring_root}] findITerm Y] getNet]
+}
+dict set tap_nets ring [[$ring_root findITerm Y] getNet]
+dict set gate_nets ring [list [[$ring_gates findITerm Y] getNet]]
+
+# Trunk wiring: double width and spacing on M6 and M7
+set ndr_layers [string map {- :} $clock_trunk_layers]
+create_ndr -name clock_trunk -width [list $ndr_layers *2] -spacing [list $ndr_layers *2]
+foreach name $trunk_nets {
+  assign_ndr -ndr clock_trunk -net $name
+}
+set_net_routing -layers $clock_trunk_layers [get_nets $trunk_nets]
+detailed_placement
+set trunk_insts {}
+foreach inst [$block getInsts] {
+  if {[regexp {^clock_(trunk|tap|gates|ring|sram)_} [$inst getName]]} {
+    $inst setPlacementStatus FIRM
+    lappend trunk_insts [$inst getName]
+  }
+}
+
+# Leaves on every tap net and every gated net, the ring clock's included
+set tree_nets {}
+set gate_report {}
+dict for {name net} $tap_nets {
+  lappend tree_nets [$net getName]
+}
+dict for {name nets} $gate_nets {
+  foreach net $nets {
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} { continue }
+      set inst [$iterm getInst]
+      set gated [[$inst findITerm GCLK] getNet]
+      foreach pair [clock_nets_below $gated] {
+        lappend tree_nets [[lindex $pair 0] getName]
+      }
+      lappend gate_report [list $name [$net getName] [$inst getName] [llength [$gated getITerms]]]
+    }
+  }
+}
+set_wire_rc -clock -layer $clock_wire_layer
+clock_tree_synthesis -clk_nets $tree_nets -buf_list $clock_tree_cells -max_skew $clock_max_skew \
+  -max_sink_slew $clock_sink_slew -apply_ndr none
+
+# SRAM clock pins on the nearest leaf of the register tree, outside the gated branches
+set leaves {}
+dict for {name net} $tap_nets {
+  if {$name eq "ring"} { continue }
+  foreach pair [clock_nets_below $net] {
+    lassign $pair leaf gated
+    if {$gated} { continue }
+    foreach iterm [$leaf getITerms] {
+      if {[$iterm isInputSignal] && [is_register [[[$iterm getInst] getMaster] getName]]} {
+        lappend leaves $leaf
+        break
+      }
+    }
+  }
+}
+if {[llength $leaves] == 0} { fail "the register tree has no leaf nets" }
+set sram_report {}
+set sram_buffers 0
+foreach iterm $sram_clock_pins {
+  lassign [iterm_centre $iterm] x y
+  set best ""
+  foreach leaf $leaves {
+    foreach driver [$leaf getITerms] {
+      if {![$driver isOutputSignal]} { continue }
+      lassign [inst_centre [$driver getInst]] dx dy
+      set distance [expr {abs($dx - $x) + abs($dy - $y)}]
+      if {$best eq "" || $distance < $best_distance} {
+        set best $leaf
+        set best_distance $distance
+      }
+    }
+  }
+  # A buffer of its own beside the SRAM, on the net above the leaf, keeps the leaf's load and
+  # lands the SRAM's edge level with the leaf's registers.
+  foreach driver [$best getITerms] {
+    if {[$driver isOutputSignal]} { set parent [[[$driver getInst] findITerm A] getNet] }
+  }
+  set buffer [trunk_buffer clock_sram_[incr sram_buffers] $clock_sram_cell $x $y $parent]
+  $iterm connect [[$buffer findITerm Y] getNet]
+  lappend sram_report [list [[$iterm getInst] getName] [$best getName] [format %.1f $best_distance]]
+}
+
+# Branches levelled
+# Each tap's register tree and each gated tree is brought to the latest of its clock by delay
+# buffers ahead of its head, the tap buffer or the clock gate. The tree builder balances each net
+# it builds but not the nets against each other.
+set clock_delays 0
+proc clock_branches {tap_nets gate_nets names} {
+  set branches {}
+  foreach name $names {
+    set tap [dict get $tap_nets $name]
+    foreach iterm [$tap getITerms] {
+      if {[$iterm isOutputSignal]} { set driver [$iterm getInst] }
+    }
+    lappend branches [list [$driver findITerm A] [register_pins_below $tap]]
+    foreach gate [concat {*}[lmap net [dict get $gate_nets $name] {gates_below $net}]] {
+      lappend branches [list [$gate findITerm CLK] [register_pins_below [[$gate findITerm GCLK] getNet]]]
+    }
+  }
+  return $branches
+}
+set core_names [lsearch -all -inline -not -exact [dict keys $tap_nets] ring]
+set level_report {}
+for {set round 1} {$round <= $clock_level_rounds} {incr round} {
+  estimate_parasitics -placement
+  lassign [level_branches [clock_branches $tap_nets $gate_nets $core_names] slow $clock_delay_cell $clock_delay_step] core_target core_added
+  lassign [level_branches [clock_branches $tap_nets $gate_nets ring] slow $clock_delay_cell $clock_delay_step] ring_target ring_added
+  lappend level_report [list $round [format %.1f $core_target] $core_added [format %.1f $ring_target] $ring_added]
+  puts "Levelling round $round: core_clk $core_target ps, $core_added buffers; ring_clk $ring_target ps, $ring_added buffers"
+  detailed_placement
+  if {$core_added + $ring_added == 0} { break }
+}
+foreach inst [$block getInsts] {
+  if {[regexp {^clock_(delay|sram)_} [$inst getName]]} { lappend trunk_insts [$inst getName] }
+}
+set_dont_touch [get_cells $trunk_insts]
+set_dont_touch [get_nets $trunk_nets]
+
+# Tap, gate and SRAM lists
+set stream [open $report_dir/clock_taps.txt w]
+puts $stream "# tap x_um y_um sinks"
+foreach tap $taps {
+  lassign $tap name x
+  puts $stream [format "tap %-8s %8.1f %8.1f %6d" $name $x $trunk_y [llength [[dict get $tap_nets $name] getITerms]]]
+}
+puts $stream "# gate tap gate_net instance registers"
+foreach gate $gate_report {
+  puts $stream "gate [join $gate { }]"
+}
+puts $stream "# level round core_target_ps core_buffers ring_target_ps ring_buffers"
+foreach round $level_report {
+  puts $stream "level [join $round { }]"
+}
+puts $stream "# sram instance leaf_net distance_um"
+foreach sram $sram_report {
+  puts $stream "sram [join $sram { }]"
+}
+close $stream
+
+# Timing on the built tree
+set ::clock_tree_built 1
+read_constraints
+set_wire_rc -clock -layer $clock_wire_layer
+estimate_parasitics -placement
+report_clock_skew -digits 1 > $report_dir/4_1_cts.skew_built.rpt
+repair_timing -setup
+repair_timing -hold -hold_margin $hold_margin
+detailed_placement
+connect_supplies
+check_placement
+
+estimate_parasitics -placement
+check_endpoints 4_1_cts
+check_supplies
+report_clock_skew -digits 1 > $report_dir/4_1_cts.skew.rpt
+write_stage 4_1_cts
+report_stage 4_1_cts
