@@ -310,10 +310,9 @@ module anglesite_cabac_tb;
       fail("ring_out_valid is unknown");
   end
 
-  // Function mode: the scan outputs stay tied low.
-  always @(posedge core_clk) begin
-    if (monitors_on && scan_out !== 16'd0) fail($sformatf("scan_out is %h in function mode", scan_out));
-  end
+  // scan_out is not checked in function mode: the interface ties it low in the
+  // RTL only, and once the chains are stitched it carries the last register of
+  // each chain, so the same bench runs on the RTL and on the final netlist.
 
   task automatic pulse_resets(bit core, bit ring, real length_ns);
     if (core) core_rst_n = 1'b0;
