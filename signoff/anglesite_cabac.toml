@@ -130,3 +130,41 @@ driver = "BUFx4_ASAP7_75t_R"
 [[timing.port]]
 name = "*_clk"
 driver = "BUFx4_ASAP7_75t_R"
+
+# Reserved input bits
+[[allow]]
+what = "unread_input"
+names = ["pa_data[48]", "pa_data[49]", "pa_data[50]", "pa_data[51]", "pa_data[52]", "pa_data[53]", "pa_data[54]", "pa_data[55]", "pa_data[56]", "pa_data[57]", "pa_data[58]", "pa_data[59]", "pa_data[60]", "pa_data[61]", "pa_data[62]", "pa_data[63]"]
+reason = "pa_data[63:48] is reserved in the pre-analysis record and sent as zero (interface, pre-analysis records); the block reads no reserved bit"
+
+# Clock-domain crossings between core_clk and ring_clk, and the reset pins
+[[crossing]]
+scheme = "reset"
+from = ["core_rst_n"]
+to = ["u_core_reset_sync.stage1"]
+modes = ["func"]
+reason = "core reset pin: asserted asynchronously, released through the two-stage reset synchronizer of core_clk"
+
+[[crossing]]
+scheme = "reset"
+from = ["ring_rst_n"]
+to = ["u_ring_reset_sync.stage1"]
+modes = ["func"]
+reason = "ring reset pin: asserted asynchronously, released through the two-stage reset synchronizer of ring_clk"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_ring_node.acc_req", "u_reg_file.acc_ack", "core_rst_state"]
+reason = "four-phase register access: the ring's request level and the core's acknowledge level each cross through a two-flop synchronizer; the core's reset state reaches the ring node through one too, so that accesses are refused while the core is in reset"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ring_node.acc_addr", "u_ring_node.acc_wdata", "u_ring_node.acc_write"]
+to = ["u_reg_file.access_addr", "u_reg_file.access_wdata", "u_reg_file.access_write"]
+reason = "held by the ring node from before the request rises until the acknowledge is seen; captured by the register file through a clock gate enabled by the synchronized request"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_reg_file.acc_rdata", "u_reg_file.acc_status"]
+to = ["u_ring_node.response_data", "u_ring_node.response_status"]
+reason = "held by the register file while the acknowledge is high; captured by the ring node through a clock gate enabled by the synchronized acknowledge"
