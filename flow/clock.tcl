@@ -119,21 +119,26 @@ proc delay_before {iterm count cell} {
   }
 }
 
-# Brings each branch of a clock to the latest one by buffers ahead of its head pin. A branch is
-# {head_iterm sink_iterms}; the sinks are register clock pins.
-proc level_branches {branches corner cell step} {
+# Brings each branch of a clock to the latest one, or to a given target, by buffers ahead of its
+# head pin. A branch is {head_iterm sink_iterms}; the sinks are register or SRAM clock pins. Later
+# rounds keep the first round's target, so that a branch that overshoots is not chased.
+proc level_branches {branches corner cell step {target ""}} {
   set means {}
   foreach branch $branches {
     lappend means [mean_arrival [lindex $branch 1] $corner]
   }
-  set target -1e9
-  foreach mean $means {
-    if {$mean ne ""} { set target [expr {max($target, $mean)}] }
+  if {$target eq ""} {
+    set target -1e9
+    foreach mean $means {
+      if {$mean ne ""} { set target [expr {max($target, $mean)}] }
+    }
   }
   set added 0
   foreach branch $branches mean $means {
     if {$mean eq ""} { continue }
-    set count [expr {int(round(($target - $mean) / $step))}]
+    # A cell is added once the branch is 70% of a step short, so that none overshoots by more
+    # than 30% of a step.
+    set count [expr {int(floor(($target - $mean) / $step + 0.3))}]
     if {$count > 0} {
       delay_before [lindex $branch 0] $count $cell
       incr added $count
@@ -155,4 +160,78 @@ proc gates_below {net} {
     }
   }
   return $gates
+}
+
+# Sinks split into groups of at most `limit` by halving along the wider side of their spread
+proc split_by_place {iterms limit} {
+  if {[llength $iterms] <= $limit} { return [list $iterms] }
+  set points {}
+  foreach iterm $iterms {
+    lappend points [list {*}[iterm_centre $iterm] $iterm]
+  }
+  set xs [lsort -real [lmap p $points {lindex $p 0}]]
+  set ys [lsort -real [lmap p $points {lindex $p 1}]]
+  set axis [expr {([lindex $xs end] - [lindex $xs 0]) >= ([lindex $ys end] - [lindex $ys 0]) ? 0 : 1}]
+  set sorted [lmap p [lsort -real -index $axis $points] {lindex $p 2}]
+  set half [expr {[llength $sorted] / 2}]
+  return [concat [split_by_place [lrange $sorted 0 [expr {$half - 1}]] $limit] \
+            [split_by_place [lrange $sorted $half end] $limit]]
+}
+
+# A clock gate whose gated clock reaches more than `limit` registers is copied, each copy on the
+# same clock and enables and placed amid its own share of the registers, so that each gated tree
+# stays shallow. Returns {gate copies registers} for each gate that was copied.
+proc clone_clock_gates {limit} {
+  set block [ord::get_db_block]
+  set report {}
+  foreach inst [$block getInsts] {
+    if {![regexp {^ICG} [[$inst getMaster] getName]]} { continue }
+    set gated [[$inst findITerm GCLK] getNet]
+    if {$gated eq "NULL"} { continue }
+    set sinks [clock_sinks $gated]
+    if {[llength $sinks] <= $limit} { continue }
+    foreach iterm $sinks {
+      if {![is_register [[[$iterm getInst] getMaster] getName]]} {
+        fail "gated clock [$gated getName] reaches [iterm_name $iterm], which is no register"
+      }
+    }
+    set groups [split_by_place $sinks $limit]
+    set copy 0
+    foreach group [lrange $groups 1 end] {
+      set name "[$inst getName]_copy[incr copy]"
+      set clone [odb::dbInst_create $block [$inst getMaster] $name]
+      foreach pin {CLK ENA SE} {
+        set net [[$inst findITerm $pin] getNet]
+        if {$net eq "NULL"} { fail "clock gate [$inst getName] has no net on $pin" }
+        [$clone findITerm $pin] connect $net
+      }
+      # The copy's pins join the supplies with the rest at the next connect_supplies.
+      set output [odb::dbNet_create $block ${name}_gclk]
+      [$clone findITerm GCLK] connect $output
+      set sum_x 0.0
+      set sum_y 0.0
+      foreach iterm $group {
+        lassign [iterm_centre $iterm] x y
+        set sum_x [expr {$sum_x + $x}]
+        set sum_y [expr {$sum_y + $y}]
+        $iterm disconnect
+        $iterm connect $output
+      }
+      set count [llength $group]
+      $clone setLocation [dbu [expr {$sum_x / $count}]] [dbu [expr {$sum_y / $count}]]
+      $clone setPlacementStatus PLACED
+    }
+    # The original moves amid the registers that it keeps.
+    set sum_x 0.0
+    set sum_y 0.0
+    foreach iterm [lindex $groups 0] {
+      lassign [iterm_centre $iterm] x y
+      set sum_x [expr {$sum_x + $x}]
+      set sum_y [expr {$sum_y + $y}]
+    }
+    set count [llength [lindex $groups 0]]
+    $inst setLocation [dbu [expr {$sum_x / $count}]] [dbu [expr {$sum_y / $count}]]
+    lappend report [list [$inst getName] [llength $groups] [llength $sinks]]
+  }
+  return $report
 }

@@ -34,6 +34,12 @@ foreach inst [$block getInsts] {
   }
 }
 
+# Large clock gates copied
+# A gate over a whole wide register group (an input FIFO slot of 257 bits, a context-cache group of
+# 113) spreads its registers over an engine's stretch, and its tree took four levels. Each copy
+# serves a compact share of at most clock_gate_fanout registers.
+set clone_report [clone_clock_gates $clock_gate_fanout]
+
 # Logic band and trunk height
 set north_bottom [microns [[$block getCoreArea] yMax]]
 foreach inst [dict get [macro_groups] north] {
@@ -80,7 +86,9 @@ if {[llength $east] > 0} { lappend taps [list east [mean $east]] }
 # centre and the tap buffer at the end of its own wire, so the taps differ only by their wire. Each tap has one buffer for its registers, and its clock gates are
 # driven in small groups by buffers of their own, so that the gates sit at the top of the tap and the
 # tree under each gate can stand level with the register tree beside it.
-set root [trunk_buffer clock_trunk_root $clock_trunk_cell $pin_x [expr {$north_bottom - $macro_halo - 2.0}] $core_net]
+# The root stands beside the pin, so that the port's driver sees a short wire and the root drives
+# the run down the centre gap (with the root at the gap's foot, the port took 37 ps and a 78 ps edge).
+set root [trunk_buffer clock_trunk_root $clock_root_cell $pin_x [expr {[microns [[$block getCoreArea] yMax]] - 2.0}] $core_net]
 set root_net [[$root findITerm Y] getNet]
 set trunk_nets [list core_clk [$root_net getName]]
 set tap_nets [dict create]
@@ -88,7 +96,7 @@ set driver_nets [dict create]
 set offset 0
 foreach tap $taps {
   lassign $tap name x
-  set driver [trunk_buffer clock_trunk_$name $clock_trunk_cell [expr {$pin_x + $offset}] $trunk_y $root_net]
+  set driver [trunk_buffer clock_trunk_$name $clock_root_cell [expr {$pin_x + $offset}] $trunk_y $root_net]
   set offset [expr {$offset + $clock_tap_gap}]
   set driver_net [[$driver findITerm Y] getNet]
   lappend trunk_nets [$driver_net getName]
@@ -117,33 +125,21 @@ foreach iterm $sinks {
   }
 }
 
-# Gate groups in order along the band, each on a buffer at its centre
+# Clock gates
+# Each tap has a gate driver beside its tap buffer, so that the driver's long wire from the centre
+# ends in one place. The tap's clock gates hang on the gate driver's net, on which the tree builder
+# builds a tree of its own, like the tap net's. (Buffers for groups of gates, hung straight on the
+# driver's wire, left a 141 ps edge at its far end; a gate driver with 24 such buffers spread over
+# the engine, 323 ps.)
 set gate_nets [dict create]
 dict for {name gates} $tap_gates {
-  set ordered {}
+  set tap_x [lindex [lsearch -inline -index 0 $taps $name] 1]
+  set gate_driver [trunk_buffer clock_gatedrv_$name $clock_trunk_cell [expr {$tap_x + $clock_tap_gap}] $trunk_y [dict get $driver_nets $name]]
+  set net [[$gate_driver findITerm Y] getNet]
   foreach iterm $gates {
-    lappend ordered [list [lindex [iterm_centre $iterm] 0] $iterm]
+    $iterm connect $net
   }
-  set ordered [lsort -real -index 0 $ordered]
-  set groups [expr {int(ceil([llength $ordered] / double($clock_gates_per_buffer)))}]
-  set size [expr {int(ceil([llength $ordered] / double($groups)))}]
-  for {set group 0} {$group < $groups} {incr group} {
-    set members [lrange $ordered [expr {$group * $size}] [expr {($group + 1) * $size - 1}]]
-    set sum_x 0.0
-    set sum_y 0.0
-    foreach member $members {
-      lassign [iterm_centre [lindex $member 1]] x y
-      set sum_x [expr {$sum_x + $x}]
-      set sum_y [expr {$sum_y + $y}]
-    }
-    set count [llength $members]
-    set buffer [trunk_buffer clock_gates_${name}_$group $clock_trunk_cell [expr {$sum_x / $count}] [expr {$sum_y / $count}] [dict get $driver_nets $name]]
-    set net [[$buffer findITerm Y] getNet]
-    foreach member $members {
-      [lindex $member 1] connect $net
-    }
-    dict lappend gate_nets $name $net
-  }
+  dict lappend gate_nets $name $net
 }
 
 # Ring clock: registers and clock gates on buffers of their own at the ring registers
@@ -177,7 +173,7 @@ set_net_routing -layers $clock_trunk_layers [get_nets $trunk_nets]
 detailed_placement
 set trunk_insts {}
 foreach inst [$block getInsts] {
-  if {[regexp {^clock_(trunk|tap|gates|ring|sram)_} [$inst getName]]} {
+  if {[regexp {^clock_(trunk|tap|gatedrv|gates|ring|sram)_} [$inst getName]]} {
     $inst setPlacementStatus FIRM
     lappend trunk_insts [$inst getName]
   }
@@ -191,6 +187,7 @@ dict for {name net} $tap_nets {
 }
 dict for {name nets} $gate_nets {
   foreach net $nets {
+    lappend tree_nets [$net getName]
     foreach iterm [$net getITerms] {
       if {![$iterm isInputSignal]} { continue }
       set inst [$iterm getInst]
@@ -206,46 +203,33 @@ set_wire_rc -clock -layer $clock_wire_layer
 clock_tree_synthesis -clk_nets $tree_nets -buf_list $clock_tree_cells -max_skew $clock_max_skew \
   -max_sink_slew $clock_sink_slew -apply_ndr none
 
-# SRAM clock pins on the nearest leaf of the register tree, outside the gated branches
-set leaves {}
-dict for {name net} $tap_nets {
-  if {$name eq "ring"} { continue }
-  foreach pair [clock_nets_below $net] {
-    lassign $pair leaf gated
-    if {$gated} { continue }
-    foreach iterm [$leaf getITerms] {
-      if {[$iterm isInputSignal] && [is_register [[[$iterm getInst] getMaster] getName]]} {
-        lappend leaves $leaf
-        break
-      }
-    }
-  }
-}
-if {[llength $leaves] == 0} { fail "the register tree has no leaf nets" }
+# SRAM clock pins on the register tree
+# Each SRAM clock pin gets a branch of its own from the driver net of the nearest tap (above the
+# tap buffer and its delay cells, which would otherwise count twice): a buffer at the tap, the wire
+# to the SRAM, and a strong buffer beside the SRAM's clock pin (25 fF). That lands it
+# early; the levelling below brings it to the registers' arrival with delay cells at the tap.
+# (Hung one level above the nearest leaf, the far north banks came 48 ps after the registers' mean;
+# with the delay cells beside the SRAM, legalization spread them along the channel and the branch
+# overshot by 100 ps; driven from the tap alone, the SRAM pin's edge took 177 ps.)
 set sram_report {}
 set sram_buffers 0
+set sram_branches {}
 foreach iterm $sram_clock_pins {
   lassign [iterm_centre $iterm] x y
   set best ""
-  foreach leaf $leaves {
-    foreach driver [$leaf getITerms] {
-      if {![$driver isOutputSignal]} { continue }
-      lassign [inst_centre [$driver getInst]] dx dy
-      set distance [expr {abs($dx - $x) + abs($dy - $y)}]
-      if {$best eq "" || $distance < $best_distance} {
-        set best $leaf
-        set best_distance $distance
-      }
+  foreach tap $taps {
+    set distance [expr {abs([lindex $tap 1] - $x)}]
+    if {$best eq "" || $distance < $best_distance} {
+      set best [lindex $tap 0]
+      set best_distance $distance
     }
   }
-  # A buffer of its own beside the SRAM, on the net above the leaf, keeps the leaf's load and
-  # lands the SRAM's edge level with the leaf's registers.
-  foreach driver [$best getITerms] {
-    if {[$driver isOutputSignal]} { set parent [[[$driver getInst] findITerm A] getNet] }
-  }
-  set buffer [trunk_buffer clock_sram_[incr sram_buffers] $clock_sram_cell $x $y $parent]
-  $iterm connect [[$buffer findITerm Y] getNet]
-  lappend sram_report [list [[$iterm getInst] getName] [$best getName] [format %.1f $best_distance]]
+  set tap_x [lindex [lsearch -inline -index 0 $taps $best] 1]
+  set buffer [trunk_buffer clock_sram_[incr sram_buffers] $clock_sram_cell $tap_x $trunk_y [dict get $driver_nets $best]]
+  set pin_buffer [trunk_buffer clock_sram_${sram_buffers}_pin $clock_sram_pin_cell $x $y [[$buffer findITerm Y] getNet]]
+  $iterm connect [[$pin_buffer findITerm Y] getNet]
+  lappend sram_branches [list [$buffer findITerm A] [list $iterm]]
+  lappend sram_report [list [[$iterm getInst] getName] [[dict get $driver_nets $best] getName] [format %.1f [expr {abs([lindex [lsearch -inline -index 0 $taps $best] 1] - $x) + abs($trunk_y - $y)}]]]
 }
 
 # Branches levelled
@@ -269,10 +253,12 @@ proc clock_branches {tap_nets gate_nets names} {
 }
 set core_names [lsearch -all -inline -not -exact [dict keys $tap_nets] ring]
 set level_report {}
+set core_target ""
+set ring_target ""
 for {set round 1} {$round <= $clock_level_rounds} {incr round} {
   estimate_parasitics -placement
-  lassign [level_branches [clock_branches $tap_nets $gate_nets $core_names] slow $clock_delay_cell $clock_delay_step] core_target core_added
-  lassign [level_branches [clock_branches $tap_nets $gate_nets ring] slow $clock_delay_cell $clock_delay_step] ring_target ring_added
+  lassign [level_branches [concat [clock_branches $tap_nets $gate_nets $core_names] $sram_branches] slow $clock_delay_cell $clock_delay_step $core_target] core_target core_added
+  lassign [level_branches [clock_branches $tap_nets $gate_nets ring] slow $clock_delay_cell $clock_delay_step $ring_target] ring_target ring_added
   lappend level_report [list $round [format %.1f $core_target] $core_added [format %.1f $ring_target] $ring_added]
   puts "Levelling round $round: core_clk $core_target ps, $core_added buffers; ring_clk $ring_target ps, $ring_added buffers"
   detailed_placement
@@ -299,7 +285,11 @@ puts $stream "# level round core_target_ps core_buffers ring_target_ps ring_buff
 foreach round $level_report {
   puts $stream "level [join $round { }]"
 }
-puts $stream "# sram instance leaf_net distance_um"
+puts $stream "# copy gate copies registers"
+foreach gate $clone_report {
+  puts $stream "copy [join $gate { }]"
+}
+puts $stream "# sram instance driver_net distance_um"
 foreach sram $sram_report {
   puts $stream "sram [join $sram { }]"
 }

@@ -57,7 +57,8 @@ set setup_repair 1
 # Clock tree
 set clock_corners {slow fast}
 set clock_trunk_cell BUFx16f_ASAP7_75t_L
-set clock_tree_cells {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L}
+set clock_root_cell BUFx24_ASAP7_75t_L
+set clock_tree_cells {BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L}
 set clock_trunk_layers M6-M7
 set clock_wire_layer M5
 set clock_max_skew 40
@@ -67,8 +68,9 @@ set hold_margin 15
 set clock_delay_cell BUFx2_ASAP7_75t_L
 set clock_delay_step 20
 set clock_level_rounds 4
-set clock_gates_per_buffer 12
-set clock_sram_cell BUFx4_ASAP7_75t_L
+set clock_sram_cell BUFx12f_ASAP7_75t_L
+set clock_sram_pin_cell BUFx12f_ASAP7_75t_L
+set clock_gate_fanout 64
 
 # Routing
 set filler_cells {FILLER_ASAP7_75t_* FILLERxp5_ASAP7_75t_*}

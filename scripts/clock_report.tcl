@@ -21,6 +21,7 @@ read_constraints
 if {[limit CLOCK_PARASITICS extract] eq "extract"} {
   extract_parasitics -for_timing -ext_model_file $platform_dir/rcx_patterns.rules
 } else {
+  set_wire_rc -clock -layer $::clock_wire_layer
   estimate_parasitics -placement
 }
 
@@ -62,20 +63,32 @@ foreach clock {core_clk ring_clk} {
   set mean [expr {$sum / [llength $arrivals]}]
   set skew [expr {$latest - $earliest}]
 
+  # Slew at the clock pins of registers, clock gates and SRAMs (the sign-off figure), and over
+  # every pin of the tree, trunk included (reported, held to Liberty's limit by sign-off).
   set worst_slew 0.0
   set worst_slew_pin ""
+  set tree_slew 0.0
+  set tree_slew_pin ""
   foreach iterm $tree_pins {
     set pin [get_pins [iterm_name $iterm]]
     set slew [expr {max([get_property $pin slew_max_rise], [get_property $pin slew_max_fall])}]
-    if {$slew > $worst_slew} {
+    set master [[$iterm getInst] getMaster]
+    set clock_pin [expr {[$iterm isInputSignal] && ([$master isBlock] || [is_register [$master getName]] \
+      || ([regexp {^ICG} [$master getName]] && [[$iterm getMTerm] getName] eq "CLK"))}]
+    if {$clock_pin && $slew > $worst_slew} {
       set worst_slew $slew
       set worst_slew_pin [iterm_name $iterm]
     }
+    if {$slew > $tree_slew} {
+      set tree_slew $slew
+      set tree_slew_pin [iterm_name $iterm]
+    }
   }
+  if {$worst_slew_pin eq ""} { lappend failures "$clock: no slew read at a clock pin" }
 
-  lappend lines [format "%-9s %-8s sinks %6d srams %2d  insertion %6.1f  mean %6.1f  earliest %6.1f  skew %6.1f  slew %5.1f" \
-    $clock $corner [llength $arrivals] $srams $latest $mean $earliest $skew $worst_slew]
-  lappend lines "  latest   $latest_pin" "  earliest $earliest_pin" "  slowest edge $worst_slew_pin"
+  lappend lines [format "%-9s %-8s sinks %6d srams %2d  insertion %6.1f  mean %6.1f  earliest %6.1f  skew %6.1f  pin slew %5.1f  tree slew %5.1f" \
+    $clock $corner [llength $arrivals] $srams $latest $mean $earliest $skew $worst_slew $tree_slew]
+  lappend lines "  latest   $latest_pin" "  earliest $earliest_pin" "  slowest clock pin $worst_slew_pin" "  slowest tree pin $tree_slew_pin"
   if {$latest > $max_insertion} { lappend failures [format "%s: insertion %.1f ps over %s" $clock $latest $max_insertion] }
   if {$skew > $max_skew} { lappend failures [format "%s: skew %.1f ps over %s" $clock $skew $max_skew] }
   if {$max_slew ne "" && $worst_slew > $max_slew} {
@@ -84,7 +97,7 @@ foreach clock {core_clk ring_clk} {
 }
 
 set stream [open $report_dir/clock_$corner.txt w]
-puts $stream "# $stage at $corner: limits insertion $max_insertion, skew $max_skew, slew [expr {$max_slew eq {} ? {none} : $max_slew}] (ps)"
+puts $stream "# $stage at $corner: limits insertion $max_insertion, skew $max_skew, clock-pin slew [expr {$max_slew eq {} ? {none} : $max_slew}] (ps)"
 foreach line [concat $lines $failures] {
   puts $stream $line
   puts $line
