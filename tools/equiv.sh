@@ -26,6 +26,8 @@ end = text.index(";")
 head = re.sub(r",\s*scan_out\b", "", text[:end], count=1)
 text = head + text[end:]
 text = re.sub(r"^(\s*)output(\s*\[15:0\])?\s+scan_out;", r"\1wire\2 scan_out;", text, count=1, flags=re.M)
+# Fill and tap cells have no logic and no pins; the final netlist lists them by the hundred thousand.
+text = re.sub(r"^\s*(FILLER|FILLERxp5|TAPCELL)_ASAP7_75t_\w+\s+\S+\s*\(\);\n", "", text, flags=re.M)
 open(sys.argv[2], "w").write(text)
 PY
 

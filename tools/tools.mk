@@ -1,6 +1,7 @@
 # Tool command lines: synthesis (gatesyn), layout (laypnr), simulation (poppy), equivalence (eqcheck)
 
-THREADS ?= 4
+# Results depend on the thread count: every run of the flow uses the same.
+THREADS ?= 8
 
 GATESYN ?= gatesyn
 LAYPNR ?= laypnr
