@@ -24,13 +24,13 @@ foreach inst [macro_insts] {
   lappend sram_clock_pins $iterm
 }
 
-# Clock gates to LVT
+# Clock gates to the tree's Vt
 # The gates come from synthesis as the RVT cell that the RTL names, which takes over 300 ps from
-# CLK to GCLK at the slow corner. The LVT cell of the same drive has the same footprint.
+# CLK to GCLK at the slow corner. The cell of the same drive in another Vt has the same footprint.
 foreach inst [$block getInsts] {
   set master [[$inst getMaster] getName]
   if {[regexp {^(ICG.*)_ASAP7_75t_R$} $master -> base]} {
-    $inst swapMaster [[ord::get_db] findMaster ${base}_ASAP7_75t_L]
+    $inst swapMaster [[ord::get_db] findMaster ${base}_ASAP7_75t_$clock_gate_vt]
   }
 }
 

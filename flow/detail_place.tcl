@@ -7,6 +7,11 @@ read_stage 3_2_stitch
 set_routing_layers -signal $signal_layers -clock $clock_layers
 estimate_parasitics -placement
 buffer_ports -inputs -outputs
+# Every signal port keeps its buffer: setup repair had removed the one on qreq_valid, and the
+# sign-off command fails a port that meets logic with no buffer.
+set port_buffers [port_buffer_insts]
+puts "Port buffers kept: [llength $port_buffers]"
+set_dont_touch [get_cells $port_buffers]
 repair_design
 if {$setup_repair} {
   repair_timing -setup

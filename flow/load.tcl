@@ -223,3 +223,22 @@ proc check_slack {name} {
   }
   fail [format "%s: setup %.1f ps, hold %.1f ps" $name $setup $hold]
 }
+
+# The buffers that buffer_ports put between each signal port and the logic: the one cell on an input
+# port's net, and the driver of an output port's net
+proc port_buffer_insts {} {
+  set names {}
+  foreach bterm [[ord::get_db_block] getBTerms] {
+    if {[$bterm getSigType] ne "SIGNAL"} { continue }
+    set net [$bterm getNet]
+    if {$net eq "NULL"} { continue }
+    if {[$net getSigType] ne "SIGNAL"} { continue }
+    set iterms [$net getITerms]
+    if {[llength $iterms] == 0} { continue }
+    foreach iterm $iterms {
+      set inst [$iterm getInst]
+      if {[regexp {^BUF} [[$inst getMaster] getName]]} { lappend names [$inst getName] }
+    }
+  }
+  return [lsort -unique $names]
+}

@@ -54,11 +54,13 @@ set async_ports {core_rst_n ring_rst_n}
 set place_density 0.62
 set setup_repair 1
 
-# Clock tree
+# Clock tree: SLVT buffers and gates, for insertion (LVT gave 378 to 390 ps at SS against the
+# 380 ps cap); the delay cells that level the branches stay LVT
+set clock_gate_vt SL
 set clock_corners {slow fast}
-set clock_trunk_cell BUFx16f_ASAP7_75t_L
-set clock_root_cell BUFx24_ASAP7_75t_L
-set clock_tree_cells {BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L}
+set clock_trunk_cell BUFx16f_ASAP7_75t_SL
+set clock_root_cell BUFx24_ASAP7_75t_SL
+set clock_tree_cells {BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL}
 set clock_trunk_layers M6-M7
 set clock_wire_layer M5
 set clock_max_skew 40
@@ -68,8 +70,8 @@ set hold_margin 15
 set clock_delay_cell BUFx2_ASAP7_75t_L
 set clock_delay_step 20
 set clock_level_rounds 4
-set clock_sram_cell BUFx12f_ASAP7_75t_L
-set clock_sram_pin_cell BUFx12f_ASAP7_75t_L
+set clock_sram_cell BUFx12f_ASAP7_75t_SL
+set clock_sram_pin_cell BUFx12f_ASAP7_75t_SL
 set clock_gate_fanout 64
 
 # Routing
