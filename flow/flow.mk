@@ -25,18 +25,19 @@ export FLOW_NETLIST := $(NETLIST)
 export FLOW_TOP := $(TOP)
 export FLOW_MODE := layout
 
-.PHONY: synth floorplan place cts route final clock-report clock-report-test utilization slvt flow flow-ci summary picture early equiv check-floorplan check-floorplan-test clean-flow FORCE
+.PHONY: utilization-test slvt-test feed-points synth floorplan place cts route final clock-report clock-report-test utilization slvt flow flow-ci summary picture early equiv check-floorplan check-floorplan-test clean-flow FORCE
 
 synth: $(NETLIST)
 floorplan: $(FLOW_BUILD)/2_5_pdn.odb
 place: $(FLOW_BUILD)/3_3_place.odb
 cts: $(FLOW_BUILD)/4_1_cts.odb
 route: $(FLOW_BUILD)/5_2_route.odb
-final: $(FLOW_BUILD)/6_final.odb clock-report utilization slvt
+final: $(FLOW_BUILD)/6_final.odb
 flow: place picture check-floorplan summary
 
-# What a landing must pass: the placed layout, its floorplan check, the early sign-off and equivalence
-flow-ci: flow early equiv
+# What a landing must pass: the placed layout and its floorplan check, the early sign-off, the
+# routed, filled layout with GDS and its own checks, and equivalence of the final netlist
+flow-ci: flow early final equiv
 
 summary:
 	@$(PYTHON) flow/summary.py $(FLOW_BUILD)/reports
@@ -102,6 +103,15 @@ utilization: $(FLOW_BUILD)/6_final.odb
 slvt: $(FLOW_BUILD)/6_final.odb
 	$(PYTHON) scripts/slvt_share.py --def $(FLOW_BUILD)/6_final.def --max $(SLVT_MAX)
 
+# Each must fail on a limit that the layout cannot meet
+utilization-test: $(FLOW_BUILD)/6_final.odb
+	@if $(PYTHON) scripts/utilization.py --def $(FLOW_BUILD)/6_final.def --settings flow/settings.tcl --max 10; \
+	then echo "utilization passed a 10% limit"; exit 1; else echo "utilization rejects a 10% limit"; fi
+
+slvt-test: $(FLOW_BUILD)/6_final.odb
+	@if $(PYTHON) scripts/slvt_share.py --def $(FLOW_BUILD)/6_final.def --max 0.01; \
+	then echo "SLVT share passed a 0.01% limit"; exit 1; else echo "SLVT share rejects a 0.01% limit"; fi
+
 # Picture of the placed block
 picture: $(FLOW_BUILD)/anglesite_cabac.png
 $(FLOW_BUILD)/anglesite_cabac.png: $(FLOW_BUILD)/3_3_place.odb flow/picture.py
@@ -109,11 +119,20 @@ $(FLOW_BUILD)/anglesite_cabac.png: $(FLOW_BUILD)/3_3_place.odb flow/picture.py
 
 # Early sign-off on the placed DEF
 early: $(FLOW_BUILD)/3_3_place.odb
-	signoff run signoff/$(TOP).toml --early $(FLOW_BUILD)/3_3_place.def
+	signoff run signoff/$(TOP).toml --early $(FLOW_BUILD)/3_3_place.def --out $(FLOW_BUILD)/signoff_early
 
-# Equivalence of the placed, scan-stitched netlist with the RTL
-equiv: $(FLOW_BUILD)/3_3_place.odb
-	$(call equivalence,$(FLOW_BUILD)/3_3_place.v,$(SYNTH_DIR)/sources.f,$(TOP),$(FLOW_BUILD)/equiv,$(SYNTH_DIR)/stages)
+# Equivalence of the final (routed, filled, scan-stitched) netlist with the RTL
+equiv: $(FLOW_BUILD)/6_final.odb
+	$(call equivalence,$(FLOW_BUILD)/6_final.v,$(SYNTH_DIR)/sources.f,$(TOP),$(FLOW_BUILD)/equiv,$(SYNTH_DIR)/stages)
+
+# IR-drop feed points where the top's M8 straps cross the block's M7 straps. The top's grid is
+# assumed to put each net's M8 straps every 21.6 um, VDD at 5.4 um and VSS at 16.2 um from the
+# south edge (integration notes).
+FEED_PITCH ?= 21.6
+FEED_OFFSETS ?= --offset VDD=5.4 --offset VSS=16.2
+feed-points: $(FLOW_BUILD)/6_final.odb
+	$(PYTHON) scripts/feed_points.py --def $(FLOW_BUILD)/6_final.def --pitch $(FEED_PITCH) $(FEED_OFFSETS) \
+	  --output signoff/feed_points.toml
 
 # Floorplan and scan targets on the placed DEF
 check-floorplan: $(FLOW_BUILD)/3_3_place.odb

@@ -1,5 +1,5 @@
 # Anglesite-CABAC, tall revision
-include = "signoff/anglesite_cabac.limits.toml"
+include = ["signoff/anglesite_cabac.limits.toml", "signoff/feed_points.toml"]
 design = "design.json"
 patience = 3
 
@@ -168,3 +168,14 @@ scheme = "qualified"
 from = ["u_reg_file.acc_rdata", "u_reg_file.acc_status"]
 to = ["u_ring_node.response_data", "u_ring_node.response_status"]
 reason = "held by the register file while the acknowledge is high; captured by the ring node through a clock gate enabled by the synchronized acknowledge"
+
+# Power on the workload run; each SRAM counts 2.5 mW at full activity, which
+# its Liberty clock energy already gives (see the power record in runs/).
+# Feed points for the IR check are in signoff/feed_points.toml.
+[power]
+mode = "func"
+
+# Quantizer answer within 10 cycles of its request (specification, quantizer interface)
+[[goal]]
+figure = "bench_qp_latency_cycles"
+max = 10
