@@ -1,0 +1,71 @@
+Integration notes
+=================
+
+What the top needs to place, clock, supply and time Anglesite-CABAC. The
+figures name the run in ``runs/`` that gave them.
+
+Revision
+--------
+
+This is the tall revision. A short revision, 3% lower, follows once the
+proxy encoder takes the south strip (specification, floorplan); its west,
+north and east pins keep their coordinates from the north-west corner.
+
+Outline and pins
+----------------
+
+The die and its pins are those of ``build/flow/6_final.def`` (``make
+final``). West: ``pa_``, ``qreq_``, ``qp_`` and ``se_`` within the upper
+64 um of the logic band. East: ``bs_``. North centre: ``core_clk`` and
+``core_rst_n``. South centre: the ring, ``ring_clk``, ``ring_rst_n``, test
+and scan pins. Signals use M2 to M7; M8 and M9 are the top's.
+
+Clocks
+------
+
+``core_clk`` at 1.1 GHz and ``ring_clk`` at 100 MHz, asynchronous to each
+other. Port budgets count from the mean clock arrival at our registers, so
+the top balances our mean insertion against its neighbours. On the routed
+layout of run 004 (extracted, every register and SRAM clock pin):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Corner
+     - Mean insertion
+     - Latest
+     - Skew
+   * - ``core_clk``
+     - SS / TT / FF
+     - 350.4 / 268.5 / 222.2 ps
+     - 378.3 / 292.0 / 243.5 ps
+     - 55.7 / 46.6 / 42.7 ps
+   * - ``ring_clk``
+     - SS
+     - 123.3 ps
+     - 125.8 ps
+     - 6.0 ps
+
+The SRAMs have typical timing views only, so figures that rest on them are
+estimates.
+
+Supply
+------
+
+The block's supply pins are its M7 straps, VDD and VSS alternating at a
+10.8 um pitch, running north to south over the whole core. The static IR
+check assumes that the top runs M8 straps across them, each net's straps
+every 21.6 um, VDD's centred 5.4 um and VSS's 16.2 um above the south die
+edge, with a via stack at every crossing of straps of the same net; the feed
+points are generated from the final DEF (``make feed-points``,
+``signoff/feed_points.toml``). The limit is 3% static drop per rail, which the
+top shares with its own grid.
+
+Scan
+----
+
+16 chains: 0 to 14 on ``core_clk``, 15 on ``ring_clk``. ``SDFH`` has only an
+inverted output, so data inverts at each flop. ``scan_en`` and ``test_mode``
+are static; the shift mode's SDC holds them at 1. ``scan_out`` is tied low in
+the RTL and driven by the chains in the layout.
