@@ -42,3 +42,6 @@ prove = $(EQCHECK) --config $(1) > $(2) 2>&1
 EQUIV_LIBS = $(foreach vt,LVT SLVT RVT,$(foreach group,SEQ INVBUF SIMPLE AO OA,$(firstword $(wildcard $(ASAP7_LIBS)/asap7sc7p5t_$(group)_$(vt)_SS_nldm_2*.lib*)))) \
   $(SYNTH_MACRO_LIBS)
 equivalence = tools/equiv.sh $(1) $(2) $(3) $(4) $(5) $(THREADS) $(EQUIV_LIBS)
+
+# $(call equivalence_gates,GOLDEN,CANDIDATE,TOP,WORK_DIR): a layout netlist against the synthesized one
+equivalence_gates = tools/equiv_gates.sh $(1) $(2) $(3) $(4) $(THREADS) $(EQUIV_LIBS)
