@@ -25,7 +25,7 @@ export FLOW_NETLIST := $(NETLIST)
 export FLOW_TOP := $(TOP)
 export FLOW_MODE := layout
 
-.PHONY: utilization-test slvt-test feed-points synth floorplan place cts route final clock-report clock-report-test utilization slvt flow flow-ci summary picture early equiv check-floorplan check-floorplan-test clean-flow FORCE
+.PHONY: final-picture utilization-test slvt-test feed-points synth floorplan place cts route final clock-report clock-report-test utilization slvt flow flow-ci summary picture early equiv check-floorplan check-floorplan-test clean-flow FORCE
 
 synth: $(NETLIST)
 floorplan: $(FLOW_BUILD)/2_5_pdn.odb
@@ -117,13 +117,22 @@ picture: $(FLOW_BUILD)/anglesite_cabac.png
 $(FLOW_BUILD)/anglesite_cabac.png: $(FLOW_BUILD)/3_3_place.odb flow/picture.py
 	$(KLAYOUT_PYTHON) flow/picture.py --def $(FLOW_BUILD)/3_3_place.def --image $@
 
+# Picture of the final layout, signal wires left out (doc/images/final.png is this picture)
+final-picture: $(FLOW_BUILD)/anglesite_cabac_final.png
+$(FLOW_BUILD)/anglesite_cabac_final.png: $(FLOW_BUILD)/6_final.odb flow/picture.py
+	$(KLAYOUT_PYTHON) flow/picture.py --def $(FLOW_BUILD)/6_final.def --image $@ --width 1200 --no-routing
+
 # Early sign-off on the placed DEF
 early: $(FLOW_BUILD)/3_3_place.odb
 	signoff run signoff/$(TOP).toml --early $(FLOW_BUILD)/3_3_place.def --out $(FLOW_BUILD)/signoff_early
 
-# Equivalence of the final (routed, filled, scan-stitched) netlist with the RTL
+# Equivalence of the final (routed, filled, scan-stitched) netlist with the RTL, in two proofs: the
+# synthesized netlist against the RTL, then the final netlist against the synthesized one, register
+# by register. (The final netlist against the RTL in one proof, registers free, had no answer after
+# 35 minutes, when it was stopped.)
 equiv: $(FLOW_BUILD)/6_final.odb
-	$(call equivalence,$(FLOW_BUILD)/6_final.v,$(SYNTH_DIR)/sources.f,$(TOP),$(FLOW_BUILD)/equiv,$(SYNTH_DIR)/stages)
+	$(call equivalence,$(NETLIST),$(SYNTH_DIR)/sources.f,$(TOP),$(FLOW_BUILD)/equiv_rtl,$(SYNTH_DIR)/stages)
+	$(call equivalence_gates,$(NETLIST),$(FLOW_BUILD)/6_final.v,$(TOP),$(FLOW_BUILD)/equiv_final)
 
 # IR-drop feed points where the top's M8 straps cross the block's M7 straps. The top's grid is
 # assumed to put each net's M8 straps every 21.6 um, VDD at 5.4 um and VSS at 16.2 um from the

@@ -1,4 +1,4 @@
-"""Picture of a placed layout, drawn by KLayout from its DEF and the kit's LEF views."""
+"""Picture of a placed or routed layout, drawn by KLayout from its DEF and the kit's LEF views."""
 import argparse
 import glob
 import os
@@ -12,6 +12,7 @@ def main():
     parser.add_argument("--def", dest="def_file", required=True)
     parser.add_argument("--image", required=True)
     parser.add_argument("--width", type=int, default=1600)
+    parser.add_argument("--no-routing", action="store_true", help="leave out the signal wires of a routed DEF")
     args = parser.parse_args()
 
     platform = os.path.join(os.environ["FLOW_HOME"], "platforms", "asap7", "lef")
@@ -27,6 +28,8 @@ def main():
     config.produce_placement_blockages = False
     # The supply straps would hide everything else at this scale.
     config.produce_special_routing = False
+    if args.no_routing:
+        config.produce_routing = False
 
     view = lay.LayoutView()
     view.load_layout(args.def_file, options, True)
