@@ -39,7 +39,7 @@ flow: place picture check-floorplan summary
 # routed, filled layout with GDS and its own checks, and equivalence of the final netlist
 flow-ci: flow early final equiv
 
-summary:
+summary: $(FLOW_BUILD)/3_3_place.odb
 	@$(PYTHON) flow/summary.py $(FLOW_BUILD)/reports
 
 # A stage is redone when the content of its inputs changes: each stage depends on a digest
