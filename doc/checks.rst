@@ -3,7 +3,12 @@ Project checks
 
 Sign-off does not trace scan chains, and it does not look for unknown values
 at the ports after reset. We cover both with two checks of our own, which run
-the simulator on the RTL and on netlists from the layout flow. Each run ends
+the simulator on the RTL and on netlists from the layout flow. Four more
+measure targets that the sign-off command does not: clock insertion and skew
+to every flop and SRAM, utilization as the plan defines it, and the SLVT share
+(the last sections below). ``make own-checks`` runs all six on the final
+layout and netlist, and ``make own-checks-test`` shows each of them failing
+on a bad input. Each run ends
 with one line that starts with ``SCAN CHECK`` or ``RESET CHECK`` followed by
 ``PASS`` or ``FAIL``, and exits non-zero on failure. A missing file or tool, a
 simulator error, a time-out or a log line that the script does not recognise
@@ -17,8 +22,9 @@ run writes its files under ``build/checks/``.
      - Input
      - Time
    * - ``make scan-check``
-     - Stitched netlist, ``SCAN_NETLIST`` (default ``build/flow/3_3_place.v``)
-     - about 10 s
+     - Stitched netlist, ``SCAN_NETLIST`` (default ``build/flow/3_3_place.v``;
+       ``build/flow/6_final.v`` in ``make own-checks``)
+     - about 20 s
    * - ``make reset-check``
      - RTL from ``rtl/files.f``, then ``RESET_NETLIST`` (default
        ``build/flow/1_synth.v``)
@@ -69,7 +75,7 @@ A chain passes when all of the following hold:
   the first part, and every later bit equals the input of ``L_i`` cycles
   before, inverted where the chain inverts.
 
-Result on ``build/flow/3_3_place.v`` (5,751 core and 795 ring shift cycles,
+Result on ``build/flow/6_final.v`` of run 005 (5,751 core and 795 ring shift cycles,
 7 s):
 
 .. list-table::
@@ -171,29 +177,12 @@ output fails if it is X or Z in any sampled cycle.
    * - ``ring_out_data``
      - Ring cycles with ``ring_out_valid`` high
 
-The check runs twice, on the RTL and on the synthesized netlist with the
-kit's cell models. Both runs currently fail on ``bs_last``:
-
-.. list-table::
-   :header-rows: 1
-
-   * - Run
-     - Control outputs known
-     - ``bs_last``
-   * - RTL
-     - All, every cycle
-     - Unknown in all 500 cycles
-   * - ``build/flow/1_synth.v``
-     - All, every cycle
-     - Unknown in all 500 cycles
-   * - ``build/flow/3_3_place.v`` (scan inputs at 0)
-     - All, every cycle
-     - Unknown in all 500 cycles
-
-``bs_last`` comes straight from the ``last`` field of ``port_beat`` in
-``bs_arbiter``, and that register has no reset. The check stays red until
-that field is given a reset, or until ``bs_last`` is treated like the other
-beat fields and checked only while ``bs_valid`` is high.
+The check runs twice, on the RTL and on a netlist with the kit's cell models:
+the synthesized one by default, the final one (``RESET_NETLIST``) in ``make
+own-checks``. Result of run 005: every control output known in every sampled
+cycle, on the RTL and on ``build/flow/6_final.v`` (3 s each). ``bs_last``
+failed here until ``port_beat.last`` in ``bs_arbiter`` got its reset
+(commit ``63a6a4d``).
 
 Fault injection
 ~~~~~~~~~~~~~~~
@@ -218,3 +207,79 @@ Not covered
   are never actually checked.
 * Four-state RTL simulation can hide an unknown value behind an ``if`` or a
   ``case``. The netlist run is there to catch that.
+
+Clock insertion, skew and slew
+------------------------------
+
+``make clock-report`` runs ``scripts/clock_report.tcl`` on the extracted
+final layout once per corner (SS, TT, FF), in a session with that corner
+alone. It follows each clock from its port through buffers and clock gates
+and reads the arrival of the rising edge, midway between early and late, at
+every register clock pin and every SRAM clock pin. Insertion is the latest
+arrival, skew the latest less the earliest. It also reads the slew at the
+clock pins of registers, clock gates and SRAMs, which is the sign-off
+command's clock slew, and the worst slew on any pin of the tree. Limits:
+380 ps of insertion and 60 ps of skew at every corner, 60 ps of clock-pin
+slew at TT. A pin with no arrival, a clock with no sinks or a missing slew
+fails. ``make clock-report-test`` passes only if the report rejects a 1 ps
+skew limit.
+
+Result of run 005 (``core_clk``, 28,428 register and 33 SRAM clock pins;
+``ring_clk``, 241 register pins), ps:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Corner
+     - Insertion
+     - Mean
+     - Skew
+     - Clock-pin slew
+     - Worst slew in the tree
+   * - ``core_clk``
+     - SS
+     - 330.9
+     - 303.5
+     - 53.0
+     - 35.0
+     - 86.5
+   * - ``core_clk``
+     - TT
+     - 262.7
+     - 238.9
+     - 46.7
+     - 27.7
+     - 87.3
+   * - ``core_clk``
+     - FF
+     - 228.0
+     - 204.6
+     - 46.2
+     - 24.8
+     - 91.6
+   * - ``ring_clk``
+     - SS / TT / FF
+     - 111.9 / 81.8 / 65.9
+     -
+     - 14.1 / 10.8 / 9.1
+     - 28.2 / 21.6 / 19.0
+     - 47.5 / 32.8 / 25.6
+
+The worst slew in the tree is on the trunk's run down the centre channel,
+where no repeater stands; it is within Liberty's limit (320 ps), which the
+sign-off command's electrical check holds.
+
+Utilization and SLVT share
+--------------------------
+
+``make utilization`` (``scripts/utilization.py``) reads the final DEF and the
+kit's LEF views and divides the standard-cell area (taps, clock and repair
+buffers in; fill and decap out) by the core area less the SRAM footprints
+grown by their halos. It fails above 80%, a ceiling for routability: the
+specification sets the starting figure (60%), not a final one. ``make slvt``
+(``scripts/slvt_share.py``) counts SLVT cells among all standard cells, fill
+left out, and fails above 35%. ``make utilization-test`` and ``make
+slvt-test`` pass only if the scripts reject limits of 10% and 0.01%.
+
+Run 005: utilization 72.1%, SLVT share 2.3% (the clock tree is SLVT).
