@@ -205,6 +205,54 @@ it. Test names are bench runs (``+test=NAME``); runs are recorded in
        replace the request in place
      - ``ring`` with a saturated ring
 
+Runs on the tall layout
+-----------------------
+
+The findings that the routed tall layout can show, with what its runs gave
+(run 005 unless named; records in ``runs/``).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 66
+
+   * - #
+     - Finding
+     - Result
+   * - 1
+     - Channel fit
+     - Global route on M2 to M7 with no overflow and no gcell edge short of
+       tracks; detailed routing with 0 router markers. The floorplan check
+       passes on the placed layout (north pin channels 7.6 um, south 5.6 to
+       9.9 um, clock channel 6.0 um). Run 003, with more hold buffers, had
+       a warning that 6% of the die asked for more than detailed routing can
+       fill, up to 135% in the ring channel; it still routed clean.
+   * - 2
+     - Clock gating granularity
+     - 165 coarse gates, listed with their taps in
+       ``reports/clock_taps.txt``. The 145 gates over 64 registers are
+       copied by place (255 copies, 420 gate cells in all) so that no gated
+       tree is deeper than two levels. The
+       own clock script, every flop and SRAM pin: insertion 330.9 / 262.7 /
+       228.0 ps and skew 53.0 / 46.7 / 46.2 ps at SS / TT / FF. Before the
+       copies (run 003) the deepest gated tree set the insertion at 420 ps.
+   * - 4
+     - Reset behind closed gates
+     - The sign-off gate simulation runs the bench on the final netlist from
+       three random starts and from all ones; the four-state reset check
+       on ``6_final.v`` finds every control output known after reset.
+   * - 11
+     - SRAM power for IR
+     - Each SRAM reads 3.09 mW on the workload from its Liberty clock-pin
+       energy alone, above the 2.5 mW to count, so ``macro_mw`` adds
+       nothing; static drop 1.07% per rail at 125.0 mW, with feed points
+       where the top's M8 straps cross ours (sign-off ``power`` and ``ir``)
+   * - 13
+     - Port registers at the mean arrival
+     - Sign-off ``clocks`` passes at every corner and mode: port registers
+       within 21.5 ps of the mean arrival (limit 30 ps); the skew over all
+       registers is 46.0 ps in the sign-off figure, 53.0 ps at SS over
+       registers and SRAM pins in the own clock report
+
 Not changed
 -----------
 

@@ -26,7 +26,8 @@ Clocks
 ``core_clk`` at 1.1 GHz and ``ring_clk`` at 100 MHz, asynchronous to each
 other. Port budgets count from the mean clock arrival at our registers, so
 the top balances our mean insertion against its neighbours. On the routed
-layout of run 004 (extracted, every register and SRAM clock pin):
+layout of run 005 (extracted, every register and SRAM clock pin, the own
+clock report):
 
 .. list-table::
    :header-rows: 1
@@ -38,14 +39,18 @@ layout of run 004 (extracted, every register and SRAM clock pin):
      - Skew
    * - ``core_clk``
      - SS / TT / FF
-     - 350.4 / 268.5 / 222.2 ps
-     - 378.3 / 292.0 / 243.5 ps
-     - 55.7 / 46.6 / 42.7 ps
+     - 303.5 / 238.9 / 204.6 ps
+     - 330.9 / 262.7 / 228.0 ps
+     - 53.0 / 46.7 / 46.2 ps
    * - ``ring_clk``
-     - SS
-     - 123.3 ps
-     - 125.8 ps
-     - 6.0 ps
+     - SS / TT / FF
+     - 101.5 / 74.3 / 59.9 ps
+     - 111.9 / 81.8 / 65.9 ps
+     - 14.1 / 10.8 / 9.1 ps
+
+The sign-off command's mean arrival at the registers, which the port budgets
+count from: ``core_clk`` 309.4 / 244.7 / 210.3 ps and ``ring_clk`` 102.2 /
+74.8 / 60.4 ps at SS / TT / FF; port registers lie within 21.5 ps of it.
 
 The SRAMs have typical timing views only, so figures that rest on them are
 estimates.
@@ -60,7 +65,9 @@ every 21.6 um, VDD's centred 5.4 um and VSS's 16.2 um above the south die
 edge, with a via stack at every crossing of straps of the same net; the feed
 points are generated from the final DEF (``make feed-points``,
 ``signoff/feed_points.toml``). The limit is 3% static drop per rail, which the
-top shares with its own grid.
+top shares with its own grid; run 005 read 1.07% on each rail at 125.0 mW
+(typical corner, workload run; an estimate, since the SRAMs have typical
+views only).
 
 Scan
 ----

@@ -1,9 +1,10 @@
 Runs
 ====
 
-One row for each run that decided something. WNS, TNS and hold are at the
-slow corner in mode ``func`` from the flow's own timing (ideal clocks before
-the tree), in ps. Utilization is standard-cell area over the core less the
+One row for each run that decided something. WNS, TNS and hold are in ps,
+from the flow's own timing in mode ``func``: at the slow corner with ideal
+clocks before the tree, and over the slow and fast corners together, with
+propagated clocks, from the tree on. Utilization is standard-cell area over the core less the
 SRAM footprints and halos. Records of the runs are the ``.rst`` files beside
 this one.
 
@@ -40,3 +41,33 @@ this one.
      - not routed
      - not routed
      - 60.6%
+   * - 003 first routed layout
+     - ``9ecddb3``
+     - GDS; sign-off stopped after 70 minutes
+     - 173,478
+     - +1.2
+     - 0
+     - +5.6
+     - 0
+     - 0 router markers
+     - 76.1%
+   * - 004 clock tree rebuilt (LVT tree)
+     - ``2bb537c``
+     - GDS
+     - 164,731
+     - +26.8
+     - 0
+     - +0.7
+     - 0
+     - 0 router markers
+     - 74.1%
+   * - 005 port buffers kept, SLVT tree; full sign-off
+     - ``2cc2ad2``
+     - GDS, ``signoff run`` in full
+     - 158,430
+     - +27.9
+     - 0
+     - +5.7
+     - 0
+     - 0 router markers
+     - 72.1%
