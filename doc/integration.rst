@@ -11,6 +11,19 @@ This is the tall revision. A short revision, 3% lower, follows once the
 proxy encoder takes the south strip (specification, floorplan); its west,
 north and east pins keep their coordinates from the north-west corner.
 
+Views
+-----
+
+``make views`` writes the hand-off views of the final layout to
+``build/flow/views/``: the GDS, the netlist and DEF, the SDC, a LEF abstract
+(every layer in use blocked over the die), the extracted parasitics (SPEF;
+one set of RC rules serves every corner) and a Liberty timing model for each
+of SS, TT and FF, written one corner a session, since a session with several
+corners loaded gives the fast model the slow corner's clock-to-output. The
+models are written without the SDC's port drivers, which the top supplies.
+They leave out the path exceptions that name ``-through`` or ``-to`` (the
+reset and crossing bounds), so they can be tighter than the block.
+
 Outline and pins
 ----------------
 

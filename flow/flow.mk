@@ -25,7 +25,7 @@ export FLOW_NETLIST := $(NETLIST)
 export FLOW_TOP := $(TOP)
 export FLOW_MODE := layout
 
-.PHONY: final-picture utilization-test slvt-test feed-points synth floorplan place cts route final clock-report clock-report-test utilization slvt flow flow-ci summary picture early equiv check-floorplan check-floorplan-test clean-flow FORCE
+.PHONY: views final-picture utilization-test slvt-test feed-points synth floorplan place cts route final clock-report clock-report-test utilization slvt flow flow-ci summary picture early equiv check-floorplan check-floorplan-test clean-flow FORCE
 
 synth: $(NETLIST)
 floorplan: $(FLOW_BUILD)/2_5_pdn.odb
@@ -133,6 +133,17 @@ early: $(FLOW_BUILD)/3_3_place.odb
 equiv: $(FLOW_BUILD)/6_final.odb
 	$(call equivalence,$(NETLIST),$(SYNTH_DIR)/sources.f,$(TOP),$(FLOW_BUILD)/equiv_rtl,$(SYNTH_DIR)/stages)
 	$(call equivalence_gates,$(NETLIST),$(FLOW_BUILD)/6_final.v,$(TOP),$(FLOW_BUILD)/equiv_final)
+
+# Hand-off views: GDS, netlist and DEF from the final stage, the SDC, a LEF abstract, the extracted
+# parasitics, and a timing model for each corner, written one corner a session
+VIEW_CORNERS := slow typical fast
+views: $(FLOW_BUILD)/6_final.odb
+	@mkdir -p $(LOG_DIR) $(FLOW_BUILD)/views
+	@for corner in $(VIEW_CORNERS); do \
+	  ( export VIEW_CORNER=$$corner; $(call layout,flow/views.tcl,$(LOG_DIR)/views_$$corner.log) ) || exit 1; \
+	done
+	cp $(FLOW_BUILD)/6_final.gds $(FLOW_BUILD)/6_final.v $(FLOW_BUILD)/6_final.def $(FLOW_SDC) $(FLOW_BUILD)/views/
+	@ls $(FLOW_BUILD)/views
 
 # IR-drop feed points where the top's M8 straps cross the block's M7 straps. The top's grid is
 # assumed to put each net's M8 straps every 21.6 um, VDD at 5.4 um and VSS at 16.2 um from the
