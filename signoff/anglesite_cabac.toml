@@ -179,3 +179,14 @@ mode = "func"
 [[goal]]
 figure = "bench_qp_latency_cycles"
 max = 10
+
+# Outline of the tall revision, fixed at RTL freeze (60% utilization at 1.6:1; runs/)
+[[goal]]
+figure = "die_width_um"
+min = 336.311
+max = 336.313
+
+[[goal]]
+figure = "die_height_um"
+min = 211.139
+max = 211.141
