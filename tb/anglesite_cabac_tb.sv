@@ -1244,6 +1244,7 @@ module anglesite_cabac_tb;
     qp_ready_mode = 0;
     run_quantizer(case_override == "" ? "quantizer" : case_override, 1'b1);
     check_third_frame_held();
+    small_budget_frames();
   endtask
 
   // Both activity sets now hold a frame that no slice has coded, so the first
@@ -1261,6 +1262,155 @@ module anglesite_cabac_tb;
       end
     end
     compared++;
+  endtask
+
+  // Offer a record for a bounded time; a record not taken ends the part.
+  task automatic pa_offer(logic [63:0] record, int limit, output bit taken);
+    core_low_phase();
+    pa_valid = 1'b1;
+    pa_data = record;
+    taken = 1'b0;
+    for (int waited = 0; waited < limit; waited++) begin
+      if (pa_ready === 1'b1) begin
+        taken = 1'b1;
+        @(negedge core_clk);
+        break;
+      end
+      @(negedge core_clk);
+    end
+    pa_valid = 1'b0;
+  endtask
+
+  // Two frames of 4x3 macroblocks after a core reset, with B_cap at 62 bits
+  // and WORST_NORES x W x H at 60. Frame 1 goes into the free set while
+  // frame 0 waits to be coded, and every answer follows the rules with
+  // L(B_cap) = 47, whose fraction comes from below a leading one at bit 5.
+  task automatic small_budget_frames();
+    int width = 4;
+    int height = 3;
+    int frame_mbs = width * height;
+    logic [63:0] frame_records [$];
+    longint e_total [2];
+    int with_residual = 0;
+    int without_residual = 0;
+    longint unsigned start;
+    logic [31:0] value;
+    bit taken;
+
+    // Core reset with the held record still offered
+    window_checks = 1'b0;
+    core_low_phase();
+    core_rst_n = 1'b0;
+    core_cycles(8);
+    core_low_phase();
+    pa_valid = 1'b0;
+    core_cycles(44);
+    core_low_phase();
+    core_rst_n = 1'b1;
+    core_cycles(12);
+    window_checks = 1'b1;
+    ring_after_core_reset();
+    shadow_reset();
+
+    reg_write(REG_FRAME_SIZE, {8'd0, 8'd1, 8'(height), 8'(width)});
+    reg_write(REG_FRAME_BYTES, 32'd1032);
+    reg_write(REG_RC_OVERHEAD, 32'd8194);
+    reg_write(REG_RC_WORST, {16'd5, 16'd7});
+
+    // Records of both frames, none coded
+    foreach (e_total[frame]) e_total[frame] = 0;
+    for (int frame = 0; frame < 2; frame++)
+      for (int y = 0; y < height; y++)
+        for (int x = 0; x < width; x++) begin
+          int estimate = 3 + int'(random_below(3));
+          frame_records.push_back(make_record(x, y, estimate, int'(random_below(4096))));
+          e_total[frame] += estimate;
+        end
+    @(posedge core_clk);
+    foreach (frame_records[i]) begin
+      pa_offer(frame_records[i], 200, taken);
+      if (!taken) begin
+        fail($sformatf("small budget: pa_ready stayed low for record %0d of frame %0d, whose set is free",
+                       i % frame_mbs, i / frame_mbs));
+        return;
+      end
+    end
+    compared++;
+    check_third_frame_held();
+
+    // Answers of both frames against the rules
+    answers.delete();
+    answer_offered_at.delete();
+    foreach (frame_records[i]) qreq_send({frame_records[i][47:40], frame_records[i][39:32]});
+    start = cycle;
+    while (answers.size() < 2 * frame_mbs && cycle - start < 20000) core_cycles(8);
+    if (answers.size() != 2 * frame_mbs) begin
+      fail($sformatf("small budget: %0d answers for %0d requests", answers.size(), 2 * frame_mbs));
+      return;
+    end
+    foreach (answers[i]) begin
+      int frame = i / frame_mbs;
+      int k = i % frame_mbs;
+      logic [15:0] want;
+      if (k == 0) begin
+        with_residual = 0;
+        without_residual = 0;
+      end
+      want = rule_answer(int'(frame_records[i][39:32]), int'(frame_records[i][15:0]), e_total[frame], frame_mbs, k,
+                         with_residual, without_residual);
+      if (want[6]) without_residual++;
+      else with_residual++;
+      if (answers[i] != want)
+        fail($sformatf("small budget: answer %0d of frame %0d is %h, the rules give %h", k, frame, answers[i], want));
+      compared++;
+    end
+
+    // Frame 0 coded with plain macroblocks, one word of each band in turn
+    write_context_table("ctx_repeat");
+    clear_streams();
+    compare_bytes = 1'b0;
+    band_clear();
+    for (int band = 0; band < height; band++) begin
+      header_length = 0;
+      header_bits = '0;
+      put_bits(8'h65, 8);
+      put_ue(band * width);
+      put_ue(7);
+      put_ue(0);
+      put_bits(0, 4);
+      put_ue(0);
+      put_bits(0, 2);
+      put_se(0);
+      put_ue(1);
+      band_push(band, word_header(1'b1, header_length, header_bits));
+      band_push(band, word_slice_start(26));
+      for (int x = 0; x < width; x++) push_plain_mb(band, 0);
+      band_push(band, word_slice_end());
+    end
+    while (band_size(0) > 0)
+      for (int band = 0; band < height; band++) se_send(3'(band), band_pop(band), taken);
+
+    // Set 0 is free once frame 0 ends, and the held record of frame 2 goes in.
+    // The set frees when the padding is staged, before its last beat leaves.
+    start = cycle;
+    core_low_phase();
+    while (pa_ready !== 1'b1 && cycle - start < 200000) @(negedge core_clk);
+    if (pa_ready !== 1'b1) begin
+      fail("small budget: the first record of frame 2 was never taken although frame 0 was coded");
+      return;
+    end
+    @(negedge core_clk);
+    pa_valid = 1'b0;
+    if (frames_ended[height - 1] > 0 && cycle > frame_end_cycle[height - 1][0] + 200)
+      fail($sformatf("small budget: the first record of frame 2 went in %0d cycles after frame 0's last beat",
+                     cycle - frame_end_cycle[height - 1][0]));
+    compared++;
+    core_cycles(300);
+    reg_read(REG_FRAMES, value);
+    if (value[15:0] != 16'd1 || value[31:16] != 16'd2)
+      fail($sformatf("small budget: FRAMES is %h, one frame coded and two analysed expected", value));
+    compared++;
+    check_status_clean("small budget");
   endtask
 
   // The answers again from the rules of rate control, for a frame in which no
@@ -2290,6 +2440,109 @@ module anglesite_cabac_tb;
     if (busy_mbs == 0) fail("frame cap: no macroblock was allowed residual");
     if (overrun_expected) fail("frame cap: the frame overran FRAME_BYTES");
     check_status_clean("frame cap");
+    count_retires_oldest();
+  endtask
+
+  task automatic core_reset_between_parts();
+    window_checks = 1'b0;
+    core_low_phase();
+    pulse_resets(1'b1, 1'b0, 40.0);
+    core_cycles(12);
+    window_checks = 1'b1;
+    ring_after_core_reset();
+    shadow_reset();
+  endtask
+
+  // A count retires its band's oldest answers. Band 0 takes 50 answers before
+  // any of its macroblocks is coded, and the budget lets the first 46 have
+  // residual. Its first count, after 16 macroblocks, then leaves
+  // 16 x WORST_MB - counted of room, which holds exactly 15 more residual
+  // answers for any count from 33 to WORST_MB + 30 bits.
+  task automatic count_retires_oldest();
+    int width = 60;
+    int height = 3;
+    int frame_mbs = width * height;
+    int worst_mb = 60000;
+    int worst_nores = 2;
+    int first_answers = 50;
+    int first_residual = 46;
+    longint b_cap = longint'(worst_nores) * frame_mbs + longint'(first_residual) * (worst_mb - worst_nores);
+    longint frame_bytes = (b_cap + 7) / 8;
+    longint start;
+    int residual = 0;
+    bit taken;
+
+    core_reset_between_parts();
+    write_context_table("ctx_repeat");
+    clear_streams();
+    compare_bytes = 1'b0;
+    reg_write(REG_FRAME_SIZE, {8'd0, 8'd1, 8'(height), 8'(width)});
+    reg_write(REG_FRAME_BYTES, 32'(frame_bytes));
+    reg_write(REG_RC_OVERHEAD, 32'(8 * frame_bytes - b_cap));
+    reg_write(REG_RC_WORST, {16'(worst_nores), 16'(worst_mb)});
+    @(posedge core_clk);
+    for (int y = 0; y < height; y++)
+      for (int x = 0; x < width; x++) pa_send(make_record(x, y, 100, int'(random_below(4096))));
+
+    // Answers of band 0 ahead of its coding
+    answers.delete();
+    answer_offered_at.delete();
+    for (int x = 0; x < first_answers; x++) qreq_send({8'd0, 8'(x)});
+    start = cycle;
+    while (answers.size() < first_answers && cycle - start < 20000) core_cycles(8);
+    if (answers.size() != first_answers) begin
+      fail($sformatf("count retire: %0d answers for %0d requests", answers.size(), first_answers));
+      return;
+    end
+    foreach (answers[i])
+      if (answers[i][6] != (i >= first_residual))
+        fail($sformatf("count retire: answer %0d is %h, no_residual should be %0d", i, answers[i],
+                       i >= first_residual));
+    compared++;
+
+    // Seventeen plain macroblocks of band 0; the seventeenth ends the sixteenth
+    header_length = 0;
+    header_bits = '0;
+    put_bits(8'h65, 8);
+    put_ue(0);
+    put_ue(7);
+    put_ue(0);
+    put_bits(0, 4);
+    put_ue(0);
+    put_bits(0, 2);
+    put_se(0);
+    put_ue(1);
+    se_send(3'd0, word_header(1'b1, header_length, header_bits), taken);
+    se_send(3'd0, word_slice_start(26), taken);
+    for (int mb = 0; mb < 17; mb++) begin
+      logic [255:0] empty_dc = '0;
+      empty_dc[255:252] = KIND_RESIDUAL;
+      se_send(3'd0, word_mb(3, 0, 6'd0, 0, 64'd0), taken);
+      se_send(3'd0, empty_dc, taken);
+    end
+    core_cycles(3000);
+
+    // Room after the count
+    for (int x = first_answers; x < width; x++) qreq_send({8'd0, 8'(x)});
+    for (int x = 0; x < 10; x++) qreq_send({8'd1, 8'(x)});
+    start = cycle;
+    while (answers.size() < first_answers + 20 && cycle - start < 20000) core_cycles(8);
+    if (answers.size() != first_answers + 20) begin
+      fail($sformatf("count retire: %0d answers for %0d requests", answers.size(), first_answers + 20));
+      return;
+    end
+    for (int i = first_answers; i < first_answers + 20; i++) begin
+      if (!answers[i][6] && residual != i - first_answers)
+        fail($sformatf("count retire: answer %0d has residual after one without", i));
+      if (!answers[i][6]) residual++;
+    end
+    if (residual != 15)
+      fail($sformatf("count retire: %0d answers with residual after band 0's first count, the rules give 15", residual));
+    compared++;
+
+    // The frame stays open; a reset closes it
+    core_reset_between_parts();
+    reg_expect(REG_STATUS, 32'd0, 32'h001F_001F, "STATUS after the closing reset");
   endtask
 
   // --------------------------------------------------------------------------
