@@ -1,0 +1,18 @@
+name,figure,value
+anglesite_cabac,bench_cycles,41053
+anglesite_cabac,bench_gbin_per_s,2.037
+anglesite_cabac,bench_peak_gbin_per_s,3.129
+anglesite_cabac,bench_qp_latency_cycles,7
+anglesite_cabac,cell_area_um2,21749
+anglesite_cabac,core_area_um2,69831.1
+anglesite_cabac,die_area_um2,71008.9
+anglesite_cabac,excepted_endpoints,520
+anglesite_cabac,exceptions,12
+anglesite_cabac,hold_slack_ns,0.002158
+anglesite_cabac,max_delays_ns,0.909
+anglesite_cabac,period_ns,0.909
+anglesite_cabac,power_mw,124.955
+anglesite_cabac,setup_slack_ns,0.03195
+anglesite_cabac,synth_cells,104055
+anglesite_cabac,timed_endpoints,185235
+anglesite_cabac,wire_length_um,1.12505e+06
