@@ -13,8 +13,8 @@ called for no change to the RTL. The failures they found were in the
 configuration (crossings and reserved inputs not listed), in the bench (a
 ``scan_out`` check that holds for the RTL only) and in the flow (a port
 buffer removed by repair, the clock tree); each is recorded in run 003 and
-fixed outside ``rtl/``. The open items of ``signoff/pending`` concern the
-bench (mutants) and the layout, not the RTL.
+fixed outside ``rtl/``. The one open item, mutants, concerned the
+bench, not the RTL (run 007).
 
 Outline
 -------

@@ -71,3 +71,13 @@ this one.
      - 0
      - 0 router markers
      - 72.1%
+   * - 007 recorded sign-off (run-005 layout)
+     - ``008d9f9``
+     - ``signoff run --record``: OPEN (mutants, bench of an earlier state)
+     - 158,430
+     - +27.9
+     - 0
+     - +5.7
+     - 0
+     - 0 router markers; sign-off DRC passed
+     - 72.1%
