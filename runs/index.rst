@@ -81,3 +81,13 @@ this one.
      - 0
      - 0 router markers; sign-off DRC passed
      - 72.1%
+   * - 008 whole sign-off, new bench (run-005 layout)
+     - ``3b97ac4``
+     - SIGNOFF PASS
+     - 158,430
+     - +27.9
+     - 0
+     - +5.7
+     - 0
+     - 0 router markers; sign-off DRC passed
+     - 72.1%
