@@ -1,6 +1,6 @@
 # Project checks in the simulator (Poppy): scan shift through the stitched netlist, four-state reset
 
-CHECKS_BUILD ?= build/checks
+CHECKS_BUILD ?= build/checks$(if $(filter short,$(REVISION)),_short)
 CHECKS_THREADS ?= 4
 CHECKS_PYTHON ?= python3
 POPPY ?= poppy
