@@ -13,42 +13,55 @@ include tools/sim.mk
 include model/model.mk
 
 # Sign-off
-SIGNOFF_CONFIG := signoff/anglesite_cabac.toml
 SIGNOFF_JOBS ?= 4
+SIGNOFF_OUT := build/signoff/full$(if $(filter short,$(REVISION)),_short)
 
-.PHONY: ci function-check signoff own-checks own-checks-test
+.PHONY: ci function-check signoff signoff-revision own-checks own-checks-test flow-ci-short
 
 # Function checks of the sign-off command: lock, design, bench, coverage and mutants
 function-check:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants -j $(SIGNOFF_JOBS) --out build/ci/function
 
-# The project's own checks on the final layout and netlist, beside the sign-off command: clock
-# insertion, skew and slew, utilization, SLVT share, scan shift and the four-state reset. All run;
-# the target fails if any fails.
+# The project's own checks on the final layout and netlist of a revision, beside the sign-off
+# command: clock insertion, skew and slew, utilization, SLVT share, scan shift, the four-state
+# reset, and for the short revision the pin compare with the tall one. All run; the target fails
+# if any fails.
 FINAL_NETLIST := $(FLOW_BUILD)/6_final.v
+OWN_CHECKS := clock-report utilization slvt $(if $(filter short,$(REVISION)),pin-compare)
 own-checks: $(FLOW_BUILD)/6_final.odb
 	@status=0; \
-	for target in clock-report utilization slvt; do $(MAKE) --no-print-directory $$target || status=1; done; \
+	for target in $(OWN_CHECKS); do $(MAKE) --no-print-directory $$target || status=1; done; \
 	$(MAKE) --no-print-directory scan-check SCAN_NETLIST=$(FINAL_NETLIST) || status=1; \
 	$(MAKE) --no-print-directory reset-check RESET_NETLIST=$(FINAL_NETLIST) || status=1; \
 	exit $$status
 
 # Each own check must reject a bad input
 own-checks-test: $(FLOW_BUILD)/6_final.odb
-	$(MAKE) --no-print-directory clock-report-test utilization-test slvt-test check-floorplan-test
+	$(MAKE) --no-print-directory clock-report-test utilization-test slvt-test check-floorplan-test \
+	  $(if $(filter short,$(REVISION)),pin-compare-test)
 	$(MAKE) --no-print-directory scan-check-inject SCAN_NETLIST=$(FINAL_NETLIST)
 	$(MAKE) --no-print-directory reset-check-inject RESET_NETLIST=$(FINAL_NETLIST)
 
-# From a clean checkout to GDS, then the whole sign-off run and the own checks
-signoff: $(FLOW_BUILD)/6_final.odb
+# From a clean checkout to GDS in both revisions, then the whole sign-off run and the own checks of each
+signoff:
 	@status=0; \
-	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) --out build/signoff/full || status=1; \
+	for revision in tall short; do $(MAKE) --no-print-directory REVISION=$$revision signoff-revision || status=1; done; \
+	exit $$status
+
+signoff-revision: $(FLOW_BUILD)/6_final.odb
+	@status=0; \
+	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT) || status=1; \
 	$(MAKE) --no-print-directory own-checks || status=1; \
 	exit $$status
 
+# The short revision's flow starts once the tall one has stitched its scan chains.
+flow-ci-short: $(TALL_BUILD)/3_2_stitch.odb
+	$(MAKE) --no-print-directory REVISION=short flow-ci
+
 # The test command of the README, run by CI on a clean checkout. The sign-off command's function
-# checks (4 cores) run beside the flow (8 threads).
+# checks (4 cores) run beside the flows of both revisions (8 threads each).
 ci:
-	$(MAKE) -j 2 function-check flow-ci
+	$(MAKE) -j 3 function-check flow-ci flow-ci-short
 	$(MAKE) own-checks own-checks-test
+	$(MAKE) REVISION=short own-checks own-checks-test
 	$(MAKE) model-test model-check

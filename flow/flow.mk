@@ -2,7 +2,24 @@
 
 TOP ?= anglesite_cabac
 NUM_ENGINES ?=
-FLOW_BUILD ?= build/flow
+
+# Revision: tall, or short (the tall outline less the proxy encoder's strip at the south edge)
+# The build folder follows the revision unless the command line names one (not the environment,
+# which a parent make fills).
+REVISION ?= tall
+TALL_BUILD := build/flow
+ifeq ($(REVISION),tall)
+REVISION_BUILD := $(TALL_BUILD)
+SIGNOFF_CONFIG := signoff/anglesite_cabac.toml
+else ifeq ($(REVISION),short)
+REVISION_BUILD := build/flow_short
+SIGNOFF_CONFIG := signoff/anglesite_cabac_short.toml
+else
+$(error REVISION is tall or short, not $(REVISION))
+endif
+ifneq ($(origin FLOW_BUILD),command line)
+FLOW_BUILD := $(REVISION_BUILD)
+endif
 FLOW_SDC ?= constraints/anglesite_cabac.sdc
 PYTHON ?= python3
 KLAYOUT_PYTHON ?= $(or $(PYTHON_EXE),python3)
@@ -21,11 +38,11 @@ SLVT_MAX ?= 35
 
 export FLOW_BUILD
 export FLOW_SDC
-export FLOW_NETLIST := $(NETLIST)
+export FLOW_REVISION := $(REVISION)
 export FLOW_TOP := $(TOP)
 export FLOW_MODE := layout
 
-.PHONY: views final-picture utilization-test slvt-test feed-points synth floorplan place cts route final clock-report clock-report-test utilization slvt flow flow-ci summary picture early equiv check-floorplan check-floorplan-test clean-flow FORCE
+.PHONY: pin-compare pin-compare-test views final-picture utilization-test slvt-test feed-points synth floorplan place cts route final clock-report clock-report-test utilization slvt flow flow-ci summary picture early equiv check-floorplan check-floorplan-test clean-flow FORCE
 
 synth: $(NETLIST)
 floorplan: $(FLOW_BUILD)/2_5_pdn.odb
@@ -66,15 +83,32 @@ $(NETLIST): $(HASH_DIR)/1_synth.sha256
 	$(call synthesize,$(SYNTH_DIR)/sources.f,$(TOP),$(FLOW_SDC),$@.new,$(SYNTH_DIR),$(LOG_DIR)/1_synth.log)
 	mv $@.new $@
 
-# Layout stages, each reading the database of the one before
-LAYOUT_STAGES := 2_1_floorplan:floorplan:1_synth.v 2_2_macros:macros:2_1_floorplan.odb 2_3_pins:pins:2_2_macros.odb \
-  2_4_taps:taps:2_3_pins.odb 2_5_pdn:pdn:2_4_taps.odb 2_6_scan:scan_swap:2_5_pdn.odb \
+# Layout stages, each reading the database of the one before. The short revision starts from the
+# tall revision's scan-stitched netlist, and takes its outline and pins from the tall layout.
+FLOOR_STAGES := 2_2_macros:macros:2_1_floorplan.odb 2_3_pins:pins:2_2_macros.odb \
+  2_4_taps:taps:2_3_pins.odb 2_5_pdn:pdn:2_4_taps.odb
+ROUTE_STAGES := 4_1_cts:cts:3_3_place.odb 5_1_grt:global_route:4_1_cts.odb 5_2_route:detail_route:5_1_grt.odb \
+  6_final:final:5_2_route.odb
+ifeq ($(REVISION),tall)
+export FLOW_NETLIST := $(NETLIST)
+LAYOUT_STAGES := 2_1_floorplan:floorplan:$(NETLIST) $(FLOOR_STAGES) 2_6_scan:scan_swap:2_5_pdn.odb \
   3_1_global:global_place:2_6_scan.odb 3_2_stitch:scan_stitch:3_1_global.odb 3_3_place:detail_place:3_2_stitch.odb \
-  4_1_cts:cts:3_3_place.odb 5_1_grt:global_route:4_1_cts.odb 5_2_route:detail_route:5_1_grt.odb 6_final:final:5_2_route.odb
+  $(ROUTE_STAGES)
+else
+export FLOW_NETLIST := $(TALL_BUILD)/3_2_stitch.v
+export FLOW_TALL_DEF := $(TALL_BUILD)/3_2_stitch.def
+FLOW_COMMON += $(FLOW_TALL_DEF)
+LAYOUT_STAGES := 2_1_floorplan:floorplan:$(FLOW_NETLIST) $(FLOOR_STAGES) \
+  3_1_global:global_place:2_5_pdn.odb 3_3_place:detail_place:3_1_global.odb $(ROUTE_STAGES)
+
+$(FLOW_TALL_DEF): $(FLOW_NETLIST) ;
+$(FLOW_NETLIST): FORCE
+	$(MAKE) --no-print-directory REVISION=tall FLOW_BUILD=$(TALL_BUILD) $(TALL_BUILD)/3_2_stitch.odb
+endif
 
 stage_name = $(word 1,$(subst :, ,$(1)))
 stage_script = flow/$(word 2,$(subst :, ,$(1))).tcl
-stage_input = $(FLOW_BUILD)/$(word 3,$(subst :, ,$(1)))
+stage_input = $(if $(findstring /,$(word 3,$(subst :, ,$(1)))),$(word 3,$(subst :, ,$(1))),$(FLOW_BUILD)/$(word 3,$(subst :, ,$(1))))
 
 define layout_stage
 $(call digest,$(call stage_name,$(1)),$(call stage_script,$(1)) $(FLOW_COMMON) $(call stage_input,$(1)))
@@ -124,15 +158,21 @@ $(FLOW_BUILD)/anglesite_cabac_final.png: $(FLOW_BUILD)/6_final.odb flow/picture.
 
 # Early sign-off on the placed DEF
 early: $(FLOW_BUILD)/3_3_place.odb
-	signoff run signoff/$(TOP).toml --early $(FLOW_BUILD)/3_3_place.def --out $(FLOW_BUILD)/signoff_early
+	signoff run $(SIGNOFF_CONFIG) --early $(FLOW_BUILD)/3_3_place.def --out $(FLOW_BUILD)/signoff_early
 
 # Equivalence of the final (routed, filled, scan-stitched) netlist with the RTL, in two proofs: the
 # synthesized netlist against the RTL, then the final netlist against the synthesized one, register
 # by register. (The final netlist against the RTL in one proof, registers free, had no answer after
 # 35 minutes, when it was stopped.)
+# The short revision shares the tall revision's synthesized netlist, and with it the first proof.
+ifeq ($(REVISION),tall)
 equiv: $(FLOW_BUILD)/6_final.odb
 	$(call equivalence,$(NETLIST),$(SYNTH_DIR)/sources.f,$(TOP),$(FLOW_BUILD)/equiv_rtl,$(SYNTH_DIR)/stages)
 	$(call equivalence_gates,$(NETLIST),$(FLOW_BUILD)/6_final.v,$(TOP),$(FLOW_BUILD)/equiv_final)
+else
+equiv: $(FLOW_BUILD)/6_final.odb
+	$(call equivalence_gates,$(TALL_BUILD)/1_synth.v,$(FLOW_BUILD)/6_final.v,$(TOP),$(FLOW_BUILD)/equiv_final)
+endif
 
 # Hand-off views: GDS, netlist and DEF from the final stage, the SDC, a LEF abstract, the extracted
 # parasitics, and a timing model for each corner, written one corner a session
@@ -143,25 +183,53 @@ views: $(FLOW_BUILD)/6_final.odb
 	  ( export VIEW_CORNER=$$corner; $(call layout,flow/views.tcl,$(LOG_DIR)/views_$$corner.log) ) || exit 1; \
 	done
 	cp $(FLOW_BUILD)/6_final.gds $(FLOW_BUILD)/6_final.v $(FLOW_BUILD)/6_final.def $(FLOW_SDC) $(FLOW_BUILD)/views/
+	$(PYTHON) scripts/pin_compare.py --layout $(FLOW_BUILD)/6_final.def --order $(FLOW_BUILD)/views/pin_order.csv
 	@ls $(FLOW_BUILD)/views
 
 # IR-drop feed points where the top's M8 straps cross the block's M7 straps. The top's grid is
 # assumed to put each net's M8 straps every 21.6 um, VDD at 5.4 um and VSS at 16.2 um from the
-# south edge (integration notes).
+# tall revision's south edge (integration notes). The short revision's north edge stays where the
+# tall one's is, so the same straps lie 6.48 um lower from its south edge.
 FEED_PITCH ?= 21.6
+ifeq ($(REVISION),tall)
 FEED_OFFSETS ?= --offset VDD=5.4 --offset VSS=16.2
+FEED_FILE := signoff/feed_points.toml
+else
+FEED_OFFSETS ?= --offset VDD=20.52 --offset VSS=9.72
+FEED_FILE := signoff/feed_points_short.toml
+endif
 feed-points: $(FLOW_BUILD)/6_final.odb
 	$(PYTHON) scripts/feed_points.py --def $(FLOW_BUILD)/6_final.def --pitch $(FEED_PITCH) $(FEED_OFFSETS) \
-	  --output signoff/feed_points.toml
+	  --output $(FEED_FILE)
+
+# The short revision's west, north and east pins against the tall revision's, from the north-west
+# corner, and the south pins along the raised edge
+ifeq ($(REVISION),short)
+$(TALL_BUILD)/6_final.def: FORCE
+	$(MAKE) --no-print-directory REVISION=tall FLOW_BUILD=$(TALL_BUILD) $(TALL_BUILD)/6_final.odb
+
+pin-compare: $(FLOW_BUILD)/6_final.odb $(TALL_BUILD)/6_final.def
+	$(PYTHON) scripts/pin_compare.py --reference $(TALL_BUILD)/6_final.def --layout $(FLOW_BUILD)/6_final.def
+
+# The compare must fail when one west pin and one south pin move by a database unit
+pin-compare-test: $(FLOW_BUILD)/6_final.odb $(TALL_BUILD)/6_final.def
+	@for pin in 'pa_data[0]' 'scan_in[3]'; do \
+	  if $(PYTHON) scripts/pin_compare.py --reference $(TALL_BUILD)/6_final.def --layout $(FLOW_BUILD)/6_final.def --inject $$pin; \
+	  then echo "pin compare passed a moved $$pin"; exit 1; else echo "pin compare rejects a moved $$pin"; fi; \
+	done
+endif
 
 # Floorplan and scan targets on the placed DEF
+# (the short revision's outline against the tall one's)
+FLOORPLAN_REFERENCE := $(if $(filter short,$(REVISION)),--tall $(FLOW_TALL_DEF))
 check-floorplan: $(FLOW_BUILD)/3_3_place.odb
 	$(PYTHON) scripts/check_floorplan.py --def $(FLOW_BUILD)/3_3_place.def --settings flow/settings.tcl \
-	  --report $(FLOW_BUILD)/reports/floorplan_check.txt
+	  $(FLOORPLAN_REFERENCE) --report $(FLOW_BUILD)/reports/floorplan_check.txt
 
 # The same check must also reject copies of the layout with one target broken
 check-floorplan-test: $(FLOW_BUILD)/3_3_place.odb
-	$(PYTHON) scripts/check_floorplan.py --def $(FLOW_BUILD)/3_3_place.def --settings flow/settings.tcl --self-test
+	$(PYTHON) scripts/check_floorplan.py --def $(FLOW_BUILD)/3_3_place.def --settings flow/settings.tcl \
+	  $(FLOORPLAN_REFERENCE) --self-test
 
 clean-flow:
 	rm -rf $(FLOW_BUILD)/[0-9]_* $(HASH_DIR) $(LOG_DIR) $(FLOW_BUILD)/reports $(SYNTH_DIR)

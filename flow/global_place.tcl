@@ -1,7 +1,8 @@
 # Global placement
 
 source [file join [file dirname [info script]] load.tcl]
-read_stage 2_6_scan
+# The short revision's netlist is scan-stitched already.
+read_stage [expr {$revision eq "tall" ? "2_6_scan" : "2_5_pdn"}]
 
 set_routing_layers -signal $signal_layers -clock $clock_layers
 global_placement -density $place_density -timing_driven

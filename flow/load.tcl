@@ -3,6 +3,7 @@
 source [file join [file dirname [info script]] settings.tcl]
 
 set build_dir $::env(FLOW_BUILD)
+set revision [expr {[info exists ::env(FLOW_REVISION)] ? $::env(FLOW_REVISION) : "tall"}]
 set report_dir $build_dir/reports
 file mkdir $report_dir
 
@@ -57,6 +58,48 @@ proc read_constraints {} {
 proc write_stage {name} {
   write_db $::build_dir/$name.odb
   write_def $::build_dir/$name.def
+}
+
+# Die of a DEF, {width height} in microns
+proc def_die_size {path} {
+  set stream [open $path]
+  set text [read $stream]
+  close $stream
+  if {![regexp {UNITS DISTANCE MICRONS (\d+)} $text -> units]
+      || ![regexp {DIEAREA \( 0 0 \) \( (\d+) (\d+) \)} $text -> width height]} {
+    fail "no outline in $path"
+  }
+  return [list [expr {double($width) / $units}] [expr {double($height) / $units}]]
+}
+
+# Signal pins of a DEF: {name layer x y width height} each, centre and size in microns.
+# The flow draws every pin in orientation N, so its shape needs no turning.
+proc def_pins {path} {
+  set stream [open $path]
+  set text [read $stream]
+  close $stream
+  regexp {UNITS DISTANCE MICRONS (\d+)} $text -> units
+  if {![regexp {\nPINS \d+ ;\n(.*)\nEND PINS} $text -> section]} { fail "no pins in $path" }
+  set entries {}
+  foreach line [split $section \n] {
+    if {[regexp {^\s*- } $line]} {
+      lappend entries $line
+    } else {
+      lset entries end "[lindex $entries end] $line"
+    }
+  }
+  set pins {}
+  foreach entry $entries {
+    if {![regexp {USE SIGNAL} $entry]} { continue }
+    if {![regexp {^\s*-\s+(\S+)\s} $entry -> name]
+        || ![regexp {LAYER (\S+) \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)} $entry -> layer x0 y0 x1 y1]
+        || ![regexp {(?:PLACED|FIXED) \( (-?\d+) (-?\d+) \) N ;} $entry -> x y]} {
+      fail "pin entry not understood in $path: [string range [string trim $entry] 0 80]"
+    }
+    lappend pins [list $name $layer [expr {($x + ($x0 + $x1) / 2.0) / $units}] [expr {($y + ($y0 + $y1) / 2.0) / $units}] \
+      [expr {double($x1 - $x0) / $units}] [expr {double($y1 - $y0) / $units}]]
+  }
+  return $pins
 }
 
 proc fail {message} {

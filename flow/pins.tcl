@@ -51,7 +51,27 @@ set_io_pin_constraint -pin_names $east -region [format "right:%.3f-%.3f" $band_b
 set_io_pin_constraint -pin_names $north -region top:[span $clock_centre $clock_entry_width]
 set_io_pin_constraint -pin_names $south -region bottom:[span $ring_centre $pin_centre_span]
 
-place_pins -hor_layers $pin_layer_horizontal -ver_layers $pin_layer_vertical -min_distance 2 -min_distance_in_tracks
+if {$revision eq "tall"} {
+  place_pins -hor_layers $pin_layer_horizontal -ver_layers $pin_layer_vertical -min_distance 2 -min_distance_in_tracks
+} else {
+  # West, north and east pins keep their place from the north-west corner, and the south pins
+  # keep theirs along the south edge, which moves up.
+  lassign [def_die_size $::env(FLOW_TALL_DEF)] tall_width tall_height
+  set rise [expr {$tall_height - [microns [$die yMax]]}]
+  set kept 0
+  foreach pin [def_pins $::env(FLOW_TALL_DEF)] {
+    lassign $pin name layer x y width height
+    if {[lsearch -exact $south $name] < 0} {
+      set y [expr {$y - $rise}]
+    }
+    place_pin -pin_name $name -layer $layer -location [list $x $y] -pin_size [list $width $height]
+    incr kept
+  }
+  puts [format "Pins copied from the tall revision: %d, south edge raised by %.3f um" $kept $rise]
+  if {$kept != [llength $west] + [llength $east] + [llength $north] + [llength $south]} {
+    fail "the tall revision has $kept signal pins, but the edge lists name a different number"
+  }
+}
 
 set placed [llength [$block getBTerms]]
 if {$placed != [llength $west] + [llength $east] + [llength $north] + [llength $south]} {

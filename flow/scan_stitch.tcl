@@ -146,4 +146,6 @@ foreach inst [$block getInsts] {
 set_routing_layers -signal $signal_layers -clock $clock_layers
 estimate_parasitics -placement
 write_stage 3_2_stitch
+# The stitched netlist, without the taps, is where the short revision starts.
+write_verilog -remove_cells $tap_cell $build_dir/3_2_stitch.v
 report_stage 3_2_stitch

@@ -16,6 +16,11 @@ set core_margin 1.08
 set north_band_margin 2.0
 set south_band_margin 1.2
 
+# Short revision: the proxy encoder's strip takes 3% of the tall height (6.33 um) off the south
+# edge, so the core gives up 24 rows (6.48 um). An even count keeps the rails in the same order.
+set short_rows 24
+set short_utilization 0.65
+
 # Macros and channels
 set macro_halo 1.0
 set macro_pin_layer M4

@@ -175,10 +175,11 @@ def union_area(rects):
 
 
 class Check:
-    def __init__(self, layout, masters, settings):
+    def __init__(self, layout, masters, settings, tall=None):
         self.layout = layout
         self.masters = masters
         self.settings = settings
+        self.tall = tall
         self.failures = []
         self.lines = []
 
@@ -238,14 +239,26 @@ class Check:
         free = rect_area(core) - union_area(footprints)
         cells = sum(m["size"][0] * m["size"][1] for _, _, m in self.std_cells())
         value = 100.0 * cells / free
-        target = 100.0 * self.settings["core_utilization"]
+        target = 100.0 * self.settings["short_utilization" if self.tall else "core_utilization"]
         tolerance = self.settings.get("utilization_tolerance", 6.0)
         self.report(abs(value - target) <= tolerance,
                     f"utilization {value:.1f}% of the free core ({free:.0f} um2), target {target:.0f}% +-{tolerance:.0f}")
         width, height = core[2] - core[0], core[3] - core[1]
         aspect = width / height
-        self.report(abs(aspect - self.settings["aspect_ratio"]) < 0.02,
-                    f"core {width:.1f} x {height:.1f} um, aspect {aspect:.3f} (long edges north and south)")
+        if self.tall is None:
+            self.report(abs(aspect - self.settings["aspect_ratio"]) < 0.02,
+                        f"core {width:.1f} x {height:.1f} um, aspect {aspect:.3f} (long edges north and south)")
+            return
+        # Short revision: the tall die less a south strip of at least 3% of its height, in whole rows
+        tall_die, die = self.tall["die"], self.layout["die"]
+        tall_height = tall_die[3] - tall_die[1]
+        strip = tall_height - (die[3] - die[1])
+        rows = strip / self.masters_site_height()
+        self.report(abs((die[2] - die[0]) - (tall_die[2] - tall_die[0])) < 1e-6
+                    and 0.03 * tall_height <= strip + 1e-6 and abs(rows - round(rows)) < 1e-6
+                    and round(rows) == int(self.settings["short_rows"]),
+                    f"die {die[2] - die[0]:.3f} x {die[3] - die[1]:.3f} um: the tall die less {strip:.3f} um "
+                    f"({strip / tall_height:.2%}, {rows:.2f} rows) at the south edge; core aspect {aspect:.3f}")
 
     # Halos: no standard cell within a macro's halo; macros inside the core and apart
     def keepouts(self):
@@ -506,7 +519,7 @@ class Check:
 def next_scan_flop(net, loads, pin_net, components):
     """The flop whose SI a net reaches, directly or through buffers that repair put in."""
     frontier = [net]
-    for _ in range(6):
+    for _ in range(16):
         following = []
         for current in frontier:
             for inst, pin in loads.get(current, []):
@@ -524,7 +537,7 @@ def trace_forward(net, nets, pin_net, components):
     """The ports that a chain's last net reaches, directly or through buffers."""
     ports = set()
     frontier = [net]
-    for _ in range(8):
+    for _ in range(16):
         following = []
         for current in frontier:
             for inst, pin in nets.get(current, []):
@@ -538,8 +551,8 @@ def trace_forward(net, nets, pin_net, components):
     return ports
 
 
-def run(layout, masters, settings):
-    check = Check(layout, masters, settings)
+def run(layout, masters, settings, tall=None):
+    check = Check(layout, masters, settings, tall)
     check.utilization()
     check.keepouts()
     check.channels()
@@ -554,9 +567,13 @@ def replace_span(text, match, group, value):
     return text[:match.start(group)] + value + text[match.end(group):]
 
 
-def perturbations(text):
+def perturbations(text, short=False):
     """Layouts that must fail: each breaks one target."""
-    west = re.search(r"^\s*- pa_data\S* .*?PLACED \( -?\d+ (-?\d+) \)", text, re.M | re.S)
+    if short:
+        die = re.search(r"DIEAREA \( 0 0 \) \( \d+ (\d+) \)", text)
+        taller = str(int(die.group(1)) + 270) if die else None
+        yield "short die one row taller", replace_span(text, die, 1, taller) if die else None
+    west = re.search(r"^\s*- pa_data\S* .*?(?:PLACED|FIXED) \( -?\d+ (-?\d+) \)", text, re.M | re.S)
     yield "west pin moved into the south 5% of its edge", replace_span(text, west, 1, "1000") if west else None
     bank = re.search(r"^\s*- \S+ fakeram_256x128 \+ (?:FIXED|PLACED|FIRM) \( -?\d+ -?\d+ \) (S|FS)", text, re.M)
     yield "activity bank turned to R0", replace_span(text, bank, 1, "N") if bank else None
@@ -573,6 +590,7 @@ def main():
     parser.add_argument("--def", dest="def_file", required=True)
     parser.add_argument("--settings", required=True)
     parser.add_argument("--report")
+    parser.add_argument("--tall", help="DEF of the tall revision, when the layout is the short one")
     parser.add_argument("--self-test", action="store_true",
                         help="also check that each of a set of broken copies of the layout fails")
     args = parser.parse_args()
@@ -584,7 +602,8 @@ def main():
     masters = read_lef(lefs)
     text = open(args.def_file).read()
 
-    check = run(read_def(args.def_file), masters, settings)
+    tall = read_def(args.tall) if args.tall else None
+    check = run(read_def(args.def_file), masters, settings, tall)
     output = "\n".join(check.lines)
     print(output)
     if args.report:
@@ -594,7 +613,7 @@ def main():
 
     if args.self_test:
         import tempfile
-        for name, broken in perturbations(text):
+        for name, broken in perturbations(text, tall is not None):
             if broken is None or broken == text:
                 print(f"SELF-TEST FAIL could not make a layout with {name}")
                 status = 1
@@ -602,7 +621,7 @@ def main():
             with tempfile.NamedTemporaryFile("w", suffix=".def") as stream:
                 stream.write(broken)
                 stream.flush()
-                caught = [f for f in run(read_def(stream.name), masters, settings).failures if f not in check.failures]
+                caught = [f for f in run(read_def(stream.name), masters, settings, tall).failures if f not in check.failures]
             print(f"SELF-TEST {'PASS' if caught else 'FAIL'} {name}: " + ("; ".join(caught[:2]) if caught else "not caught"))
             if not caught:
                 status = 1
