@@ -53,6 +53,11 @@ proc read_constraints {} {
   read_sdc $::env(FLOW_SDC)
   source $::platform_dir/setRC.tcl
   set_dont_use $::dont_use_cells
+  # The short revision's netlist is frozen: repairs may size, buffer and clone gates, but never
+  # rebuild logic, swap pins or copy registers.
+  if {$::revision eq "short"} {
+    set_opt_config -keep_logic 1 -copy_registers off
+  }
 }
 
 proc write_stage {name} {
