@@ -20,6 +20,11 @@ set south_band_margin 1.2
 # edge, so the core gives up 24 rows (6.48 um). An even count keeps the rails in the same order.
 set short_rows 24
 set short_utilization 0.65
+# The flow times both corners in one session, where input ports count from a register near the
+# mean arrival at both; sign-off counts from the fast corner's own mean, which read 5.7 ps less
+# hold on the first short layout (se_data into the skid registers). The short revision's routed
+# hold repair aims further.
+set short_routed_hold_margin 12
 
 # Macros and channels
 set macro_halo 1.0
