@@ -1,0 +1,26 @@
+# Anglesite-CABAC, short revision: the tall outline less the proxy encoder's strip at the south edge
+include = ["signoff/anglesite_cabac.limits.toml", "signoff/anglesite_cabac_common.toml", "signoff/feed_points_short.toml"]
+name = "anglesite_cabac-short"
+
+[files]
+synth = "build/flow/1_synth.v"
+def = "build/flow_short/6_final.def"
+gds = "build/flow_short/6_final.gds"
+
+# The short revision starts from the tall revision's scan-stitched netlist, and only physical
+# repair may change it.
+[frozen]
+start = "build/flow/3_2_stitch.v"
+keep = ["ports", "logic"]
+reason = "the synthesized netlist is frozen with the tall revision; the short revision is a new layout of its scan-stitched netlist"
+
+# Outline: the tall width, and the tall height less 24 rows (6.48 um, the 3% strip rounded up to rows)
+[[goal]]
+figure = "die_width_um"
+min = 336.311
+max = 336.313
+
+[[goal]]
+figure = "die_height_um"
+min = 204.659
+max = 204.661
