@@ -16,7 +16,7 @@ include model/model.mk
 SIGNOFF_JOBS ?= 4
 SIGNOFF_OUT := build/signoff/full$(if $(filter short,$(REVISION)),_short)
 
-.PHONY: ci function-check signoff signoff-revision own-checks own-checks-test flow-ci-short
+.PHONY: ci function-check signoff signoff-revision own-checks own-checks-test flow-checks flow-checks-short own-checks-short model-checks
 
 # Function checks of the sign-off command: lock, design, bench, coverage and mutants
 function-check:
@@ -54,14 +54,22 @@ signoff-revision: $(FLOW_BUILD)/6_final.odb
 	$(MAKE) --no-print-directory own-checks || status=1; \
 	exit $$status
 
-# The short revision's flow starts once the tall one has stitched its scan chains.
-flow-ci-short: $(TALL_BUILD)/3_2_stitch.odb
+# Each revision's flow in CI, then its own checks and their tests. The short revision's flow starts
+# once the tall one has stitched its scan chains.
+flow-checks: flow-ci
+	$(MAKE) --no-print-directory own-checks own-checks-test
+
+flow-checks-short: $(TALL_BUILD)/3_2_stitch.odb
 	$(MAKE) --no-print-directory REVISION=short flow-ci
 
+# The short revision's pin compare reads the tall final layout, which this make builds.
+own-checks-short: flow-checks-short $(TALL_BUILD)/6_final.odb
+	$(MAKE) --no-print-directory REVISION=short own-checks own-checks-test
+
+model-checks:
+	$(MAKE) --no-print-directory model-test model-check
+
 # The test command of the README, run by CI on a clean checkout. The sign-off command's function
-# checks (4 cores) run beside the flows of both revisions (8 threads each).
+# checks (4 cores) run beside the flows of both revisions (8 threads each) and the model's tests.
 ci:
-	$(MAKE) -j 3 function-check flow-ci flow-ci-short
-	$(MAKE) own-checks own-checks-test
-	$(MAKE) REVISION=short own-checks own-checks-test
-	$(MAKE) model-test model-check
+	$(MAKE) -j 4 function-check flow-checks own-checks-short model-checks
