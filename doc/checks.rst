@@ -6,14 +6,17 @@ at the ports after reset. We cover both with two checks of our own, which run
 the simulator on the RTL and on netlists from the layout flow. Four more
 measure targets that the sign-off command does not: clock insertion and skew
 to every flop and SRAM, utilization as the plan defines it, and the SLVT share
-(the last sections below). ``make own-checks`` runs all six on the final
-layout and netlist, and ``make own-checks-test`` shows each of them failing
-on a bad input. Each run ends
+(the last sections below). For the short revision a seventh compares its
+pins with the tall revision's. ``make own-checks`` runs all of them on the
+final layout and netlist (``make REVISION=short own-checks`` on the short
+revision's), and ``make own-checks-test`` shows each of them failing on a bad
+input. Each run ends
 with one line that starts with ``SCAN CHECK`` or ``RESET CHECK`` followed by
 ``PASS`` or ``FAIL``, and exits non-zero on failure. A missing file or tool, a
 simulator error, a time-out or a log line that the script does not recognise
 counts as a failure. The command lines are in ``tools/checks.mk``, and every
-run writes its files under ``build/checks/``.
+run writes its files under ``build/checks/`` (``build/checks_short/`` for the
+short revision).
 
 .. list-table::
    :header-rows: 1
@@ -283,3 +286,26 @@ left out, and fails above 35%. ``make utilization-test`` and ``make
 slvt-test`` pass only if the scripts reject limits of 10% and 0.01%.
 
 Run 005: utilization 72.1%, SLVT share 2.3% (the clock tree is SLVT).
+
+Run 009 (short revision): utilization 77.7%, SLVT share 3.6%.
+
+Pin compare
+-----------
+
+``make REVISION=short pin-compare`` (``scripts/pin_compare.py``) reads the
+final DEFs of both revisions. Both must have the same signal pins and the
+same die width. Every west, north and east pin must keep its layer, its size
+and its position measured from the north-west corner, and every south pin its
+layer, its size and its x on the south edge. The script fails on any
+difference, on a pin that changes edge, and on a DEF that it cannot read (a
+missing outline or pin section, a pin without a shape or place, a count that
+differs from the ``PINS`` line, an orientation other than ``N``). ``make
+REVISION=short pin-compare-test`` moves one west pin and one south pin by one
+database unit in the short layout as read, and passes only if both are
+rejected. ``make views`` writes the same script's pin order of each revision
+(``pin_order.csv``).
+
+Run 009: 605 pins in each revision; the 503 west, north and east pins are
+unchanged from the north-west corner, and the 102 south pins keep their x
+on the raised edge.
+

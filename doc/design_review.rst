@@ -249,9 +249,65 @@ The findings that the routed tall layout can show, with what its runs gave
    * - 13
      - Port registers at the mean arrival
      - Sign-off ``clocks`` passes at every corner and mode: port registers
-       within 21.5 ps of the mean arrival (limit 30 ps); the skew over all
+       within 21.5 ps of the mean arrival (the command's bound is 45.5 ps,
+       5% of the period; the review's 30 ps is met too); the skew over all
        registers is 46.0 ps in the sign-off figure, 53.0 ps at SS over
        registers and SRAM pins in the own clock report
+
+Runs on the short layout
+------------------------
+
+The findings that the short layout can show (runs 009 and 010).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 66
+
+   * - #
+     - Finding
+     - Result
+   * - 1
+     - Channel fit
+     - Global route with no overflow left after the router's rerouting; it
+       warned that 8% of the die asks for more than detailed routing can
+       fill (up to 141%, west end of the logic band), and detailed routing
+       left 0 router markers. The floorplan check passes with the same
+       channel widths as the tall layout.
+   * - 2
+     - Clock gating granularity
+     - The same coarse gates and copies. Own clock script: insertion
+       344.2 / 271.4 / 231.7 ps and skew 58.6 / 49.4 / 45.3 ps at SS / TT /
+       FF, within the targets, but with 1.4 ps of skew margin at SS.
+   * - 4
+     - Reset behind closed gates
+     - Sign-off gate simulation 24 of 24 on the short netlist; the
+       four-state reset check on its ``6_final.v`` finds every control
+       output known after reset.
+   * - 10
+     - Re-stitched scan in the short revision
+     - The short flow reads the tall stitched netlist and runs no scan
+       stage. Sign-off ``frozen`` (ports and logic against that netlist): 0
+       changes, after the first layout had failed it with 18,979 rebuilt
+       register cones (run 009); the scan check shifts all 16 chains in the
+       tall chain order.
+   * - 11
+     - SRAM power for IR
+     - 125.2 mW on the workload at TT; static drop 1.02% on VDD and 1.14%
+       on VSS with the feed points of the top's straps seen from the raised
+       south edge (estimates, typical SRAM views).
+   * - 13
+     - Port registers at the mean arrival
+     - Sign-off ``clocks`` passes in every mode and corner, but the latest
+       port register (``u_cplx_pass.head_data[16]``) sits 35.7 ps after the
+       mean at SS (28.4 TT, 23.3 FF): inside the command's 45.5 ps, above
+       the 30 ps that the plan aims for. Not repaired; the tall layout has
+       21.5 ps.
+   * - 19
+     - West and east pins beside the south macros
+     - Pin compare: 503 west, north and east pins unchanged from the
+       north-west corner. West and east pins lie 54.5 to 118.5 um above the
+       short die's south edge, inside the upper 64 um of its logic band and
+       above the south macros (47.9 um).
 
 Not changed
 -----------

@@ -4,18 +4,30 @@ Integration notes
 What the top needs to place, clock, supply and time Anglesite-CABAC. The
 figures name the run in ``runs/`` that gave them.
 
-Revision
---------
+Revisions
+---------
 
-This is the tall revision. A short revision, 3% lower, follows once the
-proxy encoder takes the south strip (specification, floorplan); its west,
-north and east pins keep their coordinates from the north-west corner.
+Two revisions are delivered, and both sign off against the same limits. The
+tall revision (336.312 x 211.140 um) is the first hand-off. The short
+revision (336.312 x 204.660 um) leaves the south 6.48 um to the proxy
+encoder's strip, 3% of the tall height rounded up to whole rows. Its west,
+north and east pins keep their coordinates from the north-west corner, and
+its ring, test and scan pins keep their x on the south edge, which is 6.48 um
+higher. The top takes the short revision. Placed with its north edge where the
+tall one's would be, it fits the floorplan with or without the strip, and its
+pins on the three kept edges are those of the tall revision
+(``make REVISION=short pin-compare``). Pictures of both final layouts,
+signal wires left out, are ``doc/images/final.png`` (tall) and
+``doc/images/final_short.png`` (short), drawn by ``make final-picture``.
 
 Views
 -----
 
-``make views`` writes the hand-off views of the final layout to
-``build/flow/views/``: the GDS, the netlist and DEF, the SDC, a LEF abstract
+``make views`` (tall) and ``make REVISION=short views`` write the hand-off
+views of each final layout to ``build/flow/views/`` and
+``build/flow_short/views/``: the GDS, the netlist and DEF, the SDC, the pin
+order (``pin_order.csv``: pin, edge, layer, and centre from the north-west
+corner), a LEF abstract
 (every layer in use blocked over the die), the extracted parasitics (SPEF;
 one set of RC rules serves every corner) and a Liberty timing model for each
 of SS, TT and FF, written one corner a session, since a session with several
@@ -28,6 +40,7 @@ Outline and pins
 ----------------
 
 The die and its pins are those of ``build/flow/6_final.def`` (``make
+final``) and ``build/flow_short/6_final.def`` (``make REVISION=short
 final``). West: ``pa_``, ``qreq_``, ``qp_`` and ``se_`` within the upper
 64 um of the logic band. East: ``bs_``. North centre: ``core_clk`` and
 ``core_rst_n``. South centre: the ring, ``ring_clk``, ``ring_rst_n``, test
@@ -74,10 +87,13 @@ Supply
 The block's supply pins are its M7 straps, VDD and VSS alternating at a
 10.8 um pitch, running north to south over the whole core. The static IR
 check assumes that the top runs M8 straps across them, each net's straps
-every 21.6 um, VDD's centred 5.4 um and VSS's 16.2 um above the south die
-edge, with a via stack at every crossing of straps of the same net; the feed
-points are generated from the final DEF (``make feed-points``,
-``signoff/feed_points.toml``). The limit is 3% static drop per rail, which the
+every 21.6 um, VDD's centred 5.4 um and VSS's 16.2 um above the tall
+revision's south die edge, with a via stack at every crossing of straps of the
+same net. The short revision's north edge lies where the tall one's does, so
+the same straps lie 20.52 um (VDD) and 9.72 um (VSS) above its south edge,
+modulo 21.6 um. The feed points are generated from each final DEF
+(``make feed-points``, ``signoff/feed_points.toml``; ``make REVISION=short
+feed-points``, ``signoff/feed_points_short.toml``). The limit is 3% static drop per rail, which the
 top shares with its own grid; run 005 read 1.07% on each rail at 125.0 mW
 (typical corner, workload run; an estimate, since the SRAMs have typical
 views only).

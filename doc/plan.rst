@@ -308,7 +308,8 @@ from one, which leaves 50% to 60% of the period for the wire.
 
 Clock tree. The target is 300 ps of insertion at the slow corner, under the
 380 ps cap, and 60 ps of skew across every flop and SRAM clock pin at every
-corner. Registers on port paths sit within 30 ps of the mean arrival.
+corner. Registers on port paths should sit within 30 ps of the mean arrival.
+The sign-off command's bound on them is 5% of the period (45.5 ps).
 
 Floorplan
 ---------
@@ -397,6 +398,13 @@ floorplan, placement, tree, routing and repair; only physical repair changes
 that netlist. West, north and east pins keep their coordinates from the
 north-west corner, and ring and test pins move up with the south edge. Every
 target holds there, the insertion cap included.
+
+The strip is 3% of 211.140 um, or 6.33 um, which we round up to 24 rows
+(6.48 um); an even count keeps the rails in the same order. The short die is
+therefore 336.312 x 204.660 um. The north band keeps its place under the north
+edge and the south band its place on the south edge, so the logic band loses
+the 6.48 um, and utilization starts near 65% (the free area falls from about
+29,600 to 27,500 um2).
 
 Verification
 ------------

@@ -91,3 +91,44 @@ this one.
      - 0
      - 0 router markers; sign-off DRC passed
      - 72.1%
+   * - 009 short revision, first layout (logic rebuilt)
+     - ``7d0e3bb``
+     - GDS; sign-off ``frozen`` failed (18,979 changes)
+     - 159,186
+     - +13.3
+     - 0
+     - +5.0
+     - 0
+     - 0 router markers
+     - 77.7%
+   * - 009 short revision, second layout (logic kept)
+     - ``2b7b344``
+     - GDS; sign-off hold -0.5 ps at FF (8 endpoints)
+     - 159,836
+     - +1.7
+     - 0
+     - +5.2
+     - 0
+     - 0 router markers
+     - 77.5%
+   * - 009 short revision, third layout (hold margin 12 ps)
+     - ``e880194``
+     - GDS; sign-off ``slack`` 54 of 54
+     - 160,420
+     - +2.2
+     - 0
+     - +12.0
+     - 0
+     - 0 router markers
+     - 77.7%
+   * - 010 whole sign-off of the short revision (run-009 layout)
+     - ``284743d``
+     - SIGNOFF PASS
+     - 160,420
+     - +2.2
+     - 0
+     - +12.0
+     - 0
+     - 0 router markers; sign-off DRC passed
+     - 77.7%
+

@@ -16,3 +16,20 @@ anglesite_cabac,setup_slack_ns,0.03195
 anglesite_cabac,synth_cells,104055
 anglesite_cabac,timed_endpoints,185235
 anglesite_cabac,wire_length_um,1.12505e+06
+anglesite_cabac-short,bench_cycles,41053
+anglesite_cabac-short,bench_gbin_per_s,2.037
+anglesite_cabac-short,bench_peak_gbin_per_s,3.129
+anglesite_cabac-short,bench_qp_latency_cycles,7
+anglesite_cabac-short,cell_area_um2,21779.4
+anglesite_cabac-short,core_area_um2,67665.8
+anglesite_cabac-short,die_area_um2,68829.6
+anglesite_cabac-short,excepted_endpoints,520
+anglesite_cabac-short,exceptions,12
+anglesite_cabac-short,hold_slack_ns,0.006207
+anglesite_cabac-short,max_delays_ns,0.909
+anglesite_cabac-short,period_ns,0.909
+anglesite_cabac-short,power_mw,125.173
+anglesite_cabac-short,setup_slack_ns,0.014739
+anglesite_cabac-short,synth_cells,104055
+anglesite_cabac-short,timed_endpoints,185235
+anglesite_cabac-short,wire_length_um,1.19646e+06
