@@ -60,12 +60,14 @@ summary: $(FLOW_BUILD)/3_3_place.odb
 	@$(PYTHON) flow/summary.py $(FLOW_BUILD)/reports
 
 # A stage is redone when the content of its inputs changes: each stage depends on a digest
-# of its inputs, and the digest file is rewritten only when it differs.
+# of its inputs, and the digest file is rewritten only when it differs. The temporary file is
+# named by the shell's process, because the short revision's make checks the tall digests while
+# the tall make may be checking them too.
 define digest
 $(HASH_DIR)/$(1).sha256: FORCE $(2)
 	@mkdir -p $$(@D)
-	@sha256sum $(2) > $$@.new
-	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; fi
+	@sha256sum $(2) > $$@.new.$$$$$$$$ && \
+	if cmp -s $$@.new.$$$$$$$$ $$@; then rm $$@.new.$$$$$$$$; else mv $$@.new.$$$$$$$$ $$@; fi
 endef
 
 # Synthesis
@@ -74,8 +76,8 @@ $(eval $(call digest,1_synth,$(FLOW_SOURCES) tools/synth.tcl tools/tools.mk $(FL
 $(HASH_DIR)/sources.list: FORCE
 	@mkdir -p $(@D)
 	@test -n "$(FLOW_SOURCES)" || { echo "no RTL: design.json lists no files and FLOW_SOURCES is empty"; exit 1; }
-	@printf '%s\n' $(abspath $(FLOW_SOURCES)) NUM_ENGINES=$(NUM_ENGINES) > $@.new
-	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+	@printf '%s\n' $(abspath $(FLOW_SOURCES)) NUM_ENGINES=$(NUM_ENGINES) > $@.new.$$$$ && \
+	if cmp -s $@.new.$$$$ $@; then rm $@.new.$$$$; else mv $@.new.$$$$ $@; fi
 
 $(NETLIST): $(HASH_DIR)/1_synth.sha256
 	@mkdir -p $(SYNTH_DIR) $(LOG_DIR)
