@@ -131,4 +131,13 @@ this one.
      - 0
      - 0 router markers; sign-off DRC passed
      - 77.7%
-
+   * - 011 whole sign-off of the tall revision, shared configuration
+     - ``284743d``
+     - SIGNOFF PASS
+     - 158,430
+     - +27.9
+     - 0
+     - +5.7
+     - 0
+     - 0 router markers; sign-off DRC passed
+     - 72.1%
