@@ -30,7 +30,7 @@ The core is 334.2 x 209.0 um (aspect 1.599), sized from 17,743 um2 of cells
      - +41.1
      - 0
 
-The placed block meets the milestone's bound (worst setup slack no worse than
+The placed block meets the placement bound (worst setup slack no worse than
 -45 ps at SS in ``func``, scan flops, clock gates, OCV and uncertainty in).
 The negative slack after global placement was removed by the repair in the
 detailed-placement stage; the worst remaining path starts at the ``scan_en``
