@@ -93,3 +93,9 @@ load_ff = 10
 [[goal]]
 figure = "bench_gbin_per_s"
 min = 1.6
+
+# Outline at RTL freeze: 60% starting utilization at 1.6:1 gives 336.312 x 211.140 um;
+# the short revision gives up a south strip and stays inside it
+[[goal]]
+figure = "die_area_um2"
+max = 71009
