@@ -53,9 +53,9 @@ Its first try failed the sdc check, because the locked limits give no entry
 for the scan ports, the reset and clock pins or the shift-mode budgets; those
 entries were added to ``signoff/anglesite_cabac.toml``.
 
-The placed, stitched netlist was proved equivalent to the RTL (eqcheck,
-exit 0) with ``scan_en`` and ``test_mode`` held at 0. Two settings weaken
+The placed, stitched netlist was proved equivalent to the RTL (the
+equivalence checker exited 0) with ``scan_en`` and ``test_mode`` held at 0. Two settings weaken
 that proof and are listed here: an unknown value in the RTL may take any
 value (``golden_x: dont_care``, needed for reads past the three-entry band
 arrays), and a register without a reset may hold any value after reset.
-Without them eqcheck gave no answer within an hour.
+Without them the checker gave no answer within an hour.

@@ -47,8 +47,8 @@ revision's rows of ``runs/signoff.csv``, which later runs compare with.
    * - Wire length
      - 1.125 m
      - 1.196 m
-   * - DRC
-     - 0 markers beyond a stock block's rules
+   * - DRC (the windows that the deck drew; the others were not checked)
+     - 0 markers beyond a stock block's rules (150 of 748 windows)
      - 0 markers beyond a stock block's rules (143 of 714 windows;
        103,987 markers in 13 rules that stock blocks break too)
    * - Mutants

@@ -4,9 +4,11 @@ Runs
 One row for each run that decided something. WNS, TNS and hold are in ps,
 from the flow's own timing in mode ``func``: at the slow corner with ideal
 clocks before the tree, and over the slow and fast corners together, with
-propagated clocks, from the tree on. Utilization is standard-cell area over the core less the
-SRAM footprints and halos. Records of the runs are the ``.rst`` files beside
-this one.
+propagated clocks, from the tree on. Die area is the outline's. Cell area is
+the standard-cell area of the run's last layout (placed or final), and
+utilization is that area over the core less the SRAM footprints and halos
+(30,661 um2 in the tall outline, 28,496 um2 in the short one). Records of the
+runs are the ``.rst`` files beside this one.
 
 .. list-table::
    :header-rows: 1
@@ -20,6 +22,8 @@ this one.
      - Hold WNS
      - Overflow
      - DRC
+     - Die area (um2)
+     - Cell area (um2)
      - Utilization
    * - 001 trial synthesis, 3 to 5 engines
      - ``6c5158f``
@@ -30,6 +34,8 @@ this one.
      -
      -
      -
+     - not laid out
+     - 49,801 / 57,744 / 65,868 with the SRAMs (synthesis)
      -
    * - 002 placement, 3 engines
      - ``77ed408``
@@ -40,6 +46,8 @@ this one.
      - -6.0
      - not routed
      - not routed
+     - 71,009
+     - 18,581
      - 60.6%
    * - 003 first routed layout
      - ``9ecddb3``
@@ -50,6 +58,8 @@ this one.
      - +5.6
      - 0
      - 0 router markers
+     - 71,009
+     - 23,333
      - 76.1%
    * - 004 clock tree rebuilt (LVT tree)
      - ``2bb537c``
@@ -60,6 +70,8 @@ this one.
      - +0.7
      - 0
      - 0 router markers
+     - 71,009
+     - 22,720
      - 74.1%
    * - 005 port buffers kept, SLVT tree; full sign-off
      - ``2cc2ad2``
@@ -70,6 +82,8 @@ this one.
      - +5.7
      - 0
      - 0 router markers
+     - 71,009
+     - 22,110
      - 72.1%
    * - 007 recorded sign-off (run-005 layout)
      - ``008d9f9``
@@ -79,7 +93,9 @@ this one.
      - 0
      - +5.7
      - 0
-     - 0 router markers; sign-off DRC passed
+     - 0 router markers; sign-off DRC clean on the 150 of 748 windows it drew
+     - 71,009
+     - 22,110
      - 72.1%
    * - 008 whole sign-off, new bench (run-005 layout)
      - ``3b97ac4``
@@ -89,7 +105,9 @@ this one.
      - 0
      - +5.7
      - 0
-     - 0 router markers; sign-off DRC passed
+     - 0 router markers; sign-off DRC clean on the 150 of 748 windows it drew
+     - 71,009
+     - 22,110
      - 72.1%
    * - 009 short revision, first layout (logic rebuilt)
      - ``7d0e3bb``
@@ -100,6 +118,8 @@ this one.
      - +5.0
      - 0
      - 0 router markers
+     - 68,830
+     - 22,141
      - 77.7%
    * - 009 short revision, second layout (logic kept)
      - ``2b7b344``
@@ -110,6 +130,8 @@ this one.
      - +5.2
      - 0
      - 0 router markers
+     - 68,830
+     - 22,084
      - 77.5%
    * - 009 short revision, third layout (hold margin 12 ps)
      - ``e880194``
@@ -120,6 +142,8 @@ this one.
      - +12.0
      - 0
      - 0 router markers
+     - 68,830
+     - 22,134
      - 77.7%
    * - 010 whole sign-off of the short revision (run-009 layout)
      - ``284743d``
@@ -129,7 +153,9 @@ this one.
      - 0
      - +12.0
      - 0
-     - 0 router markers; sign-off DRC passed
+     - 0 router markers; sign-off DRC clean on the 143 of 714 windows it drew
+     - 68,830
+     - 22,134
      - 77.7%
    * - 011 whole sign-off of the tall revision, shared configuration
      - ``284743d``
@@ -139,5 +165,7 @@ this one.
      - 0
      - +5.7
      - 0
-     - 0 router markers; sign-off DRC passed
+     - 0 router markers; sign-off DRC clean on the 150 of 748 windows it drew
+     - 71,009
+     - 22,110
      - 72.1%
