@@ -20,14 +20,14 @@ KIT_MODELS := $(foreach macro,$(KIT_MACROS),$(BENCH_BUILD)/macros/$(macro).v)
 OWN_MODELS := $(wildcard tb/macros/*.sv) tb/cells/icg_cells.sv
 
 RTL_FILES = $(shell grep -v '^\s*\(//\|#\|$$\)' rtl/files.f)
-BENCH_FILES := tb/anglesite_cabac_tb.sv
+BENCH_FILES := tb/anglesite_cabac_tb.sv tb/band_reads.sv
 
 # Runs and their plusargs, one per line, from design.json
 RUNS = $(shell $(PYTHON) -c 'import json; print("\n".join(json.load(open("design.json"))["bench"]["plusargs"]))' | tr ' ' '@')
 RUN ?=
 BENCH_ARGS ?=
 
-.PHONY: bench bench-build poppy-bench lint-bench
+.PHONY: bench bench-build bench-four-state lint-bench
 
 $(BENCH_BUILD)/macros/%.v: $(ASAP7_VERILOG)/%.v
 	mkdir -p $(@D)
@@ -60,7 +60,7 @@ bench: bench-build
 	  case "$$verdict" in "BENCH PASS") ;; *) status=1 ;; esac; \
 	done; exit $$status
 
-poppy-bench: $(BENCH_BUILD)/files.f
+bench-four-state: $(BENCH_BUILD)/files.f
 	mkdir -p $(BENCH_BUILD)/poppy
 	@status=0; for run in $(if $(RUN),$(subst $(bench_space),@,$(RUN)),$(RUNS)); do \
 	  args=$$(echo $$run | tr '@' ' '); name=$$(echo $$run | tr '@' '_' | tr -d '+'); \
