@@ -33,6 +33,8 @@ module band_flags #(
     flags <= {~flags[DEPTH-2:0], push_flag};
   end
 
-  assign head_flag = flags[head_index] ^ head_index[0];
+  // An empty band points one past the last flag. It reads 0 there, so that
+  // no undefined value is loaded into the retire register.
+  assign head_flag = (head_index < DEPTH) ? flags[head_index] ^ head_index[0] : 1'b0;
 
 endmodule

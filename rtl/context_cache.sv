@@ -25,7 +25,9 @@ module context_cache (
   logic [6:0] states [CONTEXTS];
   logic [3:0][6:0] write_data;
 
-  assign read_state = states[read_index];
+  // A header entry carries other fields in the index bits and may point past
+  // the last context. It reads 0 there, so that no undefined value is staged.
+  assign read_state = (read_index < 9'(CONTEXTS)) ? states[read_index] : 7'd0;
 
   // Context 4w + j takes slot j of the initial states
   always_comb begin
