@@ -181,6 +181,16 @@ occupied by an earlier frame, whether that frame is being coded or still
 waiting to be coded. So pre-analysis can run at most one frame ahead of the
 frame being coded.
 
+Frame change. When the last record of a frame is taken and the set that the
+next frame will write is free, ``pa_ready`` does not fall for the frame
+change: it is high in the next cycle, so the next frame's first record can be
+taken at the next rising edge. This holds for every frame at least two
+macroblocks wide and of at least three macroblocks. In a narrower or smaller
+frame the record before the last may itself still wait for its row's estimate
+write (see `Requests that meet`_), and ``pa_ready`` may fall for that. When the
+next frame's set is occupied, ``pa_ready`` falls in the cycle after the last
+record and stays low until that set is free.
+
 Quantizer requests and answers
 ------------------------------
 
@@ -247,7 +257,11 @@ The quantizer of a macroblock is
 where ``qp_row``, ``boost`` and ``no_residual`` follow the rules in
 :doc:`plan`, section *Rate control*. When no row of the frame has been
 completed by the packers, ``qp_row`` is the same for every row of the frame
-and ``boost`` is 0, which the testbench uses to check exact values.
+and ``boost`` is 0, which the testbench uses to check exact values. It also
+checks ``qp_row`` after completed rows with ``BOOST`` 0: a row whose first
+request comes long after the completions (more than the 8 cycles of
+:doc:`plan`) takes ``E_done`` from the completed rows' estimates and
+``bits_done`` as the sum of their ``ROW_BITS``.
 
 Syntax element words
 --------------------
@@ -452,6 +466,23 @@ encoder must follow two rules, and the block flags a breach of either in
    of the next frame sitting at the head of the input would block the words
    that end the frame, and the block would stop (breach: ``STATUS.SE_ORDER``).
 
+How a run is counted. The bands of a frame are those that ``FRAME_SIZE``
+gives, at most ``NUM_ENGINES``; a band has words to send until its
+``SLICE_END`` has been taken. A word counts towards its band's run when some
+other band of the frame has not yet sent its ``SLICE_END``. ``STATUS.SE_RUN``
+is set by the word that ends a run of more than 8 counted words: the first
+word of another band that follows it. The run itself sets nothing, however
+long it grows, until a word of another band comes. A breach thus shows in
+``STATUS`` from the third ``core_clk`` edge after the edge that takes the word
+that ends the run (see `STATUS timing`_). Once every band has ended the
+frame, the count starts over for the next frame; a word taken at the edge
+right after the edge that takes the frame's last ``SLICE_END`` does not count
+towards a run.
+
+``STATUS.SE_ORDER`` is set by a word of a band that has sent its
+``SLICE_END`` while another band of the frame has not, and shows from the
+third ``core_clk`` edge after the edge that takes that word.
+
 Bitstream output
 ----------------
 
@@ -622,7 +653,8 @@ write takes effect once, on the core clock, after the crossing.
      - 0
      - ``[0]`` ``OVERRUN``, ``[1]`` ``SE_ORDER``, ``[2]`` ``SE_RUN``,
        ``[3]`` ``SE_KIND``, ``[4]`` ``PA_ORDER``; sticky, a 1 written clears
-       the bit. ``[20:16]`` engine busy, one bit per engine (RO)
+       the bit. ``[20:16]`` engine busy, one bit per engine (RO). When the
+       bits show: `STATUS timing`_
    * - ``0x0011``
      - ``FRAMES``
      - RO
@@ -645,6 +677,50 @@ write takes effect once, on the core clock, after the crossing.
      - none
      - r = 0 to 134: coded bits of row r of the frame being coded, summed
        over its macroblocks, once the row is complete
+
+STATUS timing
+~~~~~~~~~~~~~
+
+A read of ``STATUS`` returns the sticky bits and the busy bits as they stood
+in one and the same ``core_clk`` cycle. That cycle lies between the request's
+arrival at the node and its response; the ring gives no finer sampling time,
+so software reads a bit's state some time after the event that sets it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 42 40
+
+   * - Bit
+     - Set or raised by
+     - In ``STATUS``
+   * - ``SE_RUN``
+     - The word of another band that ends a run of more than 8 counted
+       words (section *Interleave rule on se_*)
+     - From the third ``core_clk`` edge after the edge that takes that word
+   * - ``SE_ORDER``
+     - A word of a band that has already sent its ``SLICE_END`` while
+       another band of the frame has not
+     - From the third ``core_clk`` edge after the edge that takes that word
+   * - Busy bit ``16 + b``
+     - The first word of a slice of band ``b`` taken while engine ``b`` is
+       idle (busy bit 0) and has no frame to wait for: after a reset, or once
+       the frame of its last slice has ended (``FRAMES`` counts it)
+     - From the second ``core_clk`` edge after the edge that takes that
+       word, if ``se_ready`` is still high in the cycle after that edge; the
+       bit then stays 1 without a gap until the slice's last beat has been
+       taken on ``bs_`` (for the frame's last band, the last beat of the
+       padding), and falls after that
+
+A word of a band's next slice taken before the frame of its previous slice
+has ended waits in the shared input register until the frame ends, so
+``se_ready`` falls for every band once one more word has been taken behind it
+(section *Interleave rule on se_*). It does not count as busy there, so the
+engine's busy bit may fall after the previous slice's last beat and rise
+again when the word goes in.
+
+With an idle engine that has no frame to wait for, a word that ends a run and
+is also the first word of that engine's slice therefore never shows
+``SE_RUN`` without the engine's busy bit in one read.
 
 ``CTX_TABLE`` holds the m and n values of ITU-T H.264, Tables 9-12 to 9-33,
 for I slices (the column for I and SI slices), contexts 0 to 459. A write goes

@@ -8,6 +8,7 @@ import words as w
 
 NUM_ENGINES = 3
 NODE_ID = 3
+MAX_RUN = 8
 
 BLOCK_ID = 0x0000
 ENGINES = 0x0001
@@ -133,6 +134,10 @@ class Block:
         self.output = [bytearray() for _ in range(NUM_ENGINES)]
         self.frame_ends = {}
         self.frames = []
+        # interleave check on se_ (interface, STATUS.SE_RUN)
+        self.run_band = 0
+        self.run_length = 0
+        self.slices_open_ended = set()
 
     # ring
     def ring_write(self, address, data):
@@ -159,7 +164,32 @@ class Block:
         return min(NUM_ENGINES, -(-height // band_rows))
 
     # se_
+    def run_check(self, band, data):
+        """STATUS.SE_RUN as the interface gives it: a word counts towards its
+        band's run while another band of the frame has not sent its SLICE_END,
+        and the first word of another band after more than MAX_RUN counted
+        words sets the flag. A run that has not ended sets nothing yet. The
+        frame's bands are those that FRAME_SIZE gives; a band beyond them or
+        beyond the engines never holds a run open."""
+        active = set(range(self.bands_used()))
+        ended = self.slices_open_ended
+        others_open = any(other not in ended for other in active if other != band)
+        if band != self.run_band:
+            if self.run_length > MAX_RUN:
+                self.registers.status |= SE_RUN
+            self.run_length = 1 if others_open else 0
+        elif others_open and self.run_length != MAX_RUN + 1:
+            self.run_length += 1
+        self.run_band = band
+        if data >> 252 == w.SLICE_END and band in active:
+            ended.add(band)
+            if active <= ended:
+                ended.clear()
+
     def se_word(self, band, data):
+        self.run_check(band, data)
+        if band >= NUM_ENGINES:
+            return
         engine = self.engines[band]
         kind = data >> 252
         if kind == w.SLICE_START:

@@ -256,5 +256,58 @@ class QuantizerTest(unittest.TestCase):
         self.assertEqual(answer, 16 | 1 << 6)
 
 
+class RunFlagTest(unittest.TestCase):
+    # STATUS.SE_RUN (interface, interleave rule on se_): set by the word of
+    # another band that ends a run of more than 8 counted words
+
+    def block(self):
+        model = b.Block()
+        model.ring_write(b.FRAME_SIZE, 1 | 3 << 8 | 1 << 16)
+        return model
+
+    def words(self, model, band, count, data=None):
+        for _ in range(count):
+            model.run_check(band, data if data is not None else w.header_word(1, 1, 0))
+
+    def test_eight_is_legal(self):
+        model = self.block()
+        self.words(model, 0, 8)
+        self.words(model, 1, 1)
+        self.assertEqual(model.registers.status & b.SE_RUN, 0)
+
+    def test_nine_then_another_band(self):
+        model = self.block()
+        self.words(model, 0, 9)
+        self.assertEqual(model.registers.status & b.SE_RUN, 0)
+        self.words(model, 2, 1)
+        self.assertEqual(model.registers.status & b.SE_RUN, b.SE_RUN)
+        model.ring_write(b.STATUS, b.SE_RUN)
+        self.assertEqual(model.ring_read(b.STATUS) & b.SE_RUN, 0)
+
+    def test_run_not_ended_sets_nothing(self):
+        model = self.block()
+        self.words(model, 1, 20)
+        self.assertEqual(model.registers.status & b.SE_RUN, 0)
+
+    def test_band_finishing_alone(self):
+        # bands 0 and 1 have ended the frame, so band 2's words count for no run
+        model = self.block()
+        self.words(model, 0, 1, w.slice_end_word())
+        self.words(model, 1, 1, w.slice_end_word())
+        self.words(model, 2, 12)
+        self.words(model, 2, 1, w.slice_end_word())
+        self.words(model, 0, 1)
+        self.assertEqual(model.registers.status & b.SE_RUN, 0)
+
+    def test_band_beyond_the_frame(self):
+        # with FRAME_SIZE giving two bands, band 2 holds no run open
+        model = b.Block()
+        model.ring_write(b.FRAME_SIZE, 1 | 2 << 8 | 1 << 16)
+        self.words(model, 1, 1, w.slice_end_word())
+        self.words(model, 0, 12)
+        self.words(model, 2, 1)
+        self.assertEqual(model.registers.status & b.SE_RUN, 0)
+
+
 if __name__ == '__main__':
     unittest.main()

@@ -491,6 +491,16 @@ module anglesite_cabac_tb;
     ring_close(tag);
   endtask
 
+  // Frame size as the complexity pass sees it, for the rule pa_ready_frame_change
+  logic [31:0] pa_monitor_size = RESET_FRAME_SIZE;
+  int pa_taken_in_frame = 0;
+  int pa_frame_mbs = 0;
+  int pa_frame_width = 0;
+  int pa_frames_taken = 0;
+  bit pa_check_next = 1'b0;
+  int pa_frame_checks = 0;
+  int pa_frame_checks_before = 0;
+
   // Shadow of the registers that the bench needs to predict outcomes
   logic [31:0] shadow_frame_size = RESET_FRAME_SIZE;
   logic [31:0] shadow_frame_bytes = RESET_FRAME_BYTES;
@@ -516,7 +526,10 @@ module anglesite_cabac_tb;
 
   task automatic shadow_write(logic [15:0] address, logic [31:0] data);
     case (address)
-      REG_FRAME_SIZE: shadow_frame_size = data;
+      REG_FRAME_SIZE: begin
+        shadow_frame_size = data;
+        pa_monitor_size = data;
+      end
       REG_FRAME_BYTES: shadow_frame_bytes = data;
       REG_RC_QP: shadow_rc_qp = data;
       REG_RC_OVERHEAD: shadow_rc_overhead = data;
@@ -674,6 +687,42 @@ module anglesite_cabac_tb;
         if (se_taken == 0) first_word_at = cycle;
         if (se_taken == se_window_word) window_word_at = cycle;
         se_taken++;
+      end
+    end
+  end
+
+  // Rule pa_ready_frame_change (interface, pre-analysis records): when a
+  // frame's last record is taken and the set of the next frame is free,
+  // pa_ready is high in the next cycle, for a frame at least two macroblocks
+  // wide and three in all. The bench knows the next set free for the first
+  // frame after a core reset, whose next set no frame has used.
+  always @(posedge core_clk) begin
+    if (core_rst_n !== 1'b1) begin
+      pa_monitor_size = RESET_FRAME_SIZE;
+      pa_taken_in_frame = 0;
+      pa_frames_taken = 0;
+      pa_check_next = 1'b0;
+    end else if (monitors_on) begin
+      if (pa_check_next) begin
+        pa_check_next = 1'b0;
+        if (pa_ready !== 1'b1)
+          fail($sformatf("rule pa_ready_frame_change (interface, Frame change): pa_ready is low in the cycle after the last record of the first frame after reset (%0dx%0d), although the next set is free",
+                         pa_frame_width, pa_frame_mbs / pa_frame_width));
+        pa_frame_checks++;
+        compared++;
+      end
+      if (pa_valid && pa_ready === 1'b1) begin
+        if (pa_taken_in_frame == 0) begin
+          pa_frame_width = int'(pa_monitor_size[7:0]);
+          pa_frame_mbs = int'(pa_monitor_size[7:0]) * int'(pa_monitor_size[15:8]);
+          if (pa_frame_mbs == 0) pa_frame_mbs = 1 << 30;
+        end
+        pa_taken_in_frame++;
+        if (pa_taken_in_frame >= pa_frame_mbs) begin
+          if (pa_frames_taken == 0 && pa_frame_width >= 2 && pa_frame_mbs >= 3) pa_check_next = 1'b1;
+          pa_frames_taken++;
+          pa_taken_in_frame = 0;
+        end
       end
     end
   end
@@ -1245,6 +1294,44 @@ module anglesite_cabac_tb;
     run_quantizer(case_override == "" ? "quantizer" : case_override, 1'b1);
     check_third_frame_held();
     small_budget_frames();
+    frame_change_ready();
+  endtask
+
+  // Rule pa_ready_frame_change (interface, pre-analysis records): with the
+  // next frame's set free, pa_ready stays high in the cycle after a frame's
+  // last record. A 2x2 frame after a core reset, its last record taken an
+  // even and an odd number of cycles after the reset pin rose, then the next
+  // frame's first record at once; the monitor of the rule judges the cycle.
+  task automatic frame_change_ready();
+    for (int parity = 0; parity < 2; parity++) begin
+      longint unsigned rise;
+      int waited = 0;
+      window_checks = 1'b0;
+      core_low_phase();
+      core_rst_n = 1'b0;
+      core_cycles(48);
+      core_low_phase();
+      core_rst_n = 1'b1;
+      rise = cycle;
+      core_cycles(12);
+      window_checks = 1'b1;
+      ring_after_core_reset();
+      shadow_reset();
+      reg_write(REG_FRAME_SIZE, {8'd0, 8'd1, 8'd2, 8'd2});
+      for (int i = 0; i < 3; i++) pa_send(make_record(i % 2, i / 2, 10, 16 * i));
+      core_low_phase();
+      while (((cycle + 1 - rise) % 2) != longint'(parity) && waited < 4) begin
+        @(negedge core_clk);
+        waited++;
+      end
+      pa_frame_checks_before = pa_frame_checks;
+      pa_send(make_record(1, 1, 10, 48));
+      pa_send(make_record(0, 0, 10, 64));
+      core_cycles(4);
+      if (pa_frame_checks == pa_frame_checks_before)
+        fail("rule pa_ready_frame_change (interface, Frame change): the monitor judged no frame change in the 2x2 frames");
+    end
+    core_reset_between_parts();
   endtask
 
   // Both activity sets now hold a frame that no slice has coded, so the first
@@ -2441,6 +2528,120 @@ module anglesite_cabac_tb;
     if (overrun_expected) fail("frame cap: the frame overran FRAME_BYTES");
     check_status_clean("frame cap");
     count_retires_oldest();
+    completed_rows_quantizer();
+  endtask
+
+  // Row quantizer with completed rows (plan, rate control). Band 1 of a 4x4
+  // frame in two bands is answered and coded first, so both its rows are
+  // complete long before band 0 asks. Band 0's rows then take
+  // qp_row = QP_REF + floor((6 x (L(E_left) - L(B_left)) + 4) / 8) with
+  // E_left = E_total - E[2] - E[3] and B_left = B_cap - ROW_BITS[2] - ROW_BITS[3];
+  // BOOST is 0 and OFFSET 0, and the budget leaves every answer its residual.
+  task automatic completed_rows_quantizer();
+    int width = 4;
+    int height = 4;
+    int band_rows = 2;
+    int frame_bytes = 20000;
+    int frame_mbs = width * height;
+    longint e_total = 0;
+    longint e_done = 0;
+    longint bits_done = 0;
+    longint b_cap;
+    int qp_row;
+    int with_residual = 0;
+    int without_residual = 0;
+    longint start;
+    logic [31:0] value;
+    bit taken;
+
+    core_reset_between_parts();
+    clear_streams();
+    compare_bytes = 1'b0;
+    reg_write(REG_FRAME_SIZE, {8'd0, 8'(band_rows), 8'(height), 8'(width)});
+    reg_write(REG_FRAME_BYTES, 32'(frame_bytes));
+    reg_write(REG_RC_QP, {4'd0, 4'd0, 2'd0, 6'd51, 2'd0, 6'd0, 2'd0, 6'd26});
+    @(posedge core_clk);
+    for (int y = 0; y < height; y++)
+      for (int x = 0; x < width; x++) begin
+        int estimate = (y < band_rows) ? 30000 + x : 60000 - 100 * x;
+        pa_send(make_record(x, y, estimate, int'(random_below(4096))));
+        e_total += estimate;
+        if (y >= band_rows) e_done += estimate;
+      end
+
+    // Band 1 first: no row complete, so the rules without completed rows
+    answers.delete();
+    answer_offered_at.delete();
+    for (int y = band_rows; y < height; y++)
+      for (int x = 0; x < width; x++) qreq_send({8'(y), 8'(x)});
+    start = cycle;
+    while (answers.size() < frame_mbs / 2 && cycle - start < 20000) core_cycles(8);
+    if (answers.size() != frame_mbs / 2) begin
+      fail($sformatf("completed rows: %0d answers for %0d requests of band 1", answers.size(), frame_mbs / 2));
+      return;
+    end
+    foreach (answers[i]) begin
+      logic [15:0] want = rule_answer(i % width, 0, e_total, frame_mbs, i, with_residual, without_residual);
+      if (want[6]) without_residual++;
+      else with_residual++;
+      if (answers[i] != want)
+        fail($sformatf("completed rows: answer %0d of band 1 is %h, the rules give %h", i, answers[i], want));
+      compared++;
+    end
+
+    // Band 1's slice: plain macroblocks
+    header_length = 0;
+    header_bits = '0;
+    put_bits(8'h65, 8);
+    put_ue(band_rows * width);
+    put_ue(7);
+    put_ue(0);
+    put_bits(0, 4);
+    put_ue(0);
+    put_bits(0, 2);
+    put_se(0);
+    put_ue(1);
+    se_send(3'd1, word_header(1'b1, header_length, header_bits), taken);
+    se_send(3'd1, word_slice_start(26), taken);
+    for (int mb = 0; mb < frame_mbs / 2; mb++) begin
+      logic [255:0] empty_dc = '0;
+      empty_dc[255:252] = KIND_RESIDUAL;
+      se_send(3'd1, word_mb(3, 0, 6'd0, 0, 64'd0), taken);
+      se_send(3'd1, empty_dc, taken);
+    end
+    se_send(3'd1, word_slice_end(), taken);
+    core_cycles(3000);
+    for (int row = band_rows; row < height; row++) begin
+      reg_read(REG_ROW_BITS + 16'(row), value);
+      if (value == 32'd0) fail($sformatf("completed rows: ROW_BITS of row %0d is 0 after its band's slice", row));
+      bits_done += longint'(value);
+    end
+
+    // Band 0 after the completions
+    b_cap = 8 * longint'(frame_bytes) - longint'(shadow_rc_overhead);
+    qp_row = 26 + ((6 * (log8(e_total - e_done) - log8(b_cap - bits_done)) + 4) >>> 3);
+    if (qp_row < 0) qp_row = 0;
+    if (qp_row > 51) qp_row = 51;
+    if (qp_row == int'(answers[0][5:0]))
+      fail($sformatf("completed rows: the case cannot tell completed rows apart (qp_row %0d either way)", qp_row));
+    for (int y = 0; y < band_rows; y++)
+      for (int x = 0; x < width; x++) qreq_send({8'(y), 8'(x)});
+    start = cycle;
+    while (answers.size() < frame_mbs && cycle - start < 20000) core_cycles(8);
+    if (answers.size() != frame_mbs) begin
+      fail($sformatf("completed rows: %0d answers for %0d requests", answers.size(), frame_mbs));
+      return;
+    end
+    for (int i = frame_mbs / 2; i < frame_mbs; i++) begin
+      logic [15:0] want = {8'(i % width), 1'b0, 1'b0, 6'(qp_row)};
+      if (answers[i] != want)
+        fail($sformatf("completed rows: answer %0d (band 0, after rows %0d to %0d completed with %0d bits) is %h, the rules give %h",
+                       i, band_rows, height - 1, bits_done, answers[i], want));
+      compared++;
+    end
+    note($sformatf("completed rows: qp_row %0d before, %0d after rows %0d to %0d completed (E %0d of %0d, %0d bits)",
+                   answers[0][5:0], qp_row, band_rows, height - 1, e_done, e_total, bits_done));
+    core_reset_between_parts();
   endtask
 
   task automatic core_reset_between_parts();
@@ -2632,12 +2833,22 @@ module anglesite_cabac_tb;
       fail($sformatf("STATUS is %h after legal traffic with a run of exactly 8 words", value));
     compared++;
 
-    // A run of nine while another band has words
-    send_run(run_band, 9);
+    // A run of ten while another band has words. Rule se_run_at_run_end
+    // (interface, interleave rule): SE_RUN is set by the first word of another
+    // band after the run, not by the run's ninth or tenth word.
+    send_run(run_band, 10);
+    core_cycles(20);
+    reg_read(REG_STATUS, value);
+    if (value[STATUS_SE_RUN])
+      fail($sformatf("rule se_run_at_run_end (interface, How a run is counted): STATUS.SE_RUN is set by a run of 10 words that no other band's word has ended yet (STATUS %h)",
+                     value));
+    compared++;
     send_run(other_band, 1);
     core_cycles(20);
     reg_read(REG_STATUS, value);
-    if (!value[STATUS_SE_RUN]) fail($sformatf("STATUS.SE_RUN is not set after a run of 9 words (STATUS %h)", value));
+    if (!value[STATUS_SE_RUN])
+      fail($sformatf("rule se_run_at_run_end (interface, How a run is counted): STATUS.SE_RUN is not set after a run of 10 words and a word of another band (STATUS %h)",
+                     value));
     if (value[STATUS_SE_ORDER]) fail($sformatf("STATUS.SE_ORDER is set after a run breach alone (STATUS %h)", value));
     compared++;
     reg_write(REG_STATUS, 32'h1 << STATUS_SE_RUN);
@@ -2695,6 +2906,76 @@ module anglesite_cabac_tb;
     ring_after_core_reset();
     shadow_reset();
     reg_expect(REG_STATUS, 32'd0, 32'h1F, "STATUS after the recovery reset");
+    busy_rise_sweep();
+
+    // Rule se_run_at_run_end once more, with the model's STATUS reads: the
+    // se_run case reads STATUS before and after the word that ends a run of
+    // ten, and its bytes are checked. Its reads are taken mid-slice, so the
+    // busy bits are left out of them.
+    status_mask = 32'h0000_001F;
+    run_case("se_run");
+    status_mask = 32'hFFFF_FFFF;
+  endtask
+
+  // Rules status_one_cycle, se_run_at_run_end and busy_from_first_word
+  // (interface, registers and interleave rule): a STATUS read returns the flags
+  // and the busy bits of one core_clk cycle; SE_RUN shows from the third edge
+  // after the edge that takes the word that ends the run; an idle engine's
+  // busy bit shows from the second edge after the edge that takes its slice's
+  // first word, and stays 1 without a gap while the slice lasts. A word of band 2
+  // that ends a run of nine words of band 0 is both, so a read that shows
+  // SE_RUN must show engine 2 busy. The word follows the read's request by a
+  // sweep of offsets, so that some reads sample the first cycles after it.
+  int busy_sweep_first = 34;
+  int busy_sweep_last = 54;
+
+  task automatic busy_rise_sweep();
+    int with_flag = 0;
+    int without_flag = 0;
+    logic [231:0] bits = 232'(8'h65) << 224;
+    logic [31:0] value;
+    logic [7:0] tag;
+    bit answered;
+    bit taken;
+    void'($value$plusargs("busy_first=%d", busy_sweep_first));
+    void'($value$plusargs("busy_last=%d", busy_sweep_last));
+    for (int offset = busy_sweep_first; offset <= busy_sweep_last; offset++) begin
+      core_reset_between_parts();
+      reg_write(REG_FRAME_SIZE, {8'd0, 8'd1, 8'd3, 8'd1});
+      core_cycles(4);
+      for (int i = 0; i < 9; i++) begin
+        se_send(3'd0, word_header(i == 0, 8, bits), taken);
+        core_cycles(8);
+      end
+      @(posedge ring_clk);
+      #0.1;
+      ring_post(1'b0, REG_STATUS, 32'd0, tag);
+      core_cycles(offset);
+      se_send(3'd2, word_header(1'b1, 8, bits), taken);
+      ring_wait(tag, 200, answered);
+      value = tag_data[tag];
+      ring_close(tag);
+      if (!answered || tag_status[tag] != 2'd0) begin
+        fail($sformatf("busy sweep: the STATUS read at offset %0d got no response", offset));
+        continue;
+      end
+      if (verbose) note($sformatf("busy sweep: offset %0d, STATUS %h", offset, value));
+      if (value[STATUS_SE_RUN]) begin
+        with_flag++;
+        if (!value[16 + 2])
+          fail($sformatf("rule busy_from_first_word (interface, STATUS timing): STATUS %h shows SE_RUN from engine 2's first word but not engine 2 busy (offset %0d)",
+                         value, offset));
+      end else begin
+        without_flag++;
+        if (value[16 + 2] && offset > busy_sweep_first + 4)
+          note($sformatf("busy sweep: offset %0d shows engine 2 busy before SE_RUN", offset));
+      end
+      compared++;
+    end
+    note($sformatf("busy sweep: %0d reads after SE_RUN rose, %0d before", with_flag, without_flag));
+    if (with_flag == 0 || without_flag == 0)
+      fail("busy sweep: the reads did not fall both before and after the word of engine 2");
+    core_reset_between_parts();
   endtask
 
   // --------------------------------------------------------------------------
