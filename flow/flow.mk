@@ -42,7 +42,7 @@ export FLOW_REVISION := $(REVISION)
 export FLOW_TOP := $(TOP)
 export FLOW_MODE := layout
 
-.PHONY: pin-compare pin-compare-test views final-picture utilization-test slvt-test feed-points synth floorplan place cts route final clock-report clock-report-test utilization slvt flow flow-ci summary picture early equiv check-floorplan check-floorplan-test clean-flow FORCE
+.PHONY: pin-compare pin-compare-test views views-sdc views-sdc-test views-readback views-readback-test final-picture utilization-test slvt-test feed-points synth floorplan place cts route final clock-report clock-report-test utilization slvt flow flow-ci summary picture early equiv check-floorplan check-floorplan-test clean-flow FORCE
 
 synth: $(NETLIST)
 floorplan: $(FLOW_BUILD)/2_5_pdn.odb
@@ -176,17 +176,57 @@ equiv: $(FLOW_BUILD)/6_final.odb
 	$(call equivalence_gates,$(TALL_BUILD)/1_synth.v,$(FLOW_BUILD)/6_final.v,$(TOP),$(FLOW_BUILD)/equiv_final)
 endif
 
-# Hand-off views: GDS, netlist and DEF from the final stage, the SDC, a LEF abstract, the extracted
-# parasitics, and a timing model for each corner, written one corner a session
+# Hand-off views: GDS, netlist and DEF from the final stage, a LEF abstract, the extracted
+# parasitics, a timing model for each corner (written one corner a session), the SDC of each mode
+# with its port delays at the clock ports, and the pin order. Each view is then read back.
 VIEW_CORNERS := slow typical fast
+VIEWS_DIR := $(FLOW_BUILD)/views
+VIEWS_WORK := $(VIEWS_DIR)/work
 views: $(FLOW_BUILD)/6_final.odb
-	@mkdir -p $(LOG_DIR) $(FLOW_BUILD)/views
+	@mkdir -p $(VIEWS_WORK)
+	@rm -f $(VIEWS_DIR)/*.sdc $(VIEWS_WORK)/clock_insertion_*.txt
 	@for corner in $(VIEW_CORNERS); do \
-	  ( export VIEW_CORNER=$$corner; $(call layout,flow/views.tcl,$(LOG_DIR)/views_$$corner.log) ) || exit 1; \
+	  ( export VIEW_CORNER=$$corner; $(call layout,flow/views.tcl,$(VIEWS_WORK)/views_$$corner.log) ) || exit 1; \
 	done
-	cp $(FLOW_BUILD)/6_final.gds $(FLOW_BUILD)/6_final.v $(FLOW_BUILD)/6_final.def $(FLOW_SDC) $(FLOW_BUILD)/views/
-	$(PYTHON) scripts/pin_compare.py --layout $(FLOW_BUILD)/6_final.def --order $(FLOW_BUILD)/views/pin_order.csv
-	@ls $(FLOW_BUILD)/views
+	$(call layout,flow/handoff_sdc.tcl,$(VIEWS_WORK)/handoff_sdc.log)
+	cp $(FLOW_BUILD)/6_final.gds $(FLOW_BUILD)/6_final.v $(FLOW_BUILD)/6_final.def $(VIEWS_DIR)/
+	$(PYTHON) scripts/pin_compare.py --layout $(FLOW_BUILD)/6_final.def --order $(VIEWS_DIR)/pin_order.csv
+	$(MAKE) --no-print-directory views-sdc views-readback
+	@ls $(VIEWS_DIR)
+
+# Each hand-off SDC with the final netlist in a plain timer: no error, no query that matches
+# nothing, no unconstrained endpoint
+views-sdc:
+	$(PYTHON) scripts/views_readback.py sdc --views $(VIEWS_DIR) --work $(VIEWS_WORK)/sdc
+
+# Must fail on a copy of the function mode's SDC that names a port the block does not have, and
+# on one that leaves pa_ready without an output delay
+views-sdc-test:
+	@mkdir -p $(VIEWS_WORK)/sdc_test
+	@for fault in 's/get_ports pa_ready\]/get_ports pa_readyy]/:not found' '/get_ports pa_ready\]/d:unconstrained endpoints'; do \
+	  sed "$${fault%%:*}" $(VIEWS_DIR)/$(TOP)_func.sdc > $(VIEWS_WORK)/sdc_test/$(TOP)_func.sdc; \
+	  if cmp -s $(VIEWS_DIR)/$(TOP)_func.sdc $(VIEWS_WORK)/sdc_test/$(TOP)_func.sdc; then echo "no fault made by $${fault%%:*}"; exit 1; fi; \
+	  if $(PYTHON) scripts/views_readback.py sdc --views $(VIEWS_DIR) --work $(VIEWS_WORK)/sdc_test --modes func \
+	    --sdc func=$(VIEWS_WORK)/sdc_test/$(TOP)_func.sdc > $(VIEWS_WORK)/sdc_test/result.txt; \
+	  then cat $(VIEWS_WORK)/sdc_test/result.txt; echo "SDC read-back passed the fault $${fault%%:*}"; exit 1; fi; \
+	  cat $(VIEWS_WORK)/sdc_test/result.txt; \
+	  grep -q "$${fault#*:}" $(VIEWS_WORK)/sdc_test/result.txt || { echo "SDC read-back failed, but not for $${fault#*:}"; exit 1; }; \
+	  echo "SDC read-back rejects the fault $${fault%%:*} ($${fault#*:})"; \
+	done
+
+# LEF abstract against the final DEF, and each corner's timing model against the block's own timing
+views-readback:
+	$(PYTHON) scripts/views_readback.py views --views $(VIEWS_DIR) --work $(VIEWS_WORK)/readback
+
+# The read-back must fail on an M8 obstruction in the LEF, on one changed arc in a timing model
+# and on a missing view
+views-readback-test:
+	@mkdir -p $(VIEWS_WORK)/readback_test
+	@for fault in lef-m8 liberty-arc missing-spef; do \
+	  if $(PYTHON) scripts/views_readback.py views --views $(VIEWS_DIR) --work $(VIEWS_WORK)/readback_test \
+	    --corners typical --fault $$fault; \
+	  then echo "view read-back passed the fault $$fault"; exit 1; else echo "view read-back rejects the fault $$fault"; fi; \
+	done
 
 # IR-drop feed points where the top's M8 straps cross the block's M7 straps. The top's grid is
 # assumed to put each net's M8 straps every 21.6 um, VDD at 5.4 um and VSS at 16.2 um from the
