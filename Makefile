@@ -12,8 +12,10 @@ include tools/sim.mk
 # Reference model
 include model/model.mk
 
-# Sign-off
+# Sign-off. make signoff applies the release bars, under which nothing may be open; give
+# SIGNOFF_RELEASE= for an ordinary run.
 SIGNOFF_JOBS ?= 4
+SIGNOFF_RELEASE ?= --release
 SIGNOFF_OUT := build/signoff/full$(if $(filter short,$(REVISION)),_short)
 
 .PHONY: ci function-check signoff signoff-revision own-checks own-checks-test flow-checks flow-checks-short own-checks-short model-checks
@@ -50,7 +52,7 @@ signoff:
 
 signoff-revision: $(FLOW_BUILD)/6_final.odb
 	@status=0; \
-	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT) || status=1; \
+	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_RELEASE) -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT) || status=1; \
 	$(MAKE) --no-print-directory own-checks || status=1; \
 	exit $$status
 
@@ -70,6 +72,7 @@ model-checks:
 	$(MAKE) --no-print-directory model-test model-check
 
 # The test command of the README, run by CI on a clean checkout. The sign-off command's function
-# checks (4 cores) run beside the flows of both revisions (8 threads each) and the model's tests.
+# checks (4 cores) run beside the flows of both revisions (8 threads each), the model's tests and
+# the testbench with the band-array checks, which the sign-off bench may not bind.
 ci:
-	$(MAKE) -j 4 function-check flow-checks own-checks-short model-checks
+	$(MAKE) -j 4 function-check flow-checks own-checks-short model-checks bench
