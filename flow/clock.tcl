@@ -100,11 +100,18 @@ proc mean_arrival {iterms corner} {
   return [expr {$sum / $count}]
 }
 
-# Buffers in series ahead of one input pin, placed at its cell
+# Buffers in series ahead of one input pin, placed at its cell, or ahead of a clock gate at the
+# driver of its clock net where ::clock_gate_delays_at_driver is set
 proc delay_before {iterm count cell} {
   set block [ord::get_db_block]
   set master [[ord::get_db] findMaster $cell]
   set location [[$iterm getInst] getLocation]
+  if {[info exists ::clock_gate_delays_at_driver] && $::clock_gate_delays_at_driver
+      && [regexp {^ICG} [[[$iterm getInst] getMaster] getName]]} {
+    foreach other [[$iterm getNet] getITerms] {
+      if {[$other isOutputSignal]} { set location [[$other getInst] getLocation] }
+    }
+  }
   for {set step 0} {$step < $count} {incr step} {
     set name clock_delay_[incr ::clock_delays]
     set inst [odb::dbInst_create $block $master $name]
@@ -120,8 +127,9 @@ proc delay_before {iterm count cell} {
 }
 
 # Brings each branch of a clock to the latest one, or to a given target, by buffers ahead of its
-# head pin. A branch is {head_iterm sink_iterms}; the sinks are register or SRAM clock pins. Later
-# rounds keep the first round's target, so that a branch that overshoots is not chased.
+# head pin. A branch is {head_iterm sink_iterms ?lead_ps?}; the sinks are register or SRAM clock
+# pins, and a branch with a lead aims that much ahead of the target. Later rounds keep the first
+# round's target, so that a branch that overshoots is not chased.
 proc level_branches {branches corner cell step {target ""}} {
   set means {}
   foreach branch $branches {
@@ -138,7 +146,8 @@ proc level_branches {branches corner cell step {target ""}} {
     if {$mean eq ""} { continue }
     # A cell is added once the branch is 70% of a step short, so that none overshoots by more
     # than 30% of a step.
-    set count [expr {int(floor(($target - $mean) / $step + 0.3))}]
+    set lead [expr {[llength $branch] > 2 ? [lindex $branch 2] : 0}]
+    set count [expr {int(floor(($target - $lead - $mean) / $step + 0.3))}]
     if {$count > 0} {
       delay_before [lindex $branch 0] $count $cell
       incr added $count

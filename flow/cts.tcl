@@ -211,6 +211,12 @@ clock_tree_synthesis -clk_nets $tree_nets -buf_list $clock_tree_cells -max_skew 
 # (Hung one level above the nearest leaf, the far north banks came 48 ps after the registers' mean;
 # with the delay cells beside the SRAM, legalization spread them along the channel and the branch
 # overshot by 100 ps; driven from the tap alone, the SRAM pin's edge took 177 ps.)
+set tap_leads [expr {$revision eq "short" ? $short_clock_tap_leads : {}}]
+set clock_gate_delays_at_driver [expr {$revision eq "short" && $short_clock_gate_delays_at_driver}]
+proc tap_lead {name} {
+  return [expr {[dict exists $::tap_leads $name] ? [dict get $::tap_leads $name] : 0}]
+}
+
 set sram_report {}
 set sram_buffers 0
 set sram_branches {}
@@ -228,7 +234,7 @@ foreach iterm $sram_clock_pins {
   set buffer [trunk_buffer clock_sram_[incr sram_buffers] $clock_sram_cell $tap_x $trunk_y [dict get $driver_nets $best]]
   set pin_buffer [trunk_buffer clock_sram_${sram_buffers}_pin $clock_sram_pin_cell $x $y [[$buffer findITerm Y] getNet]]
   $iterm connect [[$pin_buffer findITerm Y] getNet]
-  lappend sram_branches [list [$buffer findITerm A] [list $iterm]]
+  lappend sram_branches [list [$buffer findITerm A] [list $iterm] [tap_lead $best]]
   lappend sram_report [list [[$iterm getInst] getName] [[dict get $driver_nets $best] getName] [format %.1f [expr {abs([lindex [lsearch -inline -index 0 $taps $best] 1] - $x) + abs($trunk_y - $y)}]]]
 }
 
@@ -240,13 +246,14 @@ set clock_delays 0
 proc clock_branches {tap_nets gate_nets names} {
   set branches {}
   foreach name $names {
+    set lead [tap_lead $name]
     set tap [dict get $tap_nets $name]
     foreach iterm [$tap getITerms] {
       if {[$iterm isOutputSignal]} { set driver [$iterm getInst] }
     }
-    lappend branches [list [$driver findITerm A] [register_pins_below $tap]]
+    lappend branches [list [$driver findITerm A] [register_pins_below $tap] $lead]
     foreach gate [concat {*}[lmap net [dict get $gate_nets $name] {gates_below $net}]] {
-      lappend branches [list [$gate findITerm CLK] [register_pins_below [[$gate findITerm GCLK] getNet]]]
+      lappend branches [list [$gate findITerm CLK] [register_pins_below [[$gate findITerm GCLK] getNet]] $lead]
     }
   }
   return $branches

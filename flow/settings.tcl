@@ -25,6 +25,14 @@ set short_utilization 0.65
 # hold on the first short layout (se_data into the skid registers). The short revision's routed
 # hold repair aims further.
 set short_routed_hold_margin 12
+# The west tap's branches are levelled one step (20 ps) ahead of the others. On the routed short
+# layout its register tree came 38 ps after the other taps' mean, as hold repair and routing in the
+# crowded west corner added more there than under the engines.
+set short_clock_tap_leads {west 20}
+# Delay cells that level a gated branch stand at the driver of the gate's clock net, not at the gate.
+# A staging buffer's gate in the south edge row, beside the SRAMs, had its two delay cells legalized
+# 22 um away, which added 47 ps of wire and a 66 ps edge at the gate.
+set short_clock_gate_delays_at_driver 1
 
 # Macros and channels
 set macro_halo 1.0
