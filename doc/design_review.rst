@@ -3,7 +3,8 @@ Design review
 
 The plan was reviewed against the requirements before design work started,
 by working concrete cases through it. A second reading of the plan added
-cases 21 to 24. Each row gives the failing case, its severity, the fix now in
+cases 21 to 24, and a review of the signed-off revisions added cases 25 to
+27. Each row gives the failing case, its severity, the fix now in
 the specification (or the reason for none) and the test or run that covers
 it. Test names are bench runs (``+test=NAME``); runs are recorded in
 ``runs/``.
@@ -204,6 +205,36 @@ it. Test names are bench runs (``+test=NAME``); runs are recorded in
        forwarding path; responses go out where no packet starts; refusals
        replace the request in place
      - ``ring`` with a saturated ring
+   * - 25
+     - Four mutants over all modules and five in control logic survived,
+       because the interface left open when ``pa_ready`` rises after a
+       frame's last record and when ``STATUS`` busy and ``SE_RUN`` show; a
+       block that met the bench could still be late by a cycle there
+     - Medium
+     - The interface settles ``pa_ready`` at a frame change and the
+       ``STATUS`` timing, the model predicts ``SE_RUN``, and the bench
+       checks both and the completed-row quantizer
+     - Run 013: 29 of 30 and 16 of 20 caught; survivors 24 and 101 proved
+       equivalent on their module, 103 and 107 equivalent on legal traffic
+       by argument, 93 moves only the timing of bin-buffer beats
+   * - 26
+     - Reads past the end of the three-entry band arrays gave x in
+       simulation and any value in the netlist, and forced the equivalence
+       proof to let x take any value; two of them (an empty band's flag, the
+       context state of a header entry) loaded that value into a register
+     - Medium
+     - Those two reads return 0 past the end (RTL change after the freeze);
+       every other read has an index that cannot pass the end after reset
+     - Run 012: a bench assertion on every such read (``tb/band_reads.sv``,
+       ``make bench`` in CI), each seen to fire on a changed copy of the RTL
+   * - 27
+     - The short revision's skew at SS (58.6 ps against 60) and its latest
+       port register (35.7 ps from the mean, plan 30 ps): the west tap's
+       tree comes 38 ps after the other taps once routed
+     - Low
+     - The short revision levels the west tap 20 ps ahead, and places the
+       delay cells of gated branches at the gate's driver
+     - Run 014 (own clock report) and the release run
 
 Runs on the tall layout
 -----------------------

@@ -268,6 +268,10 @@ Syntax element words
 
 Each word on ``se_`` belongs to the band named by ``se_band`` and goes to
 that band's engine. The words of one band form its slice, in bitstream order.
+A word whose ``se_band`` is ``NUM_ENGINES`` (3) or more is taken like any
+other and reaches no engine. Sending one is an error of the encoder that the
+block does not flag by itself; in the interleave rule below it counts as a
+word of a band of its own.
 The kind of a word is ``se_data[255:252]``.
 
 .. list-table::

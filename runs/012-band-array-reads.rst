@@ -329,8 +329,14 @@ The same step as it stands, run the same way beside it, passed:
      - no answer, 119,476 points open
 
 So a strict proof is out of reach while the reference holds x. The run gives
-no evidence either way about the netlist, and the weaker setting stays until
-the reads above are closed at their source.
+no evidence either way about the netlist.
+
+After the two reads were closed, the same strict step ran again on the new
+synthesized netlist (commit ``e0d027f``, 4 threads). It again gave no answer
+(exit 2) after 2,484 s: the search found no relation between the registers
+within its share of the budget, and this time the checker no longer named
+the x of the reference as a cause. The flow keeps the weaker setting, and
+the README lists it among the open points.
 
 Not done
 --------
