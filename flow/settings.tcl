@@ -95,4 +95,8 @@ set clock_gate_fanout 64
 # Routing
 set filler_cells {FILLER_ASAP7_75t_* FILLERxp5_ASAP7_75t_*}
 set gds_allow_empty {fakeram.*}
-set routed_hold_margin 5
+# Input ports count from the register nearest the mean clock arrival. The flow picks it with both
+# corners loaded, sign-off at each corner alone, and on the tall layout of the array fixes sign-off
+# read 13 ps less hold at FF than the flow (se_data into the skid registers), so the routed hold
+# repair aims 20 ps over.
+set routed_hold_margin 20
