@@ -164,3 +164,8 @@ The bench runs stay at twelve, the most the sign-off command allows, and
 ``design.json`` is unchanged: the new checks live in the quantizer,
 frame_cap and interleave runs, which grow by about 0.6 s together. The
 gate-level simulations were not run.
+
+On the RTL with the array fixes of run 012, the function checks of ``make
+ci`` (clean-clone dry run at commit ``7dce6ec``) gave the same: bench 16 of
+16, coverage 99.811% of lines and 98.397% of branches, and 29 of 30 and 16
+of 20 mutants caught, with the same survivors.

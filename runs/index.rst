@@ -169,3 +169,51 @@ runs are the ``.rst`` files beside this one.
      - 71,009
      - 22,110
      - 72.1%
+   * - 012 reads past the end of the band arrays
+     - ``e0d027f``
+     - RTL fix and bench checks; strict equivalence gave no answer
+     -
+     -
+     -
+     -
+     -
+     -
+     -
+     -
+     -
+   * - 013 mutant survivors
+     - ``de1e939``
+     - ``--only mutants``: 29 of 30, 16 of 20
+     -
+     -
+     -
+     -
+     -
+     -
+     -
+     -
+     -
+   * - 014 tall revision laid out again (array fixes, hold margin 20 ps)
+     - ``80761d9``
+     - GDS; sign-off hold -7.2 ps at FF before the margin
+     - 174,206
+     - +22.6
+     - 0
+     - +19.7
+     - 0
+     - 0 router markers
+     - 71,009
+     - 23,309
+     - 76.0%
+   * - 014 short revision laid out again (array fixes, west lead, gate delays at the driver)
+     - ``7dce6ec``
+     - GDS; ``--only`` slack 54 of 54, ``frozen`` passed
+     - 160,255
+     - +16.7
+     - 0
+     - +12.1
+     - 0
+     - 0 router markers
+     - 68,830
+     - 22,094
+     - 77.5%
