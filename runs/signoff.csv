@@ -3,7 +3,7 @@ anglesite_cabac,bench_cycles,41053
 anglesite_cabac,bench_gbin_per_s,2.037
 anglesite_cabac,bench_peak_gbin_per_s,3.129
 anglesite_cabac,bench_qp_latency_cycles,7
-anglesite_cabac,cell_area_um2,21749
+anglesite_cabac,cell_area_um2,22947.9
 anglesite_cabac,core_area_um2,69831.1
 anglesite_cabac,die_area_um2,71008.9
 anglesite_cabac,excepted_endpoints,520
@@ -20,7 +20,7 @@ anglesite_cabac-short,bench_cycles,41053
 anglesite_cabac-short,bench_gbin_per_s,2.037
 anglesite_cabac-short,bench_peak_gbin_per_s,3.129
 anglesite_cabac-short,bench_qp_latency_cycles,7
-anglesite_cabac-short,cell_area_um2,21779.4
+anglesite_cabac-short,cell_area_um2,21739.6
 anglesite_cabac-short,core_area_um2,67665.8
 anglesite_cabac-short,die_area_um2,68829.6
 anglesite_cabac-short,excepted_endpoints,520
