@@ -289,6 +289,9 @@ Run 005: utilization 72.1%, SLVT share 2.3% (the clock tree is SLVT).
 
 Run 009 (short revision): utilization 77.7%, SLVT share 3.6%.
 
+Run 014, the layouts of release 1.0: utilization 76.0% (tall, after the
+20 ps routed hold margin) and 77.5% (short), SLVT share 2.2% and 2.7%.
+
 Pin compare
 -----------
 
@@ -308,4 +311,19 @@ rejected. ``make views`` writes the same script's pin order of each revision
 Run 009: 605 pins in each revision; the 503 west, north and east pins are
 unchanged from the north-west corner, and the 102 south pins keep their x
 on the raised edge.
+
+Hand-off views
+--------------
+
+``make views`` ends with two read-backs of the views just written, each in
+fresh sessions of open tools (``scripts/views_readback.py``; the details and
+tolerances are in :doc:`integration`, section *Hand-off views*).
+``views-sdc`` reads each mode's SDC with the final netlist in OpenSTA and
+fails on an error, a query that matches nothing or an unconstrained
+endpoint. ``views-readback`` holds the LEF abstract to the final DEF (pins,
+edges, layers, obstructions on M1 to M7 and none above) and each corner's
+Liberty model to the block's own timing on ten named port arcs.
+``views-sdc-test`` and ``views-readback-test`` pass only if a wrong port
+name, a missing output delay, an M8 obstruction, a changed arc and a
+missing SPEF are each rejected.
 

@@ -285,10 +285,17 @@ The findings that the routed tall layout can show, with what its runs gave
        registers is 46.0 ps in the sign-off figure, 53.0 ps at SS over
        registers and SRAM pins in the own clock report
 
+On the tall layout of release 1.0 (run 015, after the array fixes and with
+the routed hold repair at 20 ps): insertion 333.7 / 266.3 / 232.5 ps and
+skew 53.6 / 49.2 / 50.2 ps at SS / TT / FF in the own clock report, port
+registers within 27.7 ps of the mean arrival (sign-off ``clocks``),
+static drop 0.99% on VDD and 0.89% on VSS at 125.4 mW, hold at FF +2.1 ps.
+
 Runs on the short layout
 ------------------------
 
-The findings that the short layout can show (runs 009 and 010).
+The findings that the short layout can show (runs 009 and 010; the release
+layout of run 015 where named).
 
 .. list-table::
    :header-rows: 1
@@ -308,7 +315,11 @@ The findings that the short layout can show (runs 009 and 010).
      - Clock gating granularity
      - The same coarse gates and copies. Own clock script: insertion
        344.2 / 271.4 / 231.7 ps and skew 58.6 / 49.4 / 45.3 ps at SS / TT /
-       FF, within the targets, but with 1.4 ps of skew margin at SS.
+       FF, within the targets, but with 1.4 ps of skew margin at SS. With the
+       west tap levelled 20 ps ahead and the gates' delay cells at their
+       drivers (case 27), run 015: insertion 324.9 / 253.9 / 221.5 ps and
+       skew 54.6 / 39.0 / 39.6 ps; the clock-pin slew at TT is now 54.0 ps
+       (limit 60).
    * - 4
      - Reset behind closed gates
      - Sign-off gate simulation 24 of 24 on the short netlist; the
@@ -331,8 +342,8 @@ The findings that the short layout can show (runs 009 and 010).
      - Sign-off ``clocks`` passes in every mode and corner, but the latest
        port register (``u_cplx_pass.head_data[16]``) sits 35.7 ps after the
        mean at SS (28.4 TT, 23.3 FF): inside the command's 45.5 ps, above
-       the 30 ps that the plan aims for. Not repaired; the tall layout has
-       21.5 ps.
+       the 30 ps that the plan aims for. With the west tap levelled ahead
+       (case 27), run 015: 23.6 ps, inside the plan's 30 ps.
    * - 19
      - West and east pins beside the south macros
      - Pin compare: 503 west, north and east pins unchanged from the

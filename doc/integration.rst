@@ -1,107 +1,416 @@
 Integration notes
 =================
 
-What the top needs to place, clock, supply and time Anglesite-CABAC. The
-figures name the run in ``runs/`` that gave them.
+Anglesite-CABAC is delivered as a hard block in two revisions of one
+netlist. This page gives what the top needs to place, clock, supply, reset,
+test and time it. Every figure names the run in ``runs/`` that gave it.
 
-Revisions
----------
+Which revision to take
+----------------------
 
-Two revisions are delivered, and both sign off against the same limits. The
-tall revision (336.312 x 211.140 um) is the first hand-off. The short
-revision (336.312 x 204.660 um) leaves the south 6.48 um to the proxy
-encoder's strip, 3% of the tall height rounded up to whole rows. Its west,
-north and east pins keep their coordinates from the north-west corner, and
-its ring, test and scan pins keep their x on the south edge, which is 6.48 um
-higher. The top takes the short revision. Placed with its north edge where the
-tall one's would be, it fits the floorplan with or without the strip, and its
-pins on the three kept edges are those of the tall revision
-(``make REVISION=short pin-compare``). Pictures of both final layouts,
-signal wires left out, are ``doc/images/final.png`` (tall) and
-``doc/images/final_short.png`` (short), drawn by ``make final-picture``.
-
-Views
------
-
-``make views`` (tall) and ``make REVISION=short views`` write the hand-off
-views of each final layout to ``build/flow/views/`` and
-``build/flow_short/views/``: the GDS, the netlist and DEF, the SDC, the pin
-order (``pin_order.csv``: pin, edge, layer, and centre from the north-west
-corner), a LEF abstract
-(every layer in use blocked over the die), the extracted parasitics (SPEF;
-one set of RC rules serves every corner) and a Liberty timing model for each
-of SS, TT and FF, written one corner a session, since a session with several
-corners loaded gives the fast model the slow corner's clock-to-output. The
-models are written without the SDC's port drivers, which the top supplies.
-They leave out the path exceptions that name ``-through`` or ``-to`` (the
-reset and crossing bounds), so they can be tighter than the block.
-
-Outline and pins
-----------------
-
-The die and its pins are those of ``build/flow/6_final.def`` (``make
-final``) and ``build/flow_short/6_final.def`` (``make REVISION=short
-final``). West: ``pa_``, ``qreq_``, ``qp_`` and ``se_`` within the upper
-64 um of the logic band. East: ``bs_``. North centre: ``core_clk`` and
-``core_rst_n``. South centre: the ring, ``ring_clk``, ``ring_rst_n``, test
-and scan pins. Signals use M2 to M7; M8 and M9 are the top's.
-
-Clocks
-------
-
-``core_clk`` at 1.1 GHz and ``ring_clk`` at 100 MHz, asynchronous to each
-other. Port budgets count from the mean clock arrival at our registers, so
-the top balances our mean insertion against its neighbours. On the routed
-layout of run 005 (extracted, every register and SRAM clock pin, the own
-clock report):
+Both revisions sign off against the same locked limits (run 015, release 1.0).
 
 .. list-table::
    :header-rows: 1
 
-   * - Clock
-     - Corner
-     - Mean insertion
-     - Latest
-     - Skew
-   * - ``core_clk``
-     - SS / TT / FF
-     - 303.5 / 238.9 / 204.6 ps
-     - 330.9 / 262.7 / 228.0 ps
-     - 53.0 / 46.7 / 46.2 ps
-   * - ``ring_clk``
-     - SS / TT / FF
-     - 101.5 / 74.3 / 59.9 ps
-     - 111.9 / 81.8 / 65.9 ps
-     - 14.1 / 10.8 / 9.1 ps
+   * - Revision
+     - Outline
+     - Build folder
+     - Use
+   * - tall
+     - 336.312 x 211.140 um (71,009 um2)
+     - ``build/flow/``
+     - the first hand-off; the reference for the short revision's pins
+   * - short
+     - 336.312 x 204.660 um (68,830 um2)
+     - ``build/flow_short/``
+     - the revision that the top takes
 
-The sign-off command's mean arrival at the registers, which the port budgets
-count from: ``core_clk`` 309.4 / 244.7 / 210.3 ps and ``ring_clk`` 102.2 /
-74.8 / 60.4 ps at SS / TT / FF; port registers lie within 21.5 ps of it.
+The top takes the short revision. It leaves the south 6.48 um (24 rows, 3%
+of the tall height rounded up to whole rows) to the proxy encoder's strip,
+and placed with its north edge where the tall one's would be, it fits the
+floorplan with or without the strip. Its west, north and east pins keep the
+tall revision's coordinates from the north-west corner, so the top's routing
+to those edges does not change between the two (``make REVISION=short
+pin-compare``). The short revision is a new layout of the tall revision's
+scan-stitched netlist, which the sign-off command's ``frozen`` check holds
+unchanged but for physical repair, so both have the same function, scan
+chains and test behaviour.
 
-The SRAMs have typical timing views only, so figures that rest on them are
-estimates.
+Pictures of both final layouts, signal wires left out, are
+``doc/images/final.png`` (tall) and ``doc/images/final_short.png`` (short),
+drawn by ``make final-picture``.
+
+Outline and pins
+----------------
+
+Each revision has 605 signal pins. Their order, edge, layer and centre from
+the north-west corner are in ``pin_order.csv`` among the views.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Pins
+     - Layer
+   * - West, within the upper 64 um of the logic band
+     - ``pa_``, ``qreq_``, ``qp_``, ``se_``
+     - M4
+   * - North, at the centre
+     - ``core_clk``, ``core_rst_n``
+     - M5
+   * - East
+     - ``bs_``
+     - M4
+   * - South, at the centre
+     - ``ring_``, ``ring_clk``, ``ring_rst_n``, ``scan_in``, ``scan_out``,
+       ``scan_en``, ``test_mode``
+     - M5
+
+Signals use M2 to M7 inside the block. The LEF abstract blocks M1 to M7
+over the whole die and leaves M8 and M9 to the top.
+
+Clocks
+------
+
+``core_clk`` runs at 1.1 GHz (909 ps) and ``ring_clk`` at 100 MHz; the two
+are asynchronous and cross only through the register ring's
+synchronizers. The port budgets of the specification count from the mean
+clock arrival at the block's registers, so the top balances its own
+registers against that mean. The block's own clock report (every register
+and SRAM clock pin, extracted final layout, clock ports driven as the SDC
+drives them) gives:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Revision
+     - Clock
+     - Mean insertion SS / TT / FF (ps)
+     - Latest SS / TT / FF (ps)
+     - Skew SS / TT / FF (ps)
+   * - tall
+     - ``core_clk``
+     - 306.6 / 241.0 / 206.1
+     - 333.7 / 266.3 / 232.5
+     - 53.6 / 49.2 / 50.2
+   * - tall
+     - ``ring_clk``
+     - 105.4 / 77.0 / 61.9
+     - 116.3 / 85.1 / 68.5
+     - 14.8 / 11.4 / 9.8
+   * - short
+     - ``core_clk``
+     - 300.6 / 236.7 / 203.0
+     - 324.9 / 253.9 / 221.5
+     - 54.6 / 39.0 / 39.6
+   * - short
+     - ``ring_clk``
+     - 101.8 / 74.7 / 60.5
+     - 103.6 / 76.7 / 62.7
+     - 3.3 / 3.5 / 4.0
+
+These are the figures of the release run run 015. The skew limit is
+60 ps at every corner and the insertion cap 380 ps.
+
+The hand-off SDC states its port delays at the clock port instead, with the
+clock ports undriven as the top sees them (section *Hand-off views*).
+
+Resets
+------
+
+``core_rst_n`` and ``ring_rst_n`` are active low and asynchronous. Each is
+synchronized in its own domain and then acts synchronously. Either reset
+must stay low for at least 40 ns with both clocks running (4 ``ring_clk``
+and 44 ``core_clk`` cycles); the derivation is in :doc:`plan`, section
+*Resets*, and the behaviour at the ports in :doc:`interface`, section
+*Resets*. In function mode each pin must reach its synchronizer within one
+core period, and has no hold check. In the test modes, where
+``test_mode`` bypasses the synchronizers, the reset pins are timed as
+inputs against their clocks.
 
 Supply
 ------
 
 The block's supply pins are its M7 straps, VDD and VSS alternating at a
-10.8 um pitch, running north to south over the whole core. The static IR
-check assumes that the top runs M8 straps across them, each net's straps
-every 21.6 um, VDD's centred 5.4 um and VSS's 16.2 um above the tall
-revision's south die edge, with a via stack at every crossing of straps of the
-same net. The short revision's north edge lies where the tall one's does, so
-the same straps lie 20.52 um (VDD) and 9.72 um (VSS) above its south edge,
-modulo 21.6 um. The feed points are generated from each final DEF
-(``make feed-points``, ``signoff/feed_points.toml``; ``make REVISION=short
-feed-points``, ``signoff/feed_points_short.toml``). The limit is 3% static drop per rail, which the
-top shares with its own grid; run 005 read 1.07% on each rail at 125.0 mW
-(typical corner, workload run; an estimate, since the SRAMs have typical
-views only).
+10.8 um pitch and running north to south over the whole core. The static IR
+figure assumes that the top runs M8 straps across them, each net's straps
+every 21.6 um, with a via stack at every crossing of straps of the same net:
 
-Scan
-----
+.. list-table::
+   :header-rows: 1
 
-16 chains: 0 to 14 on ``core_clk``, 15 on ``ring_clk``. ``SDFH`` has only an
-inverted output, so data inverts at each flop. ``scan_en`` and ``test_mode``
-are static; the shift mode's SDC holds them at 1. ``scan_out`` is tied low in
-the RTL and driven by the chains in the layout.
+   * - Revision
+     - VDD straps above the south die edge
+     - VSS straps above the south die edge
+     - Feed points
+   * - tall
+     - 5.4 um, then every 21.6 um
+     - 16.2 um, then every 21.6 um
+     - ``signoff/feed_points.toml``
+   * - short
+     - 20.52 um, then every 21.6 um
+     - 9.72 um, then every 21.6 um
+     - ``signoff/feed_points_short.toml``
+
+The short revision's straps are the tall revision's, seen from its raised
+south edge. The feed points are generated from each final DEF (``make
+feed-points``, ``make REVISION=short feed-points``). The limit is 3% static
+drop per rail, which the top shares with its own grid; the release run read 0.99% on VDD and 0.89% on VSS (tall) and 1.00% on VDD and 1.02% on VSS (short), at about 125 mW on the workload at TT (estimates, since the SRAMs have typical views only).
+
+Scan and test pins
+------------------
+
+There are 16 scan chains: 0 to 14 on ``core_clk`` and 15 on ``ring_clk``,
+from ``scan_in[i]`` to ``scan_out[i]``, 28,636 flops in all, 241 to 1,893
+in a chain. ``SDFH`` flops have only an
+inverted output, so the data inverts at each flop; the chain order is that
+of the tall revision in both. ``test_mode`` and ``scan_en`` are static in
+each test mode and change only while both clocks are stopped:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode
+     - ``test_mode``
+     - ``scan_en``
+     - ``core_clk``
+   * - ``func``
+     - 0
+     - 0
+     - 909 ps
+   * - ``capture``
+     - 1
+     - 0
+     - 10 ns
+   * - ``shift``
+     - 1
+     - 1
+     - 10 ns
+
+``test_mode`` bypasses the reset synchronizers so that the reset pins drive
+the registers directly, and opens no clock gate by itself; ``scan_en`` opens
+every clock gate and selects the scan input of every flop. No chain ends on
+a synchronizer's first stage. ``scan_out`` is tied low in the RTL and driven
+by the chains in the layout.
+
+Hand-off views
+--------------
+
+``make views`` (tall) and ``make REVISION=short views`` write the hand-off
+views of the final layout to ``build/flow/views/`` and
+``build/flow_short/views/``, and then read every view back in fresh sessions
+of open tools. They are written from whatever final layout is present, so
+they must be made again whenever a revision's layout is rebuilt. The
+intermediate files and the logs go to ``views/work/``, which is not part of
+the hand-off.
+
+.. list-table::
+   :header-rows: 1
+
+   * - View
+     - File
+     - Contents
+   * - Layout
+     - ``6_final.gds``
+     - The filled, routed layout. The fakeram macros are empty cells.
+   * - Netlist
+     - ``6_final.v``
+     - The final, scan-stitched netlist, flat.
+   * - DEF
+     - ``6_final.def``
+     - The final layout with its pins.
+   * - Abstract
+     - ``anglesite_cabac.lef``
+     - Outline, signal and supply pins, and every layer in use blocked over
+       the die (M1 to M7). M8 and M9 are left free for the top.
+   * - Parasitics
+     - ``anglesite_cabac.spef``
+     - Extracted at the typical corner. The kit has one set of RC rules,
+       which serves every corner.
+   * - Timing models
+     - ``anglesite_cabac_slow.lib``, ``_typical.lib``, ``_fast.lib``
+     - One Liberty model a corner (SS, TT, FF), each written in a layout
+       session of its own.
+   * - Constraints
+     - ``anglesite_cabac_func.sdc``, ``_capture.sdc``, ``_shift.sdc``
+     - One SDC a mode, which reads alone in a plain timer.
+   * - Pin order
+     - ``pin_order.csv``
+     - Pin, edge, layer, and centre from the north-west corner.
+
+What the timing models hold and leave out
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The models are written in the layout mode of the project constraints, in
+which ``test_mode`` and ``scan_en`` are free, so they hold the function and
+the scan arcs together. They are written without the SDC's port drivers,
+which the top supplies. They leave out the path exceptions that name
+``-through`` or ``-to`` (the reset and crossing bounds), so they can be
+tighter than the block.
+
+Three conventions of the models matter when the top times them:
+
+* Each clock pin has a clock tree arc, the block's insertion. The top must
+  propagate its clocks. With ideal clocks, OpenSTA leaves the insertion out
+  of the clock-to-output arcs.
+* The clock-to-output arcs are nominal. The top's own 5% cell derate is
+  applied to them, as to any other cell. The setup arcs already contain the
+  block's derates.
+* The setup arcs contain no clock uncertainty, which the top applies itself.
+
+The read-back below compares setup and clock-to-output arcs only. The hold
+arcs are not checked.
+
+Constraints
+~~~~~~~~~~~
+
+The project SDC takes its mode from the environment and counts every port
+budget from a register of the layout (``at_mean_arrival``), which a top
+cannot resolve. The hand-off SDC of each mode is written from it by
+``flow/handoff_sdc.tcl`` and contains only plain SDC: the clocks on the
+clock ports with the mode's period, uncertainty, derates, case analysis,
+output load, port delays as numbers, and every exception with its reason as
+a comment.
+
+Port delays in the hand-off SDC count from the clock edge at the block's
+clock port. In the project SDC, a budget counts from the register nearest the
+mean clock arrival, and the timer takes that register's late arrival for a
+``-max`` delay and its early arrival for a ``-min`` delay. Setup at the ports
+binds at the slow corner and hold at the fast one, so each side is moved by
+the arrival at the corner where it binds:
+
+* ``-max``: the late arrival at the slow corner is added to input delays and
+  subtracted from output delays.
+* ``-min``: the early arrival at the fast corner is added to input delays and
+  subtracted from output delays.
+
+For example, the west activity input has a budget of half a core period
+(454.5 ps) after the mean register clock. On the tall revision its hand-off
+input delay is 454.5 + 319.5 = 774.0 ps (``-max``) and 0 + 185.7 = 185.7 ps
+(``-min``). The arrivals are measured on the extracted final layout with the
+clock ports undriven, as the top sees them, so they are lower than the
+sign-off figures of the Clocks section, which include the SDC's port driver.
+Each SDC states its own figures in its first lines. The figures of the
+current layouts are these (ps):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Revision
+     - Clock
+     - SS mean
+     - SS late (``-max``)
+     - FF mean
+     - FF early (``-min``)
+   * - tall
+     - ``core_clk``
+     - 296.2
+     - 319.5
+     - 201.5
+     - 185.7
+   * - tall
+     - ``ring_clk``
+     - 77.2
+     - 86.2
+     - 51.1
+     - 45.4
+   * - short
+     - ``core_clk``
+     - 290.2
+     - 313.8
+     - 198.3
+     - 182.7
+   * - short
+     - ``ring_clk``
+     - 75.7
+     - 82.2
+     - 50.4
+     - 45.6
+
+On the tall revision the function mode's port slacks with the hand-off SDC
+were within 0.6 ps of those with the project SDC (final netlist and SPEF in
+OpenSTA, setup at SS, hold at FF, 15 ports). The difference comes from the
+reference register, which the layout tool and OpenSTA pick from registers
+equally near the mean.
+
+The hand-off SDC has no ``set_driving_cell``, like the models, because the
+top drives the ports with its own cells. It keeps ``set_load 10`` on the
+outputs, which the top replaces with its own loads.
+
+In shift mode, OpenSTA passes no rising edge through an ICG whose ``SE`` pin
+is held at 1, so a literal copy of the project's shift mode leaves every gated
+register unclocked (33,407 unconstrained endpoints on the tall revision). The hand-off shift SDC
+therefore holds ``SE`` at 1 on the scan flops and at 0 on the clock gates,
+which times the gates' clock path as in function mode. The project SDC itself
+is unchanged, and sign-off times these registers in its own way.
+
+Read-back
+~~~~~~~~~
+
+Every check runs in a fresh session, and a view that is missing or a report
+line that cannot be parsed fails the read-back.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Target
+     - Check
+     - Fails on
+   * - ``views-sdc``
+     - Each mode's SDC with ``6_final.v``, the kit's SS Liberty and the SRAM
+       Liberty, in OpenSTA (``sta``), followed by ``check_setup
+       -unconstrained_endpoints``
+     - Any error, any query that matches nothing, any unconstrained
+       endpoint, and any ``source``, environment variable or reference pin
+       in the SDC
+   * - ``views-readback``
+     - The LEF with the kit's technology LEF in OpenROAD, against
+       ``6_final.def`` and ``pin_order.csv``
+     - A different outline, a pin missing on either side, a pin on another
+       edge or layer, no obstruction on one of M1 to M7, any obstruction on
+       M8 or M9
+   * - ``views-readback``
+     - Each corner's model in OpenSTA, against the block's own timing at the
+       same corner (``6_final.v``, the SPEF and the function mode's SDC)
+     - An arc that differs by more than 2 ps or 2% of the block's figure,
+       whichever is larger, but for a setup arc up to 10 ps later
+
+The model is timed in a wrapper netlist with the function mode's clocks
+(propagated), its global derates, its output load and zero port delays. The
+compared figures are these:
+
+* Clock to output, for ``bs_valid``, ``bs_data[5]``, ``qp_valid``,
+  ``pa_ready`` and ``ring_out_valid``: the latest arrival at the port after
+  the edge at the clock port.
+* Setup, for ``pa_valid``, ``se_data[3]``, ``qreq_valid``, ``bs_ready`` and
+  ``ring_in_valid``: how long before the capturing edge at the clock port the
+  data must be at the port, without the clock uncertainty.
+
+A setup arc of the model may also read up to 10 ps later than the block's own
+figure, since that only costs the top margin, while an earlier setup arc or
+any clock-to-output difference could hide a miss. In the release run every
+compared arc was within 2 ps but one: the setup arc of ``qreq_valid`` reads
+8.7 / 6.1 / 4.9 ps later than the block at SS / TT / FF in the tall models,
+and 9.0 / 6.2 / 5.1 ps in the short ones. The model writer and the plain
+timer give the AO cells on that path slightly different delays. The top
+therefore loses up to 9 ps of setup at ``qreq_valid``.
+
+``views-sdc-test`` reads a copy of the function mode's SDC with a wrong port
+name, and one without the output delay of ``pa_ready``, and expects each to
+fail for its own reason. ``views-readback-test`` expects failure on a LEF
+with an M8 obstruction, a typical model whose ``bs_valid`` clock-to-output
+arc is 50 ps late, and a missing SPEF.
+
+Figures that rest on typical SRAM views
+---------------------------------------
+
+The SRAMs have a typical timing view only. The SDC gives their cells a 10%
+derate in place of 5%, and the SS and FF figures use the typical view.
+These are estimates:
+
+* setup and hold on paths into and out of the SRAMs at SS and FF;
+* the SRAM clock pins' share of the insertion and skew figures;
+* power on the workload, of which the SRAMs are about 80%, and with it the
+  static IR drop;
+* the timing models' arcs through SRAM paths.

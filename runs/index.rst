@@ -217,3 +217,27 @@ runs are the ``.rst`` files beside this one.
      - 68,830
      - 22,094
      - 77.5%
+   * - 015 release 1.0, tall revision
+     - ``df1a4a5``
+     - ``signoff run --release``: SIGNOFF PASS
+     - 174,206
+     - +27.0 (sign-off)
+     - 0
+     - +2.1 (sign-off)
+     - 0
+     - sign-off DRC clean on the 150 of 748 windows it drew
+     - 71,009
+     - 23,309
+     - 76.0%
+   * - 015 release 1.0, short revision
+     - ``df1a4a5``
+     - ``signoff run --release``: SIGNOFF PASS
+     - 160,255
+     - +15.3 (sign-off)
+     - 0
+     - +9.6 (sign-off)
+     - 0
+     - sign-off DRC clean on the 143 of 714 windows it drew
+     - 68,830
+     - 22,094
+     - 77.5%
