@@ -454,8 +454,8 @@ slice; a neighbour in another slice or outside the picture is not available.
 The engine keeps the left neighbour in registers and the row above in its
 row-above memory, 32 bits per column.
 
-Interleave rule on se_
-~~~~~~~~~~~~~~~~~~~~~~
+Interleave rule on ``se_``
+~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 One ``se_ready`` serves every band. An engine buffers 8 input words. The
 encoder must follow two rules, and the block flags a breach of either in
@@ -699,7 +699,7 @@ so software reads a bit's state some time after the event that sets it.
      - In ``STATUS``
    * - ``SE_RUN``
      - The word of another band that ends a run of more than 8 counted
-       words (section *Interleave rule on se_*)
+       words (section *Interleave rule on se\_*)
      - From the third ``core_clk`` edge after the edge that takes that word
    * - ``SE_ORDER``
      - A word of a band that has already sent its ``SLICE_END`` while
@@ -718,7 +718,7 @@ so software reads a bit's state some time after the event that sets it.
 A word of a band's next slice taken before the frame of its previous slice
 has ended waits in the shared input register until the frame ends, so
 ``se_ready`` falls for every band once one more word has been taken behind it
-(section *Interleave rule on se_*). It does not count as busy there, so the
+(section *Interleave rule on se\_*). It does not count as busy there, so the
 engine's busy bit may fall after the previous slice's last beat and rise
 again when the word goes in.
 
