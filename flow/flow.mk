@@ -42,7 +42,7 @@ export FLOW_REVISION := $(REVISION)
 export FLOW_TOP := $(TOP)
 export FLOW_MODE := layout
 
-.PHONY: pin-compare pin-compare-test views views-sdc views-sdc-test views-readback views-readback-test final-picture utilization-test slvt-test feed-points synth floorplan place cts route final clock-report clock-report-test utilization slvt flow flow-ci summary picture early equiv check-floorplan check-floorplan-test clean-flow FORCE
+.PHONY: hold-buffers hold-buffers-test hold-hops pin-compare pin-compare-test views views-sdc views-sdc-test views-readback views-readback-test final-picture utilization-test slvt-test feed-points synth floorplan place cts route final clock-report clock-report-test utilization slvt flow flow-ci summary picture early equiv check-floorplan check-floorplan-test clean-flow FORCE
 
 synth: $(NETLIST)
 floorplan: $(FLOW_BUILD)/2_5_pdn.odb
@@ -147,6 +147,32 @@ utilization-test: $(FLOW_BUILD)/6_final.odb
 slvt-test: $(FLOW_BUILD)/6_final.odb
 	@if $(PYTHON) scripts/slvt_share.py --def $(FLOW_BUILD)/6_final.def --max 0.01; \
 	then echo "SLVT share passed a 0.01% limit"; exit 1; else echo "SLVT share rejects a 0.01% limit"; fi
+
+# Hold buffers of the final netlist by what they feed. Release 1.1 holds those that feed only scan
+# inputs to a fifth of release 1.0's, and those that feed no scan input to release 1.0's count.
+KIT_LEFS := $(foreach vt,L SL R,$(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
+  $(foreach macro,fakeram_256x128 fakeram_256x64 fakeram7_128x64 fakeram7_256x32 fakeram7_64x256,$(FLOW_HOME)/platforms/asap7/lef/$(macro).lef)
+ifeq ($(REVISION),tall)
+HOLD_BUFFER_LIMITS ?= --max-scan-only 7300 --max-no-scan 10117
+else
+HOLD_BUFFER_LIMITS ?= --max-scan-only 4600 --max-no-scan 7641
+endif
+hold-buffers: $(FLOW_BUILD)/6_final.odb
+	$(PYTHON) scripts/hold_buffers.py --netlist $(FLOW_BUILD)/6_final.v $(addprefix --lef ,$(KIT_LEFS)) \
+	  --csv $(FLOW_BUILD)/reports/hold_buffers.csv $(HOLD_BUFFER_LIMITS)
+
+hold-buffers-test: $(FLOW_BUILD)/6_final.odb
+	@if $(PYTHON) scripts/hold_buffers.py --netlist $(FLOW_BUILD)/6_final.v $(addprefix --lef ,$(KIT_LEFS)) --max-scan-only 0; \
+	then echo "hold buffer count passed a limit of 0"; exit 1; else echo "hold buffer count rejects a limit of 0"; fi
+
+# Hold at every scan input at the fast corner alone, on the final placement's wire estimates, with
+# the hold buffers in or taken out (HOPS_STRIP=1)
+HOPS_STRIP ?= 0
+hold-hops: $(FLOW_BUILD)/6_final.odb
+	@mkdir -p $(LOG_DIR)
+	( export HOPS_DB=$(FLOW_BUILD)/6_final.odb HOPS_CSV=$(FLOW_BUILD)/reports/hold_hops_$(HOPS_STRIP).csv HOPS_STRIP=$(HOPS_STRIP); \
+	  $(call layout,scripts/hold_hops.tcl,$(LOG_DIR)/hold_hops_$(HOPS_STRIP).log) )
+	$(PYTHON) scripts/hold_summary.py hops $(FLOW_BUILD)/reports/hold_hops_$(HOPS_STRIP).csv
 
 # Picture of the placed block
 picture: $(FLOW_BUILD)/anglesite_cabac.png
