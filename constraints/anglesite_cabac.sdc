@@ -51,51 +51,85 @@ set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
 set_load 10 [all_outputs]
 
 source /opt/signoff/sdc.tcl
-set core_clock [at_mean_arrival core_clk]
-set ring_clock [at_mean_arrival ring_clk]
+set late_reference [dict create core_clk [at_mean_arrival core_clk] ring_clk [at_mean_arrival ring_clk]]
+set early_reference $late_reference
+
+# Layout sessions that load the slow and the fast corner together would count the ports from one
+# register chosen over both, while sign-off times each corner alone from its own. There, setup
+# counts from the slow corner's register nearest its mean arrival and hold from the fast corner's.
+proc corner_mean_register {clock corner} {
+  set mean [mean_clock_arrival $clock $corner]
+  set best ""
+  foreach pin [all_registers -rise_clock $clock -edge_triggered -clock_pins] {
+    set cell [$pin instance]
+    if {[get_property $cell is_macro]} { continue }
+    if {1 in [lmap out [get_pins -of_objects $cell -filter "direction == output"] {sta::is_clock $out}]} { continue }
+    with_output_to_variable text {report_arrival -scene $corner -digits 6 $pin}
+    if {![regexp "\\($clock \\^\\) r (\\S+):(\\S+)" $text -> early late]} { continue }
+    if {![string is double $early] || ![string is double $late]} { continue }
+    set gap [expr {abs(($early + $late) / 2 - $mean)}]
+    set name [get_full_name $pin]
+    if {$best eq "" || $gap < $best_gap || ($gap == $best_gap && [string compare $name $best_name] < 0)} {
+      set best $pin
+      set best_gap $gap
+      set best_name $name
+    }
+  }
+  if {$best eq ""} { error "no register of $clock has an arrival at corner $corner" }
+  return [list -clock $clock -reference_pin $best]
+}
+if {$mode eq "layout" && [info exists ::clock_tree_built] && $::clock_tree_built
+    && [info exists ::flow_corners] && "slow" in $::flow_corners && "fast" in $::flow_corners} {
+  foreach clock {core_clk ring_clk} {
+    dict set late_reference $clock [corner_mean_register $clock slow]
+    dict set early_reference $clock [corner_mean_register $clock fast]
+  }
+}
+
+# A delay on a port of a clock, setup against the late reference and hold against the early one
+proc port_delay {command clock max min ports} {
+  $command {*}[dict get $::late_reference $clock] -max $max [get_ports $ports]
+  $command {*}[dict get $::early_reference $clock] -min $min [get_ports $ports]
+}
 
 set periods [dict create core_clk $core_period ring_clk $ring_period]
 proc port_budget {clock share inputs outputs} {
-  set delay [expr {$share * [dict get $::periods [lindex $clock 1]]}]
+  set delay [expr {$share * [dict get $::periods $clock]}]
   if {$inputs ne ""} {
-    set_input_delay {*}$clock -max $delay [get_ports $inputs]
-    set_input_delay {*}$clock -min 0 [get_ports $inputs]
+    port_delay set_input_delay $clock $delay 0 $inputs
   }
   if {$outputs ne ""} {
-    set_output_delay {*}$clock -max $delay [get_ports $outputs]
-    set_output_delay {*}$clock -min 0 [get_ports $outputs]
+    port_delay set_output_delay $clock $delay 0 $outputs
   }
 }
 
 # West activity input
-port_budget $core_clock 0.50 {pa_valid pa_data[*]} {pa_ready}
+port_budget core_clk 0.50 {pa_valid pa_data[*]} {pa_ready}
 
 # West syntax elements
-port_budget $core_clock 0.40 {se_valid se_band[*] se_data[*]} {se_ready}
+port_budget core_clk 0.40 {se_valid se_band[*] se_data[*]} {se_ready}
 
 # West quantizer request and output
-port_budget $core_clock 0.40 {qreq_valid qreq_data[*] qp_ready} {qreq_ready qp_valid qp_data[*]}
+port_budget core_clk 0.40 {qreq_valid qreq_data[*] qp_ready} {qreq_ready qp_valid qp_data[*]}
 
 # East bitstream
-port_budget $core_clock 0.45 {bs_ready} {bs_valid bs_band[*] bs_data[*] bs_last bs_bytes[*]}
+port_budget core_clk 0.45 {bs_ready} {bs_valid bs_band[*] bs_data[*] bs_last bs_bytes[*]}
 
 # South register ring
-set_input_delay {*}$ring_clock -max 4000 [get_ports {ring_in_valid ring_in_data[*]}]
-set_input_delay {*}$ring_clock -min 0 [get_ports {ring_in_valid ring_in_data[*]}]
-set_output_delay {*}$ring_clock -max 4000 [get_ports {ring_out_valid ring_out_data[*]}]
-set_output_delay {*}$ring_clock -min 0 [get_ports {ring_out_valid ring_out_data[*]}]
+port_delay set_input_delay ring_clk 4000 0 {ring_in_valid ring_in_data[*]}
+port_delay set_output_delay ring_clk 4000 0 {ring_out_valid ring_out_data[*]}
 
 # Scan chains: 0 to 14 on the core clock, 15 on the ring clock
 set core_chains {}
 for {set chain 0} {$chain < 15} {incr chain} {
   lappend core_chains scan_in[$chain]
 }
-port_budget $core_clock 0.20 $core_chains [string map {scan_in scan_out} $core_chains]
-port_budget $ring_clock 0.20 {scan_in[15]} {scan_out[15]}
+port_budget core_clk 0.20 $core_chains [string map {scan_in scan_out} $core_chains]
+port_budget ring_clk 0.20 {scan_in[15]} {scan_out[15]}
 
 # Test controls, static in each sign-off mode
 if {$mode eq "layout"} {
-  set_input_delay {*}$core_clock 0 [get_ports {test_mode scan_en}]
+  port_delay set_input_delay core_clk 0 0 {test_mode scan_en}
   # Layout only: test_mode and scan_en change while both clocks are stopped, so their trees need
   # only a bound of one core period to every flop and clock gate, in either domain.
   set_max_delay -ignore_clock_latency 909 -from [get_ports {test_mode scan_en}]
@@ -110,8 +144,8 @@ set reset_first [get_pins {*.stage1*/D}]
 if {$mode in {func layout}} {
   # The reset pins are asynchronous to both clocks. The zero input delay only gives the bound
   # below a launching clock.
-  set_input_delay {*}$core_clock 0 [get_ports core_rst_n]
-  set_input_delay {*}$ring_clock 0 [get_ports ring_rst_n]
+  port_delay set_input_delay core_clk 0 0 core_rst_n
+  port_delay set_input_delay ring_clk 0 0 ring_rst_n
   # An asynchronous reset pin must reach its synchronizer within one core period.
   set_max_delay -ignore_clock_latency 909 -from [get_ports {core_rst_n ring_rst_n}] -to $reset_first
   if {$mode eq "func"} {
@@ -121,8 +155,8 @@ if {$mode in {func layout}} {
   # Layout keeps the hold check, so that the pin is padded for the capture and shift modes, which
   # time the reset pins against their clocks.
 } else {
-  port_budget $core_clock 0.40 {core_rst_n} {}
-  port_budget $ring_clock 0.40 {ring_rst_n} {}
+  port_budget core_clk 0.40 {core_rst_n} {}
+  port_budget ring_clk 0.40 {ring_rst_n} {}
 }
 
 # Crossings between ring_node and reg_file

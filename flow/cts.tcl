@@ -304,12 +304,14 @@ close $stream
 
 # Timing on the built tree
 set ::clock_tree_built 1
-read_constraints
 set_wire_rc -clock -layer $clock_wire_layer
 estimate_parasitics -placement
+read_constraints
 report_clock_skew -digits 1 > $report_dir/4_1_cts.skew_built.rpt
 repair_timing -setup
-repair_timing -hold -hold_margin $hold_margin
+with_hold_cells {
+  repair_timing -hold -hold_margin $hold_margin
+}
 detailed_placement
 connect_supplies
 check_placement

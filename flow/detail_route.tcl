@@ -13,8 +13,11 @@ detailed_route -output_drc $report_dir/5_2_route_drc.rpt -verbose 1
 # Hold into the SRAMs and along the scan chains reads a little worse on extracted wires than on
 # the global routes, so timing is repaired once more on the routed layout.
 set extraction [list -ext_model_file $platform_dir/rcx_patterns.rules]
-set margin [expr {$revision eq "tall" ? $routed_hold_margin : $short_routed_hold_margin}]
-repair_routed_timing -hold_margin $margin -extract_args $extraction
+extract_parasitics -for_timing {*}$extraction
+read_constraints
+with_hold_cells {
+  repair_routed_timing -hold_margin $routed_hold_margin -extract_args $extraction
+}
 
 # Antennas, router markers and opens
 check_antennas -report_file $report_dir/5_2_route_antenna.rpt

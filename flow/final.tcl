@@ -12,6 +12,7 @@ check_placement
 check_supplies
 
 extract_parasitics -for_timing -ext_model_file $platform_dir/rcx_patterns.rules
+read_constraints
 check_endpoints 6_final
 write_stage 6_final
 write_verilog $build_dir/6_final.v

@@ -5,6 +5,7 @@ source [file join [file dirname [info script]] bands.tcl]
 
 read_verilog $::env(FLOW_NETLIST)
 link_design $::env(FLOW_TOP)
+source $platform_dir/setRC.tcl
 read_constraints
 check_endpoints 2_1_floorplan
 

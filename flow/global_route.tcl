@@ -10,10 +10,13 @@ set_routing_layers -signal $signal_layers -clock $clock_layers
 global_route -congestion_report_file $report_dir/5_1_grt_congestion.rpt
 
 estimate_parasitics -global_routing
+read_constraints
 global_route -start_incremental
 repair_design
 repair_timing -setup
-repair_timing -hold -hold_margin $hold_margin
+with_hold_cells {
+  repair_timing -hold -hold_margin $hold_margin
+}
 detailed_placement
 global_route -end_incremental -guide_file $build_dir/5_1_grt.guide
 connect_supplies

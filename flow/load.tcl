@@ -46,18 +46,29 @@ foreach pair $corner_args {
 
 proc read_stage {name} {
   read_db $::build_dir/$name.odb
+  source $::platform_dir/setRC.tcl
   read_constraints
 }
 
+# Behind the tree the port delays refer to the registers nearest the mean clock arrival, which the
+# constraints choose on the wires of the moment: each stage reads them again once its own
+# parasitics are in.
 proc read_constraints {} {
   read_sdc $::env(FLOW_SDC)
-  source $::platform_dir/setRC.tcl
   set_dont_use $::dont_use_cells
   # The short revision's netlist is frozen: repairs may size, buffer and clone gates, but never
   # rebuild logic, swap pins or copy registers.
   if {$::revision eq "short"} {
     set_opt_config -keep_logic 1 -copy_registers off
   }
+}
+
+# Hold repair with the delay cells freed for it alone
+proc with_hold_cells {script} {
+  set cells [get_lib_cells [lmap cell $::hold_delay_cells {string cat */ $cell}]]
+  unset_dont_use $cells
+  uplevel 1 $script
+  set_dont_use $cells
 }
 
 proc write_stage {name} {

@@ -39,6 +39,7 @@ foreach inst [$block getInsts] {
 if {$plain > 0} { fail "$plain sequential cells have no scan twin" }
 puts "Scan swap: $swapped flops"
 
+source $platform_dir/setRC.tcl
 read_constraints
 
 write_stage 2_6_scan

@@ -5,6 +5,10 @@ set platform_dir $::env(FLOW_HOME)/platforms/asap7
 set site asap7sc7p5t
 set tap_cell TAPCELL_ASAP7_75t_L
 set hold_buffer BUFx2_ASAP7_75t_L
+# The kit's delay cells, barred by the platform's *xp* pattern, are freed for hold repair alone:
+# they give more delay for their area than a buffer, and the slow falling edge that they put on a
+# scan input only lowers that pin's falling-data hold time within its table.
+set hold_delay_cells {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}
 set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* SDFL* ICG* DFFHQx4* DFFLQx4* DFFLQN* DFFASRHQN* *_ASAP7_75t_R}
 set signal_layers M2-M7
 set clock_layers M4-M7
@@ -20,11 +24,6 @@ set south_band_margin 1.2
 # edge, so the core gives up 24 rows (6.48 um). An even count keeps the rails in the same order.
 set short_rows 24
 set short_utilization 0.65
-# The flow times both corners in one session, where input ports count from a register near the
-# mean arrival at both; sign-off counts from the fast corner's own mean, which read 5.7 ps less
-# hold on the first short layout (se_data into the skid registers). The short revision's routed
-# hold repair aims further.
-set short_routed_hold_margin 12
 # The west tap's branches are levelled one step (20 ps) ahead of the others. On the routed short
 # layout its register tree came 38 ps after the other taps' mean, as hold repair and routing in the
 # crowded west corner added more there than under the engines.
@@ -84,7 +83,13 @@ set clock_wire_layer M5
 set clock_max_skew 40
 set clock_sink_slew 70
 set clock_tap_gap 2.0
-set hold_margin 15
+# Hold margins. Since the port delays refer to the fast corner's own register nearest the mean
+# arrival, chosen on the stage's wires, a routed repair session reads the release 1.0 layouts'
+# hold at FF within -8.4 to +6.4 ps (tall) and -9.1 to +7.4 ps (short) of sign-off at the ports
+# and within -3.9 to +6.3 ps at the scan inputs (run 016). Aiming 8 ps over covers the flow's
+# largest optimism. Placement estimates read the scan inputs within -3.5 to +2.0 ps of sign-off
+# (5% to 95%), so the tree aims at the same 8 ps and the routed repair tops up the rest.
+set hold_margin 8
 set clock_delay_cell BUFx2_ASAP7_75t_L
 set clock_delay_step 20
 set clock_level_rounds 4
@@ -95,8 +100,4 @@ set clock_gate_fanout 64
 # Routing
 set filler_cells {FILLER_ASAP7_75t_* FILLERxp5_ASAP7_75t_*}
 set gds_allow_empty {fakeram.*}
-# Input ports count from the register nearest the mean clock arrival. The flow picks it with both
-# corners loaded, sign-off at each corner alone, and on the tall layout of the array fixes sign-off
-# read 13 ps less hold at FF than the flow (se_data into the skid registers), so the routed hold
-# repair aims 20 ps over.
-set routed_hold_margin 20
+set routed_hold_margin 8

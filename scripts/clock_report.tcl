@@ -17,6 +17,7 @@ set stage [limit CLOCK_STAGE 6_final]
 
 read_db $build_dir/$stage.odb
 set ::clock_tree_built 1
+source $platform_dir/setRC.tcl
 read_constraints
 if {[limit CLOCK_PARASITICS extract] eq "extract"} {
   extract_parasitics -for_timing -ext_model_file $platform_dir/rcx_patterns.rules

@@ -13,6 +13,7 @@ source $platform_dir/setRC.tcl
 if {[info exists ::env(ENDPOINT_HOLD_EXTRACT)] && $::env(ENDPOINT_HOLD_EXTRACT)} {
   extract_parasitics -for_timing -ext_model_file $platform_dir/rcx_patterns.rules
 } else {
+  set_wire_rc -clock -layer $clock_wire_layer
   estimate_parasitics -placement
 }
 if {!$sdc_first} { read_constraints }

@@ -10,6 +10,7 @@ set strip [expr {[info exists ::env(HOPS_STRIP)] && $::env(HOPS_STRIP)}]
 
 set ::clock_tree_built 1
 read_db $database
+source $platform_dir/setRC.tcl
 read_constraints
 set block [ord::get_db_block]
 
