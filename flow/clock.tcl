@@ -244,3 +244,13 @@ proc clone_clock_gates {limit} {
   }
   return $report
 }
+
+# A placed buffer moved to a place in microns, its input on another net
+proc move_buffer {inst x y input} {
+  set width [microns [[$inst getMaster] getWidth]]
+  $inst setLocation [dbu [expr {$x - $width / 2}]] [dbu $y]
+  $inst setPlacementStatus PLACED
+  [$inst findITerm A] disconnect
+  [$inst findITerm A] connect $input
+  return $inst
+}

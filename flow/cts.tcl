@@ -34,52 +34,49 @@ foreach inst [$block getInsts] {
   }
 }
 
-# Large clock gates copied
-# A gate over a whole wide register group (an input FIFO slot of 257 bits, a context-cache group of
-# 113) spreads its registers over an engine's stretch, and its tree took four levels. Each copy
-# serves a compact share of at most clock_gate_fanout registers.
-set clone_report [clone_clock_gates $clock_gate_fanout]
-
-# Logic band and trunk height
-set north_bottom [microns [[$block getCoreArea] yMax]]
-foreach inst [dict get [macro_groups] north] {
-  set north_bottom [expr {min($north_bottom, [microns [[$inst getBBox] yMin]])}]
-}
 set pin_box [[$block findBTerm core_clk] getBBox]
 set pin_x [microns [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]]
-set sinks [clock_sinks $core_net]
+
+# Taps from the stitched netlist
+# Gate copies and each register's and clock gate's tap were fixed before the chains were stitched
+# (the tap buffer clock_tap_NAME for registers, the gate driver clock_gatedrv_NAME for clock gates),
+# so that this tree keeps every chain's branches. A tap stands at the mean x of what it drives.
+foreach inst [$block getInsts] {
+  if {![regexp {^ICG} [[$inst getMaster] getName]]} { continue }
+  set gated [[$inst findITerm GCLK] getNet]
+  if {$gated ne "NULL" && [llength [clock_sinks $gated]] > $clock_gate_fanout} {
+    fail "clock gate [$inst getName] drives more than $clock_gate_fanout registers; its copies belong in the stitched netlist"
+  }
+}
+set tap_buffers [dict create]
+set gate_drivers [dict create]
+set tap_sinks [dict create]
+foreach iterm [$core_net getITerms] {
+  if {![$iterm isInputSignal]} { continue }
+  set inst [$iterm getInst]
+  if {[regexp {^clock_(tap|gatedrv)_(.+)$} [$inst getName] -> kind name]} {
+    dict set [expr {$kind eq "tap" ? "tap_buffers" : "gate_drivers"}] $name $inst
+    $inst setDoNotTouch 0
+    dict lappend tap_sinks $name {*}[clock_sinks [[$inst findITerm Y] getNet]]
+  } else {
+    fail "[iterm_name $iterm] hangs on core_clk itself, not on a tap of the stitched netlist"
+  }
+}
+if {[dict size $tap_buffers] == 0} { fail "the netlist has no tap buffers" }
+set sinks [concat {*}[dict values $tap_sinks]]
 set sum_y 0.0
 foreach iterm $sinks {
   set sum_y [expr {$sum_y + [lindex [iterm_centre $iterm] 1]}]
 }
 set trunk_y [expr {$sum_y / [llength $sinks]}]
-
-# Tap positions: one at each engine, and one for each end of the band beyond the outer engines
-set engine_x [dict create]
-set other_x {}
-foreach iterm $sinks {
-  set x [lindex [iterm_centre $iterm] 0]
-  set engine [engine_of [$iterm getInst]]
-  if {$engine >= 0} { dict lappend engine_x $engine $x } else { lappend other_x $x }
-}
 proc mean {values} {
   return [expr {[tcl::mathop::+ {*}$values] / double([llength $values])}]
 }
 set taps {}
-foreach engine [lsort -integer [dict keys $engine_x]] {
-  lappend taps [list engine$engine [mean [dict get $engine_x $engine]]]
+dict for {name members} $tap_sinks {
+  lappend taps [list $name [mean [lmap iterm $members {lindex [iterm_centre $iterm] 0}]]]
 }
-set first_x [lindex $taps 0 1]
-set last_x [lindex $taps end 1]
-set spacing [expr {($last_x - $first_x) / max(1, [llength $taps] - 1)}]
-set west {}
-set east {}
-foreach x $other_x {
-  if {$x < $first_x - $spacing / 2} { lappend west $x }
-  if {$x > $last_x + $spacing / 2} { lappend east $x }
-}
-if {[llength $west] > 0} { set taps [linsert $taps 0 [list west [mean $west]]] }
-if {[llength $east] > 0} { lappend taps [list east [mean $east]] }
+set taps [lsort -real -index 1 $taps]
 
 # Trunk
 # Every tap is the same two buffers from the root at the foot of the centre channel, a driver at the
@@ -93,6 +90,7 @@ set root_net [[$root findITerm Y] getNet]
 set trunk_nets [list core_clk [$root_net getName]]
 set tap_nets [dict create]
 set driver_nets [dict create]
+set gate_nets [dict create]
 set offset 0
 foreach tap $taps {
   lassign $tap name x
@@ -101,45 +99,19 @@ foreach tap $taps {
   set driver_net [[$driver findITerm Y] getNet]
   lappend trunk_nets [$driver_net getName]
   dict set driver_nets $name $driver_net
-  set buffer [trunk_buffer clock_tap_$name $clock_trunk_cell $x $trunk_y $driver_net]
+  if {![dict exists $tap_buffers $name]} { fail "tap $name has clock gates but no tap buffer" }
+  set buffer [move_buffer [dict get $tap_buffers $name] $x $trunk_y $driver_net]
   dict set tap_nets $name [[$buffer findITerm Y] getNet]
-}
 
-# Sinks to the nearest tap along the band, clock gates gathered by tap
-set tap_gates [dict create]
-foreach iterm $sinks {
-  set x [lindex [iterm_centre $iterm] 0]
-  set best ""
-  foreach tap $taps {
-    set distance [expr {abs([lindex $tap 1] - $x)}]
-    if {$best eq "" || $distance < $best_distance} {
-      set best [lindex $tap 0]
-      set best_distance $distance
-    }
+  # Each tap's gate driver stands beside its tap buffer, so that the driver's long wire from the
+  # centre ends in one place. The tap's clock gates hang on the gate driver's net, on which the tree
+  # builder builds a tree of its own, like the tap net's. (Buffers for groups of gates, hung straight
+  # on the driver's wire, left a 141 ps edge at its far end; a gate driver with 24 such buffers
+  # spread over the engine, 323 ps.)
+  if {[dict exists $gate_drivers $name]} {
+    set gate_driver [move_buffer [dict get $gate_drivers $name] [expr {$x + $clock_tap_gap}] $trunk_y $driver_net]
+    dict lappend gate_nets $name [[$gate_driver findITerm Y] getNet]
   }
-  $iterm disconnect
-  if {[regexp {^ICG} [[[$iterm getInst] getMaster] getName]]} {
-    dict lappend tap_gates $best $iterm
-  } else {
-    $iterm connect [dict get $tap_nets $best]
-  }
-}
-
-# Clock gates
-# Each tap has a gate driver beside its tap buffer, so that the driver's long wire from the centre
-# ends in one place. The tap's clock gates hang on the gate driver's net, on which the tree builder
-# builds a tree of its own, like the tap net's. (Buffers for groups of gates, hung straight on the
-# driver's wire, left a 141 ps edge at its far end; a gate driver with 24 such buffers spread over
-# the engine, 323 ps.)
-set gate_nets [dict create]
-dict for {name gates} $tap_gates {
-  set tap_x [lindex [lsearch -inline -index 0 $taps $name] 1]
-  set gate_driver [trunk_buffer clock_gatedrv_$name $clock_trunk_cell [expr {$tap_x + $clock_tap_gap}] $trunk_y [dict get $driver_nets $name]]
-  set net [[$gate_driver findITerm Y] getNet]
-  foreach iterm $gates {
-    $iterm connect $net
-  }
-  dict lappend gate_nets $name $net
 }
 
 # Ring clock: registers and clock gates on buffers of their own at the ring registers
@@ -291,10 +263,6 @@ foreach gate $gate_report {
 puts $stream "# level round core_target_ps core_buffers ring_target_ps ring_buffers"
 foreach round $level_report {
   puts $stream "level [join $round { }]"
-}
-puts $stream "# copy gate copies registers"
-foreach gate $clone_report {
-  puts $stream "copy [join $gate { }]"
 }
 puts $stream "# sram instance driver_net distance_um"
 foreach sram $sram_report {

@@ -66,6 +66,8 @@ set scan_ring_chain 15
 set scan_core_clock core_clk
 set scan_ring_clock ring_clk
 set async_ports {core_rst_n ring_rst_n}
+# Chains run through one clock branch after another, each walked in bands of this height (um).
+set scan_snake_pitch 5.4
 
 # Placement
 set place_density 0.62
