@@ -5,6 +5,7 @@
 include tools/tools.mk
 include tools/checks.mk
 include flow/flow.mk
+include proofs/proofs.mk
 
 # Testbench
 include tools/sim.mk
@@ -25,11 +26,11 @@ function-check:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants -j $(SIGNOFF_JOBS) --out build/ci/function
 
 # The project's own checks on the final layout and netlist of a revision, beside the sign-off
-# command: clock insertion, skew and slew, utilization, SLVT share, scan shift, the four-state
-# reset, and for the short revision the pin compare with the tall one. All run; the target fails
-# if any fails.
+# command: clock insertion, skew and slew, utilization, SLVT share, hold buffers, scan shift, the
+# four-state reset, and for the short revision the pin compare with the tall one. All run; the
+# target fails if any fails.
 FINAL_NETLIST := $(FLOW_BUILD)/6_final.v
-OWN_CHECKS := clock-report utilization slvt $(if $(filter short,$(REVISION)),pin-compare)
+OWN_CHECKS := clock-report utilization slvt hold-buffers $(if $(filter short,$(REVISION)),pin-compare)
 own-checks: $(FLOW_BUILD)/6_final.odb
 	@status=0; \
 	for target in $(OWN_CHECKS); do $(MAKE) --no-print-directory $$target || status=1; done; \
@@ -39,7 +40,7 @@ own-checks: $(FLOW_BUILD)/6_final.odb
 
 # Each own check must reject a bad input
 own-checks-test: $(FLOW_BUILD)/6_final.odb
-	$(MAKE) --no-print-directory clock-report-test utilization-test slvt-test check-floorplan-test \
+	$(MAKE) --no-print-directory clock-report-test utilization-test slvt-test hold-buffers-test check-floorplan-test \
 	  $(if $(filter short,$(REVISION)),pin-compare-test)
 	$(MAKE) --no-print-directory scan-check-inject SCAN_NETLIST=$(FINAL_NETLIST)
 	$(MAKE) --no-print-directory reset-check-inject RESET_NETLIST=$(FINAL_NETLIST)

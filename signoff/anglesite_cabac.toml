@@ -16,3 +16,13 @@ max = 336.313
 figure = "die_height_um"
 min = 211.139
 max = 211.141
+
+# Release 1.1 recovers hold-buffer area and power: standard-cell area at least 10% below release
+# 1.0's (22,948 um2), and power below release 1.0's (125.442 mW)
+[[goal]]
+figure = "cell_area_um2"
+max = 20650
+
+[[goal]]
+figure = "power_mw"
+max = 125.44

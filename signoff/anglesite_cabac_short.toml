@@ -24,3 +24,13 @@ max = 336.313
 figure = "die_height_um"
 min = 204.659
 max = 204.661
+
+# Release 1.1 recovers hold-buffer area and power: standard-cell area at least 6% below release
+# 1.0's (21,740 um2), and power below release 1.0's (125.133 mW)
+[[goal]]
+figure = "cell_area_um2"
+max = 20430
+
+[[goal]]
+figure = "power_mw"
+max = 125.13
