@@ -85,6 +85,11 @@ proc leaf_of {iterm} {
   return [expr {$driver eq "" ? "" : [[$driver getInst] getName]}]
 }
 
+proc driver_master {net} {
+  set driver [output_driver $net]
+  return [expr {$driver eq "" ? "port" : [[[$driver getInst] getMaster] getName]}]
+}
+
 proc pin_figure {pin property} {
   set value [get_property $pin $property]
   if {$value eq "" || ![string is double $value]} { return "" }
@@ -93,7 +98,7 @@ proc pin_figure {pin property} {
 
 # One row a scan flop
 set stream [open $output w]
-puts $stream "flop,source_kind,source,slack_rise_ps,slack_fall_ps,clock_min_ps,clock_max_ps,source_clock_min_ps,source_clock_max_ps,branch,source_branch,leaf,source_leaf"
+puts $stream "flop,source_kind,source,slack_rise_ps,slack_fall_ps,clock_min_ps,clock_max_ps,source_clock_min_ps,source_clock_max_ps,branch,source_branch,leaf,source_leaf,si_driver,si_slew_fall_ps"
 set rows 0
 foreach flop [scan_flops] {
   set name [$flop getName]
@@ -118,7 +123,8 @@ foreach flop [scan_flops] {
   puts $stream [join [list "\"$name\"" $kind "\"$source_name\"" \
     [pin_figure $si slack_min_rise] [pin_figure $si slack_min_fall] \
     [pin_figure $clock arrival_min_rise] [pin_figure $clock arrival_max_rise] $source_min $source_max \
-    [branch_of [$flop findITerm CLK]] $source_branch [leaf_of [$flop findITerm CLK]] $source_leaf] ,]
+    [branch_of [$flop findITerm CLK]] $source_branch [leaf_of [$flop findITerm CLK]] $source_leaf \
+    [driver_master [[$flop findITerm SI] getNet]] [pin_figure $si slew_max_fall]] ,]
   incr rows
 }
 close $stream

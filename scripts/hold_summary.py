@@ -63,6 +63,12 @@ def hops(path):
         fall = len(failing) - rise
         worst = min((min(m[0], m[1]) for m in members), default=0.0)
         print(f"{name:18s} {len(members):6d} {len(failing):8d} {rise:5d} {fall:5d} {worst:9.1f}  {spread([m[2] for m in members])}")
+    slews = collections.defaultdict(list)
+    for row in rows:
+        driver = row["si_driver"].split("_")[0]
+        slews["delay cell" if driver.startswith("HB") else "other driver"].append(number(row["si_slew_fall_ps"], row["flop"]))
+    for kind in sorted(slews):
+        print(f"falling slew at SI driven by {kind} ({len(slews[kind])} pins, ps): {spread(slews[kind])}")
     failing = [min(m[0], m[1]) for m in everything if min(m[0], m[1]) < 0]
     print(f"failing hops {len(failing)} of {len(everything)}; their slack (ps): {spread(failing)}")
     bins = collections.Counter()
