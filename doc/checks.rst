@@ -3,11 +3,11 @@ Project checks
 
 Sign-off does not trace scan chains, and it does not look for unknown values
 at the ports after reset. We cover both with two checks of our own, which run
-the simulator on the RTL and on netlists from the layout flow. Four more
+the simulator on the RTL and on netlists from the layout flow. Others
 measure targets that the sign-off command does not: clock insertion and skew
-to every flop and SRAM, utilization as the plan defines it, and the SLVT share
-(the last sections below). For the short revision a seventh compares its
-pins with the tall revision's. ``make own-checks`` runs all of them on the
+to every flop and SRAM, utilization as the plan defines it, the SLVT share,
+and the hold buffers by what they feed (the last sections below). For the
+short revision another compares its pins with the tall revision's. ``make own-checks`` runs all of them on the
 final layout and netlist (``make REVISION=short own-checks`` on the short
 revision's), and ``make own-checks-test`` shows each of them failing on a bad
 input. Each run ends
@@ -291,6 +291,26 @@ Run 009 (short revision): utilization 77.7%, SLVT share 3.6%.
 
 Run 014, the layouts of release 1.0: utilization 76.0% (tall, after the
 20 ps routed hold margin) and 77.5% (short), SLVT share 2.2% and 2.7%.
+
+Hold buffers
+------------
+
+``make hold-buffers`` (``scripts/hold_buffers.py``) reads the final netlist
+and the kit's LEF views, and sorts every hold buffer (an instance named
+``hold`` and a number) by the pins that it reaches through further buffers:
+only scan inputs, scan inputs and other pins, or no scan input. A buffer of
+the last class is further sorted by where its path starts and ends: at an
+input port, into an SRAM input, to an output port, or between registers.
+It prints the count and area of each class and fails when more buffers feed
+only scan inputs, or more feed no scan input, than the revision's limit:
+7,300 and 10,117 (tall), 4,600 and 7,641 (short), which are a fifth of
+release 1.0's scan-only count and release 1.0's own no-scan count (run
+016). A cell or pin that the LEF views do not know, an ``assign``, a
+statement that it cannot parse and a buffer whose path has no source are
+failures. ``make hold-buffers-test`` passes only if the script rejects a
+limit of 0.
+
+Run 016: 740 and 5,340 (tall), 634 and 4,970 (short).
 
 Pin compare
 -----------

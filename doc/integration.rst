@@ -8,7 +8,12 @@ test and time it. Every figure names the run in ``runs/`` that gave it.
 Which revision to take
 ----------------------
 
-Both revisions sign off against the same locked limits (run 015, release 1.0).
+Both revisions sign off against the same locked limits (release 1.1, run
+017; release 1.0 was run 015). Release 1.1 is a new layout of the same
+synthesized netlist with about a fifth of release 1.0's hold buffers. Its
+ports, pins, outline, function and chain lengths are release 1.0's; the
+order of the flops along each chain and the mean clock insertion have
+changed (sections *Clocks* and *Scan and test pins*).
 
 .. list-table::
    :header-rows: 1
@@ -91,27 +96,34 @@ drives them) gives:
      - Skew SS / TT / FF (ps)
    * - tall
      - ``core_clk``
-     - 306.6 / 241.0 / 206.1
-     - 333.7 / 266.3 / 232.5
-     - 53.6 / 49.2 / 50.2
+     - 301.5 / 237.4 / 203.3
+     - 323.7 / 259.3 / 226.6
+     - 43.6 / 42.4 / 44.6
    * - tall
      - ``ring_clk``
-     - 105.4 / 77.0 / 61.9
-     - 116.3 / 85.1 / 68.5
-     - 14.8 / 11.4 / 9.8
+     - 104.6 / 76.5 / 61.5
+     - 115.1 / 84.2 / 67.9
+     - 13.9 / 10.9 / 9.5
    * - short
      - ``core_clk``
-     - 300.6 / 236.7 / 203.0
-     - 324.9 / 253.9 / 221.5
-     - 54.6 / 39.0 / 39.6
+     - 313.5 / 246.5 / 211.1
+     - 336.2 / 264.5 / 229.7
+     - 47.4 / 36.6 / 36.9
    * - short
      - ``ring_clk``
-     - 101.8 / 74.7 / 60.5
-     - 103.6 / 76.7 / 62.7
-     - 3.3 / 3.5 / 4.0
+     - 108.5 / 79.5 / 64.0
+     - 121.5 / 88.5 / 70.9
+     - 16.6 / 12.2 / 10.1
 
-These are the figures of the release run run 015. The skew limit is
+These are the figures of release 1.1 (``make clock-report`` in run 016, on
+the layouts that the release run 017 rebuilt to the byte). The skew limit is
 60 ps at every corner and the insertion cap 380 ps.
+
+Against release 1.0 the mean ``core_clk`` insertion of the short revision,
+the one that the top takes, is 12.9 / 9.8 / 8.1 ps later at SS / TT / FF
+(300.6 / 236.7 / 203.0 ps in release 1.0), and that of the tall revision
+5.1 / 3.6 / 2.8 ps earlier (306.6 / 241.0 / 206.1 ps). A top balanced to
+release 1.0 must move its own registers by that much.
 
 The hand-off SDC states its port delays at the clock port instead, with the
 clock ports undriven as the top sees them (section *Hand-off views*).
@@ -161,11 +173,21 @@ drop per rail, which the top shares with its own grid; the release run read 0.99
 Scan and test pins
 ------------------
 
-There are 16 scan chains: 0 to 14 on ``core_clk`` and 15 on ``ring_clk``,
-from ``scan_in[i]`` to ``scan_out[i]``, 28,636 flops in all, 241 to 1,893
-in a chain. ``SDFH`` flops have only an
-inverted output, so the data inverts at each flop; the chain order is that
-of the tall revision in both. ``test_mode`` and ``scan_en`` are static in
+There are 16 scan chains: 0 to 14 on ``core_clk`` with 1,893 flops each,
+and 15 on ``ring_clk`` with 241, from ``scan_in[i]`` to ``scan_out[i]``,
+28,636 flops in all. ``SDFH`` flops have only an inverted output, so the
+data inverts at each flop. The order along the chains is that of the tall
+revision in both revisions.
+
+Since release 1.1 the chains run through the clock tree's branches one after
+another: the ``core_clk`` flops are taken tap by tap from west to east, and
+within a tap branch by branch (one tap's register tree, or the registers
+under one clock gate copy), each branch walked in 5.4 um bands. The 15 core
+chains change branch 420 times in all and the ring chain twice, so a test
+program written for release 1.0's chain order must be regenerated: the
+lengths are the same, the flops along each chain are not. Each chain's
+first and last flop are listed in the stitch stage's report
+(``reports/scan_chains.txt``). ``test_mode`` and ``scan_en`` are static in
 each test mode and change only while both clocks are stopped:
 
 .. list-table::

@@ -159,7 +159,9 @@ the run count, so a run of nine that starts there is not flagged.
 Not done: 93, 101, 103 and 107 stay in the control draw. 101 and 24 are
 proved equivalent outside the repository, 103 and 107 only argued for legal
 traffic, and 93 could be caught only by a cycle count of engine 1, which the
-interface does not give. Neither proof script is committed.
+interface does not give. Neither proof script is committed. (Both proofs
+became project files in run 016, ``make mutant-proofs``, where they were run
+again on z3.)
 The bench runs stay at twelve, the most the sign-off command allows, and
 ``design.json`` is unchanged: the new checks live in the quantizer,
 frame_cap and interleave runs, which grow by about 0.6 s together. The
