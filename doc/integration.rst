@@ -309,12 +309,12 @@ the arrival at the corner where it binds:
 
 For example, the west activity input has a budget of half a core period
 (454.5 ps) after the mean register clock. On the tall revision its hand-off
-input delay is 454.5 + 319.5 = 774.0 ps (``-max``) and 0 + 185.7 = 185.7 ps
+input delay is 454.5 + 314.3 = 768.8 ps (``-max``) and 0 + 182.9 = 182.9 ps
 (``-min``). The arrivals are measured on the extracted final layout with the
 clock ports undriven, as the top sees them, so they are lower than the
 sign-off figures of the Clocks section, which include the SDC's port driver.
 Each SDC states its own figures in its first lines. The figures of the
-current layouts are these (ps):
+release 1.1 layouts are these (ps; ``make views`` in run 016):
 
 .. list-table::
    :header-rows: 1
@@ -327,32 +327,33 @@ current layouts are these (ps):
      - FF early (``-min``)
    * - tall
      - ``core_clk``
-     - 296.2
-     - 319.5
-     - 201.5
-     - 185.7
+     - 291.2
+     - 314.3
+     - 198.7
+     - 182.9
    * - tall
      - ``ring_clk``
-     - 77.2
-     - 86.2
-     - 51.1
+     - 76.8
+     - 85.5
+     - 50.8
      - 45.4
    * - short
      - ``core_clk``
-     - 290.2
-     - 313.8
-     - 198.3
-     - 182.7
+     - 303.0
+     - 327.3
+     - 206.4
+     - 190.3
    * - short
      - ``ring_clk``
-     - 75.7
-     - 82.2
-     - 50.4
-     - 45.6
+     - 80.3
+     - 87.4
+     - 53.7
+     - 50.5
 
-On the tall revision the function mode's port slacks with the hand-off SDC
-were within 0.6 ps of those with the project SDC (final netlist and SPEF in
-OpenSTA, setup at SS, hold at FF, 15 ports). The difference comes from the
+On release 1.0's tall revision the function mode's port slacks with the
+hand-off SDC were within 0.6 ps of those with the project SDC (final netlist
+and SPEF in OpenSTA, setup at SS, hold at FF, 15 ports; not measured again
+for release 1.1). The difference comes from the
 reference register, which the layout tool and OpenSTA pick from registers
 equally near the mean.
 
@@ -411,12 +412,13 @@ compared figures are these:
 
 A setup arc of the model may also read up to 10 ps later than the block's own
 figure, since that only costs the top margin, while an earlier setup arc or
-any clock-to-output difference could hide a miss. In the release run every
-compared arc was within 2 ps but one: the setup arc of ``qreq_valid`` reads
-8.7 / 6.1 / 4.9 ps later than the block at SS / TT / FF in the tall models,
-and 9.0 / 6.2 / 5.1 ps in the short ones. The model writer and the plain
-timer give the AO cells on that path slightly different delays. The top
-therefore loses up to 9 ps of setup at ``qreq_valid``.
+any clock-to-output difference could hide a miss. On the release 1.1
+layouts (``make views`` in run 016) every compared arc was within 2 ps but
+one: the setup arc of ``qreq_valid`` reads 3.0 / 2.9 / 1.9 ps later than the
+block at SS / TT / FF in the tall models, and 3.0 / 2.4 / 0.5 ps in the short
+ones (release 1.0: 8.7 / 6.1 / 4.9 and 9.0 / 6.2 / 5.1 ps). The model writer
+and the plain timer give the AO cells on that path slightly different
+delays, so the top loses up to 3 ps of setup at ``qreq_valid``.
 
 ``views-sdc-test`` reads a copy of the function mode's SDC with a wrong port
 name, and one without the output delay of ``pa_ready``, and expects each to
