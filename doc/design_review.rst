@@ -3,8 +3,8 @@ Design review
 
 The plan was reviewed against the requirements before design work started,
 by working concrete cases through it. A second reading of the plan added
-cases 21 to 24, and a review of the signed-off revisions added cases 25 to
-27. Each row gives the failing case, its severity, the fix now in
+cases 21 to 24, a review of the signed-off revisions added cases 25 to
+27, and the hold-buffer recovery of release 1.1 case 28. Each row gives the failing case, its severity, the fix now in
 the specification (or the reason for none) and the test or run that covers
 it. Test names are bench runs (``+test=NAME``); runs are recorded in
 ``runs/``.
@@ -235,6 +235,19 @@ it. Test names are bench runs (``+test=NAME``); runs are recorded in
      - The short revision levels the west tap 20 ps ahead, and places the
        delay cells of gated branches at the gate's driver
      - Run 014 (own clock report) and the release run
+   * - 28
+     - Chains stitched by position alone cross clock branches (taps and
+       gate copies, fixed only at the tree) in 61% of hops. Between
+       branches a hop's clocks differ by up to 23 ps at FF, so 3,785 tall
+       hops miss hold with no delay cell, and with the flow's hold margins
+       release 1.0 spent 36,352 hold buffers (2,962 um2) on scan inputs
+     - Medium
+     - The plan's scan section: each flop's branch is fixed in the netlist
+       before stitching, and chains run branch by branch (422 changes of
+       branch in 28,566 hops)
+     - Own ``hold-buffers`` check in every revision's own checks (at most
+       7,300 tall and 4,600 short buffers that feed only scan inputs);
+       ``make hold-hops``; run 016
 
 Runs on the tall layout
 -----------------------

@@ -279,9 +279,12 @@ enables.
 
 Scan has 16 chains of ``SDFH*`` flops. Chains 0 to 14 hold the ``core_clk``
 flops, balanced in length, and chain 15 the ``ring_clk`` flops, so no chain
-crosses a clock. Flops are swapped after the floorplan and stitched by
-location after the first global placement. No chain ends on a synchronizer's
-first stage.
+crosses a clock. Flops are swapped after the floorplan and stitched after
+the first global placement, once each flop's clock branch (its tap, or its
+clock gate copy) is fixed in the netlist: a chain runs through one branch
+after another and by location within each, so that a hop between two flops
+meets hold at the fast corner without delay cells wherever both share a
+branch. No chain ends on a synchronizer's first stage.
 
 Timing plan
 -----------
