@@ -241,10 +241,16 @@ for {set chain 0} {$chain < $scan_chains} {incr chain} {
   puts $stream "chain $chain clock $clock length [llength $flops] branch_changes $crossings first [[lindex $flops 0] getName] last [[lindex $flops end] getName]"
   set chains [lreplace $chains $chain $chain $flops]
 }
-puts $stream "# branches core $core_branches ring $ring_branches"
+close $stream
+
+# Branches, taps and gate copies, beside the chain list that the scan check reads
+set stream [open $report_dir/clock_branches.txt w]
+puts $stream "branches core $core_branches ring $ring_branches"
+puts $stream "# tap x_um"
 foreach tap $taps {
   puts $stream [format "tap %-8s %8.1f" {*}$tap]
 }
+puts $stream "# copy gate copies registers"
 foreach gate $clone_report {
   puts $stream "copy [join $gate { }]"
 }

@@ -241,3 +241,27 @@ runs are the ``.rst`` files beside this one.
      - 68,830
      - 22,094
      - 77.5%
+   * - 016 tall revision: port references, 8 ps hold margins, chains by clock branch
+     - ``11742ec``
+     - GDS; ``--only`` slack 54 of 54 (setup +43.9, hold +5.2 sign-off)
+     - 132,349
+     - +39.9
+     - 0
+     - +7.8
+     - 0
+     - 0 router markers
+     - 71,009
+     - 19,828
+     - 64.7%
+   * - 016 short revision, the same flow
+     - ``11742ec``
+     - GDS; whole sign-off with ``--record``: SIGNOFF PASS (setup +40.5, hold +5.2)
+     - 134,472
+     - +37.0
+     - 0
+     - +8.1
+     - 0
+     - 0 router markers
+     - 68,830
+     - 19,870
+     - 69.7%
