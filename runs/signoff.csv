@@ -3,33 +3,33 @@ anglesite_cabac,bench_cycles,41053
 anglesite_cabac,bench_gbin_per_s,2.037
 anglesite_cabac,bench_peak_gbin_per_s,3.129
 anglesite_cabac,bench_qp_latency_cycles,7
-anglesite_cabac,cell_area_um2,22947.9
+anglesite_cabac,cell_area_um2,19467.2
 anglesite_cabac,core_area_um2,69831.1
 anglesite_cabac,die_area_um2,71008.9
 anglesite_cabac,excepted_endpoints,520
 anglesite_cabac,exceptions,12
-anglesite_cabac,hold_slack_ns,0.002068
+anglesite_cabac,hold_slack_ns,0.005214
 anglesite_cabac,max_delays_ns,0.909
 anglesite_cabac,period_ns,0.909
-anglesite_cabac,power_mw,125.442
-anglesite_cabac,setup_slack_ns,0.027003
+anglesite_cabac,power_mw,125.119
+anglesite_cabac,setup_slack_ns,0.043895
 anglesite_cabac,synth_cells,104176
 anglesite_cabac,timed_endpoints,185235
-anglesite_cabac,wire_length_um,1.20487e+06
+anglesite_cabac,wire_length_um,1.1012e+06
 anglesite_cabac-short,bench_cycles,41053
 anglesite_cabac-short,bench_gbin_per_s,2.037
 anglesite_cabac-short,bench_peak_gbin_per_s,3.129
 anglesite_cabac-short,bench_qp_latency_cycles,7
-anglesite_cabac-short,cell_area_um2,21739.6
+anglesite_cabac-short,cell_area_um2,19515.2
 anglesite_cabac-short,core_area_um2,67665.8
 anglesite_cabac-short,die_area_um2,68829.6
 anglesite_cabac-short,excepted_endpoints,520
 anglesite_cabac-short,exceptions,12
-anglesite_cabac-short,hold_slack_ns,0.009552
+anglesite_cabac-short,hold_slack_ns,0.005232
 anglesite_cabac-short,max_delays_ns,0.909
 anglesite_cabac-short,period_ns,0.909
-anglesite_cabac-short,power_mw,125.133
-anglesite_cabac-short,setup_slack_ns,0.015274
+anglesite_cabac-short,power_mw,124.839
+anglesite_cabac-short,setup_slack_ns,0.040508
 anglesite_cabac-short,synth_cells,104176
 anglesite_cabac-short,timed_endpoints,185235
-anglesite_cabac-short,wire_length_um,1.17325e+06
+anglesite_cabac-short,wire_length_um,1.07371e+06
