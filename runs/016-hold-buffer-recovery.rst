@@ -233,7 +233,49 @@ The thin setup after the tall tree (+3.7 ps) is a ``pa_valid`` path into
 ``u_cplx_pass`` whose hold repair took an ``HB4xp67`` (82 ps at SS); global
 routing's repair restored it.
 
-Hold buffers (``make hold-buffers``):
+Hold buffers after the tree, by the same count on a netlist written from
+each ``4_1_cts`` database (the judgement before routing):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Class, after the tree
+     - Tall 1.0
+     - Tall 1.1
+     - Short 1.0
+     - Short 1.1
+   * - Feed only scan inputs
+     - 17,391
+     - 128
+     - 18,347
+     - 194
+   * - Feed scan inputs and other pins
+     - 705
+     - 0
+     - 709
+     - 1
+   * - No scan input: register to register
+     - 5,810
+     - 521
+     - 5,776
+     - 557
+   * - No scan input: from an input port
+     - 908
+     - 469
+     - 550
+     - 332
+   * - No scan input: into an SRAM input
+     - 462
+     - 2,233
+     - 442
+     - 2,109
+   * - All (area)
+     - 25,276 (2,132 um2)
+     - 3,351 (271 um2)
+     - 25,824 (2,155 um2)
+     - 3,193 (258 um2)
+
+Hold buffers of the final layouts (``make hold-buffers``):
 
 .. list-table::
    :header-rows: 1
