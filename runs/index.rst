@@ -265,3 +265,27 @@ runs are the ``.rst`` files beside this one.
      - 68,830
      - 19,870
      - 69.7%
+   * - 017 release 1.1, tall revision
+     - ``e2bfc65``
+     - ``signoff run --release``: SIGNOFF PASS
+     - 132,349
+     - +43.9 (sign-off)
+     - 0
+     - +5.2 (sign-off)
+     - 0
+     - sign-off DRC clean on the 150 of 748 windows it drew
+     - 71,009
+     - 19,828
+     - 64.7%
+   * - 017 release 1.1, short revision
+     - ``e2bfc65``
+     - ``signoff run --release``: SIGNOFF PASS
+     - 134,472
+     - +40.5 (sign-off)
+     - 0
+     - +5.2 (sign-off)
+     - 0
+     - sign-off DRC clean on the 143 of 714 windows it drew
+     - 68,830
+     - 19,870
+     - 69.7%
