@@ -132,7 +132,7 @@ hold at FF in mode ``func`` (release run 015) for the 612 (tall) and 599
 
 The flow refers the ports' delays to the register nearest the mean clock
 arrival, as sign-off does. Two things made its choice differ. With both
-corners loaded, the helper picks one register over both corners, while
+corners loaded, ``at_mean_arrival`` picks one register over both corners, while
 sign-off picks the fast corner's own for its hold run. And every stage read
 the constraints before it had any parasitics, so the register was chosen on
 a tree without wires. On the tall layout this gave a reference that the
