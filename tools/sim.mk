@@ -19,11 +19,15 @@ KIT_MACROS := fakeram_256x128 fakeram_256x64 fakeram7_256x32
 KIT_MODELS := $(foreach macro,$(KIT_MACROS),$(BENCH_BUILD)/macros/$(macro).v)
 OWN_MODELS := $(wildcard tb/macros/*.sv) tb/cells/icg_cells.sv
 
-RTL_FILES = $(shell grep -v '^\s*\(//\|#\|$$\)' rtl/files.f)
-BENCH_FILES := tb/anglesite_cabac_tb.sv tb/band_reads.sv
+# The design's JSON, file list and testbench folder; an ECO's bench names its patched copies.
+BENCH_DESIGN ?= design.json
+BENCH_RTL_LIST ?= rtl/files.f
+BENCH_TB_DIR ?= tb
+RTL_FILES = $(shell grep -v '^\s*\(//\|#\|$$\)' $(BENCH_RTL_LIST))
+BENCH_FILES := $(BENCH_TB_DIR)/anglesite_cabac_tb.sv $(BENCH_TB_DIR)/band_reads.sv
 
-# Runs and their plusargs, one per line, from design.json
-RUNS = $(shell $(PYTHON) -c 'import json; print("\n".join(json.load(open("design.json"))["bench"]["plusargs"]))' | tr ' ' '@')
+# Runs and their plusargs, one per line, from the design's JSON
+RUNS = $(shell $(PYTHON) -c 'import json; print("\n".join(json.load(open("$(BENCH_DESIGN)"))["bench"]["plusargs"]))' | tr ' ' '@')
 RUN ?=
 BENCH_ARGS ?=
 
@@ -34,7 +38,7 @@ $(BENCH_BUILD)/macros/%.v: $(ASAP7_VERILOG)/%.v
 	sed 's/(wd_in) | (mem\[addr_in\])/wd_in/' $< > $@
 	! grep -q 'wd_in) |' $@
 
-$(BENCH_BUILD)/files.f: rtl/files.f $(KIT_MODELS) $(OWN_MODELS) $(BENCH_FILES)
+$(BENCH_BUILD)/files.f: $(BENCH_RTL_LIST) $(KIT_MODELS) $(OWN_MODELS) $(BENCH_FILES)
 	mkdir -p $(@D)
 	printf '%s\n' $(RTL_FILES) $(KIT_MODELS) $(OWN_MODELS) $(BENCH_FILES) > $@
 
