@@ -5,6 +5,7 @@
 include tools/tools.mk
 include tools/checks.mk
 include flow/flow.mk
+include eco/eco.mk
 include proofs/proofs.mk
 
 # Testbench

@@ -7,6 +7,12 @@ register map, the reset behaviour and, wherever two requests can meet on one
 address or resource, the outcome. The testbench is written from it and from
 :doc:`plan`.
 
+Two releases are delivered. Release 1.1 is the tall revision and the first
+short revision. Release 1.2 is the short revision with a functional ECO that
+adds the input hold (``CONTROL.SE_HOLD``) and the stray band flag
+(``STATUS.SE_BAND``). Where the two differ, both behaviours are given, marked
+by release. Everything else holds for both.
+
 All multi-bit fields are unsigned unless marked signed (two's complement).
 Bit ranges are inclusive, ``[msb:lsb]``. Reserved fields are sent as zero and
 read as zero.
@@ -268,11 +274,35 @@ Syntax element words
 
 Each word on ``se_`` belongs to the band named by ``se_band`` and goes to
 that band's engine. The words of one band form its slice, in bitstream order.
-A word whose ``se_band`` is ``NUM_ENGINES`` (3) or more is taken like any
-other and reaches no engine. Sending one is an error of the encoder that the
-block does not flag by itself; in the interleave rule below it counts as a
-word of a band of its own.
 The kind of a word is ``se_data[255:252]``.
+
+The bands of a frame are 0 to ``band_count - 1``, where ``band_count`` is the
+number of bands that ``FRAME_SIZE`` gives, at most ``NUM_ENGINES`` (3). A word
+for any other band is a stray word, an error of the encoder. The two releases
+treat it differently:
+
+* Release 1.2 takes a stray word, drops it and sets ``STATUS.SE_BAND``. No
+  engine sees it, and the other bands' streams and the frame's size are
+  unchanged.
+* Release 1.1 takes a word for band ``NUM_ENGINES`` or more and drops it
+  without a flag. A word for a band from ``band_count`` to
+  ``NUM_ENGINES - 1`` reaches that band's engine, which codes it and reports
+  its bytes into the frame's total, so the padding and ``LAST_FRAME_BYTES``
+  can be wrong.
+
+In the interleave rule below a stray word counts as a word of a band of its
+own, in both releases.
+
+Release 1.2 judges a word when it enters the output register of the input
+stage. That is the edge that takes it, or a later edge while the word ahead of
+it still waits for its engine's input buffer. The count that applies is that
+of the frame being coded at that time, so a word of frame ``f + 1`` taken
+before frame ``f`` has ended is judged by frame ``f``'s count. When two frames
+in a row have different band counts, the encoder must hold back the words of
+frame ``f + 1`` for bands at or past the smaller count until frame ``f`` has
+ended (``FRAMES`` counts it). Otherwise such a word is either dropped as
+stray although frame ``f + 1`` has that band, or, if frame ``f + 1`` lacks
+the band, it reaches the engine unflagged as in release 1.1.
 
 .. list-table::
    :header-rows: 1
@@ -487,6 +517,59 @@ towards a run.
 ``SLICE_END`` while another band of the frame has not, and shows from the
 third ``core_clk`` edge after the edge that takes that word.
 
+Input hold (release 1.2)
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+``CONTROL.SE_HOLD`` stops the block taking words. While it is 1,
+``se_ready`` is low and no word is taken. The engines go on with the words
+they already hold. A core reset sets the bit to 1, so after every core reset
+the engines take no word until software clears it. Release 1.1 has no hold:
+``se_ready`` rises within 8 cycles of the core reset's release (see
+`Resets`_).
+
+A write to ``CONTROL`` takes effect at the ``core_clk`` edge that executes
+it, before its response leaves the core. After a write of 1, ``se_ready`` is
+low from the next edge, and a word taken at that next edge is the last one.
+After a write of 0, ``se_ready`` may rise at the next edge.
+
+Software loads or changes ``CTX_TABLE`` in four steps:
+
+1. Write ``SE_HOLD`` = 1 at a frame boundary, once the encoder has sent the
+   ``SLICE_END`` of every band of the frame and before it sends a word of the
+   next frame, or with the encoder stopped. After a core reset the bit is 1
+   already.
+2. Read ``STATUS`` until the busy bits ``[20:16]`` are all 0. Each of these
+   reads is sent after the response to the write of step 1 has come back.
+3. Write the table.
+4. Write ``SE_HOLD`` = 0.
+
+The order is safe for these reasons:
+
+* The last word is taken at most one edge after the hold takes effect. A
+  word taken at edge ``t`` enters its engine's input buffer at edge ``t + 1``
+  if the buffer has room, and the busy bit shows it in ``STATUS`` from edge
+  ``t + 2`` (`STATUS timing`_). This holds for a word of a band's next slice
+  too, which then waits at the head of the input buffer, counted as busy,
+  until its frame may start.
+* A word stays in the input stage longer only while the word ahead of it
+  waits for a full input buffer. The engine of that buffer is busy, and stays
+  busy until both words have moved on.
+* A read of step 2 samples ``STATUS`` long after the hold took effect. The
+  write's acknowledge must cross to ``ring_clk``, rise and fall again in the
+  four-phase handshake before the node starts the next access, and each
+  crossing takes at least one ``ring_clk`` period. So at least 20 ns (22
+  ``core_clk`` cycles) lie between the two, against the 3 edges above.
+* With the hold set and every busy bit 0, no engine holds a word, none is
+  initialising, and none can start before step 4. Each table write of step 3
+  responds only once every engine has stored the word, and the ring has one
+  access in flight at a time, so the whole table is written before the write
+  of step 4 is executed. Every initialisation after step 4 reads the new
+  table.
+
+If the hold is set in the middle of a slice, the busy bits of the engines
+with an open slice stay 1, since those slices cannot end without more words.
+Software then clears the hold and sets it again at the next frame boundary.
+
 Bitstream output
 ----------------
 
@@ -651,12 +734,20 @@ write takes effect once, on the core clock, after the crossing.
      - RW
      - 0
      - ``OFFSET[k]`` for k = 8 to 15 in ``[4(k-8)+3:4(k-8)]``, signed
+   * - ``0x000C``
+     - ``CONTROL``
+     - RW
+     - 1
+     - ``[0]`` ``SE_HOLD``: 1 holds ``se_ready`` low (`Input hold
+       (release 1.2)`_). Release 1.2 only; in release 1.1 the address is not
+       in the map (status 2)
    * - ``0x0010``
      - ``STATUS``
      - RO/W1C
      - 0
      - ``[0]`` ``OVERRUN``, ``[1]`` ``SE_ORDER``, ``[2]`` ``SE_RUN``,
-       ``[3]`` ``SE_KIND``, ``[4]`` ``PA_ORDER``; sticky, a 1 written clears
+       ``[3]`` ``SE_KIND``, ``[4]`` ``PA_ORDER``, ``[5]`` ``SE_BAND``
+       (release 1.2; 0 in release 1.1); sticky, a 1 written clears
        the bit. ``[20:16]`` engine busy, one bit per engine (RO). When the
        bits show: `STATUS timing`_
    * - ``0x0011``
@@ -705,6 +796,12 @@ so software reads a bit's state some time after the event that sets it.
      - A word of a band that has already sent its ``SLICE_END`` while
        another band of the frame has not
      - From the third ``core_clk`` edge after the edge that takes that word
+   * - ``SE_BAND`` (release 1.2)
+     - A stray word: one for a band at or past the frame's ``band_count``
+       (section *Syntax element words*)
+     - From the second ``core_clk`` edge after the edge at which the word
+       enters the input stage's output register. That is the edge that takes
+       it, unless the word ahead of it still waits for its engine
    * - Busy bit ``16 + b``
      - The first word of a slice of band ``b`` taken while engine ``b`` is
        idle (busy bit 0) and has no frame to wait for: after a reset, or once
@@ -716,11 +813,15 @@ so software reads a bit's state some time after the event that sets it.
        padding), and falls after that
 
 A word of a band's next slice taken before the frame of its previous slice
-has ended waits in the shared input register until the frame ends, so
-``se_ready`` falls for every band once one more word has been taken behind it
-(section *Interleave rule on se\_*). It does not count as busy there, so the
-engine's busy bit may fall after the previous slice's last beat and rise
-again when the word goes in.
+has ended goes on into that engine's input buffer at the next edge, as any
+word does when the buffer has room, and waits at the buffer's head until the
+frame ends. The head counts as busy. If the word is taken before the previous
+slice's last beat, the busy bit stays 1 throughout. If it is taken after, the
+busy bit falls after the last beat and rises again from the second edge after
+the edge that takes the word. The word spends one cycle in the shared input
+register, and more only while the word ahead of it waits for a full input
+buffer. The busy trace of the released RTL (:doc:`checks`, section *Busy
+trace*) shows this.
 
 With an idle engine that has no frame to wait for, a word that ends a run and
 is also the first word of that engine's slice therefore never shows
@@ -773,8 +874,17 @@ Requests that meet
      - The engine's read goes first; the ring access waits until the
        initialisation has read the table
    * - ``CTX_TABLE`` write while an engine is initialising
-     - The engine may read either the old or the new word: software writes the
-       table only while every engine is idle (``STATUS`` busy bits 0)
+     - The engine may read either the old or the new word. Release 1.2:
+       software loads the table in the four steps of `Input hold
+       (release 1.2)`_, which keep every write away from an initialisation.
+       Release 1.1: software writes the table only while every engine is
+       idle (``STATUS`` busy bits 0), but a ``SLICE_START`` sent in the cycle
+       after a read's sample cycle still starts an initialisation during the
+       writes, and nothing in release 1.1 prevents it
+   * - ``CONTROL`` write of ``SE_HOLD`` = 1 while the encoder offers a word
+       (release 1.2)
+     - ``se_ready`` falls at the edge after the write takes effect; a word
+       taken at that edge is the last
 
 Resets
 ------
@@ -794,9 +904,15 @@ Core reset (``core_rst_n`` low) alone:
   ``core_clk`` edge after the pin falls and leaves it at the fifth edge after
   the pin rises. From then until the logic leaves reset, ``pa_ready``,
   ``qreq_ready``, ``se_ready``, ``qp_valid`` and ``bs_valid`` are low. A
-  transfer in the four cycles before is taken and then lost in the reset. The readies rise again at most 8 cycles after the pin
-  rises; the valids stay low until there is new data. A beat or an answer
-  that was offered and not taken is lost.
+  transfer in the four cycles before is taken and then lost in the reset. The
+  readies rise again at most 8 cycles after the pin rises, except
+  ``se_ready`` in release 1.2; the valids stay low until there is new data.
+  A beat or an answer that was offered and not taken is lost.
+* Release 1.2: ``CONTROL.SE_HOLD`` returns to 1, so ``se_ready`` stays low
+  until software clears it, after loading the context table in the steps of
+  `Input hold (release 1.2)`_. Release 1.1: ``se_ready`` rises within 8
+  cycles while the ring node still refuses requests, so an engine can start a
+  slice on a table that is not trusted before any table write can be served.
 * The ring node refuses requests (status 1) while it sees the core in reset.
   An access that was in flight is voided: it gets status 1, and a write in it
   either took effect before the reset or not at all.

@@ -1,5 +1,6 @@
 # Anglesite-CABAC, tall revision
 include = ["signoff/anglesite_cabac.limits.toml", "signoff/anglesite_cabac_common.toml", "signoff/feed_points.toml"]
+design = "design.json"
 
 [files]
 synth = "build/flow/1_synth.v"

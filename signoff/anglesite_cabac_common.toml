@@ -1,5 +1,4 @@
-# Anglesite-CABAC, what both revisions share: modes, macros, scan, ports, crossings, power
-design = "design.json"
+# Anglesite-CABAC, what every revision shares: modes, macros, scan, ports, crossings, power
 patience = 3
 
 # Modes

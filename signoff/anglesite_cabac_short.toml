@@ -1,6 +1,7 @@
 # Anglesite-CABAC, short revision: the tall outline less the proxy encoder's strip at the south edge
 include = ["signoff/anglesite_cabac.limits.toml", "signoff/anglesite_cabac_common.toml", "signoff/feed_points_short.toml"]
 name = "anglesite_cabac-short"
+design = "design.json"
 
 [files]
 synth = "build/flow/1_synth.v"
