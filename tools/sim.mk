@@ -69,6 +69,7 @@ bench-four-state: $(BENCH_BUILD)/files.f
 	@status=0; for run in $(if $(RUN),$(subst $(bench_space),@,$(RUN)),$(RUNS)); do \
 	  args=$$(echo $$run | tr '@' ' '); name=$$(echo $$run | tr '@' '_' | tr -d '+'); \
 	  $(POPPY) sim -f $(BENCH_BUILD)/files.f --top $(BENCH_TOP) --seed $(BENCH_SEED) --threads $(BENCH_THREADS) \
+	    --build-threads $(BENCH_THREADS) \
 	    --cache $(BENCH_BUILD)/poppy/cache $$args $(BENCH_ARGS) +period_ns=$(PERIOD_NS) > $(BENCH_BUILD)/poppy/$$name.log 2>&1; \
 	  code=$$?; \
 	  verdict=$$(grep -E '^BENCH (PASS|FAIL)' $(BENCH_BUILD)/poppy/$$name.log | tail -1); \
