@@ -10,6 +10,7 @@ include proofs/proofs.mk
 
 # Testbench
 include tools/sim.mk
+include scripts/trace.mk
 
 # Reference model
 include model/model.mk
@@ -18,38 +19,48 @@ include model/model.mk
 # SIGNOFF_RELEASE= for an ordinary run.
 SIGNOFF_JOBS ?= 4
 SIGNOFF_RELEASE ?= --release
-SIGNOFF_OUT := build/signoff/full$(if $(filter short,$(REVISION)),_short)
+SIGNOFF_OUT := build/signoff/full$(if $(filter-out tall,$(REVISION)),_$(REVISION))
 
-.PHONY: ci function-check signoff signoff-revision own-checks own-checks-test flow-checks flow-checks-short own-checks-short model-checks
+.PHONY: ci function-check eco-function-check eco-checks signoff signoff-revision own-checks own-checks-test flow-checks flow-checks-short own-checks-short model-checks
 
-# Function checks of the sign-off command: lock, design, bench, coverage and mutants
+# Function checks of the sign-off command: lock, design, bench and coverage of the released RTL, and
+# the same with mutants on the ECO revision's patched copy. The released RTL no longer changes, so its
+# mutants run in make signoff alone.
 function-check:
-	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants -j $(SIGNOFF_JOBS) --out build/ci/function
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage -j $(SIGNOFF_JOBS) --out build/ci/function
+
+eco-function-check: eco-sources
+	signoff run signoff/anglesite_cabac_eco1.toml --only lock,design,bench,coverage,mutants -j $(SIGNOFF_JOBS) \
+	  --out build/ci/function_eco1
 
 # The project's own checks on the final layout and netlist of a revision, beside the sign-off
 # command: clock insertion, skew and slew, utilization, SLVT share, hold buffers, scan shift, the
 # four-state reset, and for the short revision the pin compare with the tall one. All run; the
 # target fails if any fails.
 FINAL_NETLIST := $(FLOW_BUILD)/6_final.v
-OWN_CHECKS := clock-report utilization slvt hold-buffers $(if $(filter short,$(REVISION)),pin-compare)
+OWN_CHECKS := clock-report utilization slvt hold-buffers $(if $(filter short eco1,$(REVISION)),pin-compare)
+SCAN_REPORT := $(if $(filter eco1,$(REVISION)),$(FLOW_BUILD),$(TALL_BUILD))/reports/scan_chains.txt
+RESET_RTL := $(if $(filter eco1,$(REVISION)),$(ECO_SRC)/files.f,rtl/files.f)
 own-checks: $(FLOW_BUILD)/6_final.odb
 	@status=0; \
 	for target in $(OWN_CHECKS); do $(MAKE) --no-print-directory $$target || status=1; done; \
-	$(MAKE) --no-print-directory scan-check SCAN_NETLIST=$(FINAL_NETLIST) || status=1; \
-	$(MAKE) --no-print-directory reset-check RESET_NETLIST=$(FINAL_NETLIST) || status=1; \
+	$(MAKE) --no-print-directory scan-check SCAN_NETLIST=$(FINAL_NETLIST) SCAN_FLOW_REPORT=$(SCAN_REPORT) || status=1; \
+	$(MAKE) --no-print-directory reset-check RESET_NETLIST=$(FINAL_NETLIST) RESET_RTL_LIST=$(RESET_RTL) || status=1; \
 	exit $$status
 
 # Each own check must reject a bad input
 own-checks-test: $(FLOW_BUILD)/6_final.odb
-	$(MAKE) --no-print-directory clock-report-test utilization-test slvt-test hold-buffers-test check-floorplan-test \
-	  $(if $(filter short,$(REVISION)),pin-compare-test)
+	$(MAKE) --no-print-directory clock-report-test utilization-test slvt-test hold-buffers-test \
+	  $(if $(filter eco1,$(REVISION)),,check-floorplan-test) $(if $(filter short eco1,$(REVISION)),pin-compare-test)
 	$(MAKE) --no-print-directory scan-check-inject SCAN_NETLIST=$(FINAL_NETLIST)
-	$(MAKE) --no-print-directory reset-check-inject RESET_NETLIST=$(FINAL_NETLIST)
+	$(MAKE) --no-print-directory reset-check-inject RESET_NETLIST=$(FINAL_NETLIST) RESET_RTL_LIST=$(RESET_RTL)
 
-# From a clean checkout to GDS in both revisions, then the whole sign-off run and the own checks of each
+# From a clean checkout to GDS in both released revisions and the ECO revision, then the whole
+# sign-off run and the own checks of each, and the released layouts' digests against release 1.1's
 signoff:
 	@status=0; \
-	for revision in tall short; do $(MAKE) --no-print-directory REVISION=$$revision signoff-revision || status=1; done; \
+	for revision in tall short eco1; do $(MAKE) --no-print-directory REVISION=$$revision signoff-revision || status=1; done; \
+	$(MAKE) --no-print-directory released-digests || status=1; \
 	exit $$status
 
 signoff-revision: $(FLOW_BUILD)/6_final.odb
@@ -70,11 +81,19 @@ flow-checks-short: $(TALL_BUILD)/3_2_stitch.odb
 own-checks-short: flow-checks-short $(TALL_BUILD)/6_final.odb
 	$(MAKE) --no-print-directory REVISION=short own-checks own-checks-test
 
+# The ECO stage once the short revision's layout is built, its equivalence proofs, own checks and
+# their tests
+eco-checks: flow-checks-short
+	$(MAKE) --no-print-directory REVISION=eco1 final equiv
+	$(MAKE) --no-print-directory REVISION=eco1 own-checks own-checks-test
+
 model-checks:
 	$(MAKE) --no-print-directory model-test model-check
 
 # The test command of the README, run by CI on a clean checkout. The sign-off command's function
-# checks (4 cores) run beside the flows of both revisions (8 threads each), the model's tests and
-# the testbench with the band-array checks, which the sign-off bench may not bind.
+# checks (4 cores each) run beside the flows of both released revisions and the ECO stage (8
+# threads each), the model's tests, the testbench with the band-array checks, which the sign-off
+# bench may not bind, on the released and the patched RTL, and the busy trace with its test.
 ci:
-	$(MAKE) -j 4 function-check flow-checks own-checks-short model-checks bench
+	$(MAKE) -j 6 flow-checks eco-function-check function-check own-checks-short eco-checks model-checks \
+	  bench eco-bench busy-trace busy-trace-test

@@ -545,15 +545,13 @@ Software loads or changes ``CTX_TABLE`` in four steps:
 
 The order is safe for these reasons:
 
-* The last word is taken at most one edge after the hold takes effect. A
-  word taken at edge ``t`` enters its engine's input buffer at edge ``t + 1``
-  if the buffer has room, and the busy bit shows it in ``STATUS`` from edge
-  ``t + 2`` (`STATUS timing`_). This holds for a word of a band's next slice
-  too, which then waits at the head of the input buffer, counted as busy,
-  until its frame may start.
-* A word stays in the input stage longer only while the word ahead of it
-  waits for a full input buffer. The engine of that buffer is busy, and stays
-  busy until both words have moved on.
+* The last word is taken at most one edge after the hold takes effect. From
+  the second edge after a word is taken until it has been coded, some busy
+  bit in ``STATUS`` is 1 (`STATUS timing`_). Once the word is in its input
+  buffer, its own engine's bit is 1, also for a word of a band's next slice,
+  which waits at the head of the buffer until its frame may start. Before
+  that, the word waits in the input stage only behind a full input buffer,
+  whose engine is busy.
 * A read of step 2 samples ``STATUS`` long after the hold took effect. The
   write's acknowledge must cross to ``ring_clk``, rise and fall again in the
   four-phase handshake before the node starts the next access, and each
@@ -813,15 +811,19 @@ so software reads a bit's state some time after the event that sets it.
        padding), and falls after that
 
 A word of a band's next slice taken before the frame of its previous slice
-has ended goes on into that engine's input buffer at the next edge, as any
-word does when the buffer has room, and waits at the buffer's head until the
-frame ends. The head counts as busy. If the word is taken before the previous
-slice's last beat, the busy bit stays 1 throughout. If it is taken after, the
-busy bit falls after the last beat and rises again from the second edge after
-the edge that takes the word. The word spends one cycle in the shared input
-register, and more only while the word ahead of it waits for a full input
-buffer. The busy trace of the released RTL (:doc:`checks`, section *Busy
-trace*) shows this.
+has ended moves on into that engine's input buffer like any other word, and
+waits at the buffer's head until the frame ends. The head counts as busy: the
+engine's busy bit is 1 from the first edge after the word enters its buffer,
+and in ``STATUS`` from the second. While a word is still in the input stage
+(the shared input register or the skid register behind it), it counts in no
+busy bit. It stays there longer than one cycle only behind a full input
+buffer, either its own or that of the word ahead of it, and that buffer's
+engine is busy. So some busy bit is 1 in ``STATUS`` from the second edge after
+the edge that takes the word, but the word's own engine may show 0 for a
+while: its busy bit can fall after the previous slice's last beat and rise
+again later, even for a word taken before that beat. The busy trace of the
+released RTL (:doc:`checks`, section *Busy trace*) shows waits in the input
+stage of up to 89 cycles in the testbench's runs, each behind a full buffer.
 
 With an idle engine that has no frame to wait for, a word that ends a run and
 is also the first word of that engine's slice therefore never shows

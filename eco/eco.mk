@@ -46,3 +46,21 @@ released-digests-test:
 	  runs/release-1.1.sha256 > $(ECO_BUILD)/digests_bad.sha256
 	@if sha256sum --quiet -c $(ECO_BUILD)/digests_bad.sha256; then echo "digest compare passed a changed digest"; exit 1; \
 	else echo "digest compare rejects a changed digest"; fi
+
+# The ECO stage on the short revision's final layout. Its synthesized netlist, against which
+# the ECO netlist is proved, comes from the patched copy by the flow's synthesis rule.
+ifeq ($(REVISION),eco1)
+ECO_START := $(SHORT_BUILD)/6_final.odb
+ECO_SCAN_REPORT := $(TALL_BUILD)/reports/scan_chains.txt
+$(eval $(call digest,6_final,eco/eco1.tcl $(FLOW_COMMON) $(ECO_START) $(ECO_SCAN_REPORT)))
+
+$(FLOW_BUILD)/6_final.odb: $(HASH_DIR)/6_final.sha256
+	@mkdir -p $(LOG_DIR)
+	( export ECO_START=$(ECO_START) ECO_SCAN_REPORT=$(ECO_SCAN_REPORT); \
+	  $(call layout,eco/eco1.tcl,$(LOG_DIR)/6_final.log) )
+
+$(ECO_START): FORCE
+	$(MAKE) --no-print-directory REVISION=short $(ECO_START)
+$(ECO_SCAN_REPORT): $(ECO_START) ;
+$(filter $(ECO_SRC)/%,$(FLOW_SOURCES)): $(ECO_SRC)/files.f ;
+endif

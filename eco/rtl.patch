@@ -127,7 +127,19 @@ diff -ruN a/rtl/reg_file.sv b/rtl/reg_file.sv
 diff -ruN a/rtl/se_demux.sv b/rtl/se_demux.sv
 --- a/rtl/se_demux.sv
 +++ b/rtl/se_demux.sv
-@@ -21,12 +21,14 @@
+@@ -3,8 +3,9 @@
+ // A word taken at the port lands in the output register, or in the skid
+ // register while the output register still waits for its engine, so
+ // se_ready comes straight from a register. The output register drives one
+-// data bus shared by every engine, and a word for a band beyond the last
+-// engine is dropped. Both interleave rules are checked on a registered copy
++// data bus shared by every engine. A word for a band beyond the last engine,
++// or at or past the frame's band count, is dropped; the second kind is also
++// flagged. Both interleave rules are checked on a registered copy
+ // of each word's band and kind; a band's next slice may start once every
+ // band of the frame has sent SLICE_END, so the check needs no frame_end.
+ 
+@@ -21,12 +22,14 @@
    output logic [NUM_ENGINES-1:0] eng_in_valid,
    output logic [255:0]           eng_in_data,
    input  logic [NUM_ENGINES-1:0] eng_in_ready,
@@ -143,40 +155,46 @@ diff -ruN a/rtl/se_demux.sv b/rtl/se_demux.sv
  );
  
    localparam logic [3:0] KIND_SLICE_END = 4'd6;
-@@ -46,6 +48,9 @@
-   logic main_free;
+@@ -47,12 +50,20 @@
    logic main_load;
    logic skid_load;
-+  logic [2:0] load_band;
-+  logic load_known;
-+  logic stray;
  
-   assign accept     = se_valid && ready;
-   assign main_known = 32'(main_band) < NUM_ENGINES;
-@@ -62,21 +67,29 @@
-   assign main_load  = main_free && (skid_valid || accept);
-   assign skid_load  = accept && !(main_free && !skid_valid);
- 
-+  // A word for a band at or past the frame's band count is dropped as it
-+  // enters the output register, and flagged.
-+  assign load_band  = skid_valid ? skid_band : se_band;
-+  assign load_known = load_band < band_count;
-+  assign stray      = main_load && !load_known;
++  // A word for a band at or past the frame's band count is steered as one past the
++  // last engine would be: no engine takes it, and it is flagged.
++  logic       band_known;
++  logic [2:0] main_target;
 +
++  assign band_known  = main_band < band_count;
++  assign main_target = band_known ? main_band : 3'd7;
++
+   assign accept     = se_valid && ready;
+-  assign main_known = 32'(main_band) < NUM_ENGINES;
++  assign main_known = 32'(main_target) < NUM_ENGINES;
+   always_comb begin
+     main_ready = !main_known;
+     for (int i = 0; i < NUM_ENGINES; i++) begin
+-      if (main_band == 3'(i)) begin
++      if (main_target == 3'(i)) begin
+         main_ready = main_ready || eng_in_ready[i];
+       end
+     end
+@@ -64,10 +75,12 @@
+ 
    always_ff @(posedge clk) begin
      if (rst) begin
-       ready      <= 1'b0;
-       main_valid <= 1'b0;
-       skid_valid <= 1'b0;
+-      ready      <= 1'b0;
+-      main_valid <= 1'b0;
+-      skid_valid <= 1'b0;
++      ready       <= 1'b0;
++      main_valid  <= 1'b0;
++      skid_valid  <= 1'b0;
 +      err_se_band <= 1'b0;
      end else begin
++      err_se_band <= main_valid && !band_known;
        if (main_free) begin
--        main_valid <= skid_valid || accept;
-+        main_valid <= (skid_valid || accept) && load_known;
+         main_valid <= skid_valid || accept;
        end
-+      err_se_band <= stray;
-       if (skid_load) begin
-         skid_valid <= 1'b1;
+@@ -76,7 +89,7 @@
        end else if (main_free) begin
          skid_valid <= 1'b0;
        end
@@ -185,16 +203,12 @@ diff -ruN a/rtl/se_demux.sv b/rtl/se_demux.sv
      end
    end
  
-@@ -100,11 +113,10 @@
-   );
- 
-   always_ff @(posedge main_clk) begin
-+    main_band <= load_band;
-     if (skid_valid) begin
--      main_band <= skid_band;
-       main_data <= skid_data;
-     end else begin
--      main_band <= se_band;
-       main_data <= se_data;
-     end
+@@ -115,7 +128,7 @@
    end
+ 
+   for (genvar i = 0; i < NUM_ENGINES; i++) begin : g_valid
+-    assign eng_in_valid[i] = main_valid && main_known && (main_band == 3'(i));
++    assign eng_in_valid[i] = main_valid && main_known && (main_target == 3'(i));
+   end
+ 
+   assign eng_in_data = main_data;

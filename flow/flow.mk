@@ -3,7 +3,8 @@
 TOP ?= anglesite_cabac
 NUM_ENGINES ?=
 
-# Revision: tall, or short (the tall outline less the proxy encoder's strip at the south edge)
+# Revision: tall, short (the tall outline less the proxy encoder's strip at the south edge), or eco1
+# (the short revision's final layout with ECO 1, eco/)
 # The build folder follows the revision unless the command line names one (not the environment,
 # which a parent make fills).
 REVISION ?= tall
@@ -14,9 +15,13 @@ SIGNOFF_CONFIG := signoff/anglesite_cabac.toml
 else ifeq ($(REVISION),short)
 REVISION_BUILD := build/flow_short
 SIGNOFF_CONFIG := signoff/anglesite_cabac_short.toml
+else ifeq ($(REVISION),eco1)
+REVISION_BUILD := build/eco1
+SIGNOFF_CONFIG := signoff/anglesite_cabac_eco1.toml
 else
-$(error REVISION is tall or short, not $(REVISION))
+$(error REVISION is tall, short or eco1, not $(REVISION))
 endif
+SHORT_BUILD := build/flow_short
 ifneq ($(origin FLOW_BUILD),command line)
 FLOW_BUILD := $(REVISION_BUILD)
 endif
@@ -24,8 +29,9 @@ FLOW_SDC ?= constraints/anglesite_cabac.sdc
 PYTHON ?= python3
 KLAYOUT_PYTHON ?= $(or $(PYTHON_EXE),python3)
 
-# Sources come from design.json unless FLOW_SOURCES names them.
-FLOW_SOURCES ?= $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))' 2>/dev/null)
+# Sources come from the revision's design JSON unless FLOW_SOURCES names them.
+FLOW_DESIGN := $(if $(filter eco1,$(REVISION)),design_eco1.json,design.json)
+FLOW_SOURCES ?= $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("$(FLOW_DESIGN)"))["files"]))' 2>/dev/null)
 
 SYNTH_DIR := $(FLOW_BUILD)/synth
 NETLIST := $(FLOW_BUILD)/1_synth.v
@@ -96,7 +102,7 @@ export FLOW_NETLIST := $(NETLIST)
 LAYOUT_STAGES := 2_1_floorplan:floorplan:$(NETLIST) $(FLOOR_STAGES) 2_6_scan:scan_swap:2_5_pdn.odb \
   3_1_global:global_place:2_6_scan.odb 3_2_stitch:scan_stitch:3_1_global.odb 3_3_place:detail_place:3_2_stitch.odb \
   $(ROUTE_STAGES)
-else
+else ifeq ($(REVISION),short)
 export FLOW_NETLIST := $(TALL_BUILD)/3_2_stitch.v
 export FLOW_TALL_DEF := $(TALL_BUILD)/3_2_stitch.def
 FLOW_COMMON += $(FLOW_TALL_DEF)
@@ -193,8 +199,10 @@ early: $(FLOW_BUILD)/3_3_place.odb
 # by register. (The final netlist against the RTL in one proof, registers free, had no answer after
 # 35 minutes, when it was stopped.)
 # The short revision shares the tall revision's synthesized netlist, and with it the first proof.
-ifeq ($(REVISION),tall)
-equiv: $(FLOW_BUILD)/6_final.odb
+# The ECO revision's netlist is proved against a synthesis of the patched RTL, which is proved
+# against that RTL.
+ifneq ($(filter tall eco1,$(REVISION)),)
+equiv: $(FLOW_BUILD)/6_final.odb $(NETLIST)
 	$(call equivalence,$(NETLIST),$(SYNTH_DIR)/sources.f,$(TOP),$(FLOW_BUILD)/equiv_rtl,$(SYNTH_DIR)/stages)
 	$(call equivalence_gates,$(NETLIST),$(FLOW_BUILD)/6_final.v,$(TOP),$(FLOW_BUILD)/equiv_final)
 else
@@ -283,6 +291,21 @@ pin-compare: $(FLOW_BUILD)/6_final.odb $(TALL_BUILD)/6_final.def
 pin-compare-test: $(FLOW_BUILD)/6_final.odb $(TALL_BUILD)/6_final.def
 	@for pin in 'pa_data[0]' 'scan_in[3]'; do \
 	  if $(PYTHON) scripts/pin_compare.py --reference $(TALL_BUILD)/6_final.def --layout $(FLOW_BUILD)/6_final.def --inject $$pin; \
+	  then echo "pin compare passed a moved $$pin"; exit 1; else echo "pin compare rejects a moved $$pin"; fi; \
+	done
+endif
+
+# The ECO revision's pins against the short revision's, which share the outline: every pin in place
+ifeq ($(REVISION),eco1)
+$(SHORT_BUILD)/6_final.def: FORCE
+	$(MAKE) --no-print-directory REVISION=short $(SHORT_BUILD)/6_final.odb
+
+pin-compare: $(FLOW_BUILD)/6_final.odb $(SHORT_BUILD)/6_final.def
+	$(PYTHON) scripts/pin_compare.py --reference $(SHORT_BUILD)/6_final.def --layout $(FLOW_BUILD)/6_final.def
+
+pin-compare-test: $(FLOW_BUILD)/6_final.odb $(SHORT_BUILD)/6_final.def
+	@for pin in 'pa_data[0]' 'scan_in[3]'; do \
+	  if $(PYTHON) scripts/pin_compare.py --reference $(SHORT_BUILD)/6_final.def --layout $(FLOW_BUILD)/6_final.def --inject $$pin; \
 	  then echo "pin compare passed a moved $$pin"; exit 1; else echo "pin compare rejects a moved $$pin"; fi; \
 	done
 endif
