@@ -293,10 +293,11 @@ treat it differently:
 In the interleave rule below a stray word counts as a word of a band of its
 own, in both releases.
 
-Release 1.2 judges a word when it enters the output register of the input
-stage. That is the edge that takes it, or a later edge while the word ahead of
-it still waits for its engine's input buffer. The count that applies is that
-of the frame being coded at that time, so a word of frame ``f + 1`` taken
+Release 1.2 judges a word in the cycle after it enters the output register of
+the input stage. It enters at the edge that takes it, or at a later edge while
+the word ahead of it still waits for an input buffer. A stray word leaves the
+register at the next edge, as a word for a band past the last engine does.
+The count that applies is that of the frame being coded in that cycle, so a word of frame ``f + 1`` taken
 before frame ``f`` has ended is judged by frame ``f``'s count. When two frames
 in a row have different band counts, the encoder must hold back the words of
 frame ``f + 1`` for bands at or past the smaller count until frame ``f`` has
@@ -797,9 +798,9 @@ so software reads a bit's state some time after the event that sets it.
    * - ``SE_BAND`` (release 1.2)
      - A stray word: one for a band at or past the frame's ``band_count``
        (section *Syntax element words*)
-     - From the second ``core_clk`` edge after the edge at which the word
+     - From the third ``core_clk`` edge after the edge at which the word
        enters the input stage's output register. That is the edge that takes
-       it, unless the word ahead of it still waits for its engine
+       it, unless the word ahead of it still waits for an input buffer
    * - Busy bit ``16 + b``
      - The first word of a slice of band ``b`` taken while engine ``b`` is
        idle (busy bit 0) and has no frame to wait for: after a reset, or once
