@@ -7,16 +7,20 @@ the simulator on the RTL and on netlists from the layout flow. Others
 measure targets that the sign-off command does not: clock insertion and skew
 to every flop and SRAM, utilization as the plan defines it, the SLVT share,
 and the hold buffers by what they feed (the last sections below). For the
-short revision another compares its pins with the tall revision's. ``make own-checks`` runs all of them on the
-final layout and netlist (``make REVISION=short own-checks`` on the short
-revision's), and ``make own-checks-test`` shows each of them failing on a bad
+short revision another compares its pins with the tall revision's, and for
+the ECO revision with the short revision's. ``make own-checks`` runs all of
+them on the final layout and netlist (``make REVISION=short own-checks`` and
+``make REVISION=eco1 own-checks`` on the other revisions'), and ``make own-checks-test`` shows each of them failing on a bad
 input. Each run ends
 with one line that starts with ``SCAN CHECK`` or ``RESET CHECK`` followed by
 ``PASS`` or ``FAIL``, and exits non-zero on failure. A missing file or tool, a
 simulator error, a time-out or a log line that the script does not recognise
 counts as a failure. The command lines are in ``tools/checks.mk``, and every
-run writes its files under ``build/checks/`` (``build/checks_short/`` for the
-short revision).
+run writes its files under ``build/checks/`` (``build/checks_short/`` and
+``build/checks_eco1/`` for the other revisions). On the ECO revision the
+reset check runs the patched RTL copy, and the scan check compares the
+chains with the ECO stage's chain report, in which chain 5 holds the four new
+flops.
 
 .. list-table::
    :header-rows: 1
@@ -331,6 +335,53 @@ rejected. ``make views`` writes the same script's pin order of each revision
 Run 009: 605 pins in each revision; the 503 west, north and east pins are
 unchanged from the north-west corner, and the 102 south pins keep their x
 on the raised edge.
+
+The ECO revision's pins are compared with the short revision's, with the same
+script and rules: the two outlines are equal, so every pin must stay exactly
+where it was (``make REVISION=eco1 pin-compare``, and its test).
+
+Busy trace
+----------
+
+``make busy-trace`` (``scripts/busy_trace.sv``, ``scripts/trace.mk``) binds a
+probe into the top and runs the released testbench and RTL in the simulator
+on the four runs whose traffic holds a word of a band's next slice taken
+before the frame of its previous slice has ended (``ctx_repeat``,
+``reset_traffic``, ``stalls`` with seed 1, ``interleave``). For each such
+word it follows the edge that takes it, its cycles in the input stage, the
+edge at which it enters its input buffer, and its engine's busy bit and the
+``STATUS`` sample of it. It fails if a word waits in the input stage while
+its buffer has room and nothing ahead of it waits, if its own busy bit is 0
+once it is in its buffer, if no busy bit at all is 1 from the second edge
+after the word is taken, or if no such word is seen. The statement that it
+checks is the one in :doc:`interface`, section *STATUS timing*.
+``TRACE_RTL_LIST`` runs it on another RTL copy.
+
+``make busy-trace-test`` runs eleven bad inputs that must each fail for its
+own reason while the testbench passes. The first is the behaviour that the
+documents gave before release 1.2 (the word held in the shared input register
+until its frame ends, and not counted as busy), which the RTL contradicts.
+The others feed each check of the probe a wrong view.
+
+On the released RTL the three runs with traffic show 15 such words each, 12
+taken before the previous slice's last beat and 3 after. Words waited in
+the input stage for up to 89 cycles, always behind a full input buffer, and
+their own engine's busy bit was 0 for up to 152 samples while they waited,
+with another engine's bit at 1. The trace of ``ctx_repeat`` has a band 1
+word taken at edge 30002 that entered its buffer at edge 30019, while band
+1's last beat left at edge 30012, so bit 17 read 0 in between although the
+word was taken before the beat. The documents before release 1.2 said the
+word would wait in the shared register until the frame ends; it moves on as
+soon as the buffers let it, and waits at the head of its own buffer.
+
+Release digests
+---------------
+
+``make released-digests`` builds the tall and short layouts and compares
+their GDS and final netlists with the SHA-256 digests of release 1.1 in
+``runs/release-1.1.sha256`` (the layouts of run 017). ``make
+released-digests-test`` passes only if a list with one digest changed is
+rejected.
 
 Hand-off views
 --------------

@@ -2,7 +2,7 @@ Integration notes
 =================
 
 Anglesite-CABAC is delivered as a hard block in two revisions of one
-netlist. This page gives what the top needs to place, clock, supply, reset,
+netlist, and as release 1.2, the short revision with a functional ECO. This page gives what the top needs to place, clock, supply, reset,
 test and time it. Every figure names the run in ``runs/`` that gave it.
 
 Which revision to take
@@ -29,9 +29,22 @@ changed (sections *Clocks* and *Scan and test pins*).
    * - short
      - 336.312 x 204.660 um (68,830 um2)
      - ``build/flow_short/``
-     - the revision that the top takes
+     - release 1.1's short revision, the start of the ECO
+   * - eco1
+     - 336.312 x 204.660 um (68,830 um2)
+     - ``build/eco1/``
+     - release 1.2: the short revision with ECO 1, which the top takes
 
-The top takes the short revision. It leaves the south 6.48 um (24 rows, 3%
+Release 1.2 (ECO 1) is the short revision's final layout with 45 gates and 4
+flops added, and the same ports, pins, outline, cell places and clock tree
+(runs 018 and 019). Its function differs from release 1.1 in two points of
+:doc:`interface`: ``se_ready`` is held low by ``CONTROL.SE_HOLD``, which a
+core reset sets, and a word for a band at or past the frame's band count is
+dropped and flagged in ``STATUS.SE_BAND``. The firmware must load the
+context table and clear the hold after every core reset (section *Start-up
+and the context table*). The tall revision keeps release 1.1's function.
+
+The top takes the short revision, as release 1.2. It leaves the south 6.48 um (24 rows, 3%
 of the tall height rounded up to whole rows) to the proxy encoder's strip,
 and placed with its north edge where the tall one's would be, it fits the
 floorplan with or without the strip. Its west, north and east pins keep the
@@ -141,6 +154,37 @@ core period, and has no hold check. In the test modes, where
 ``test_mode`` bypasses the synchronizers, the reset pins are timed as
 inputs against their clocks.
 
+Start-up and the context table
+------------------------------
+
+With release 1.2 the engines take no syntax element word after a core reset
+until the firmware clears ``CONTROL.SE_HOLD`` (``0x000C``, bit 0). The start-up
+order is:
+
+1. Release ``ring_rst_n`` and ``core_rst_n``. Ring accesses are refused
+   (status 1) until the core is out of reset, so retry the first one.
+2. Write the configuration registers (``FRAME_SIZE`` and the rest).
+3. Read ``STATUS`` until the busy bits ``[20:16]`` are 0. After a reset they
+   are 0 at the first read that is served.
+4. Write the whole context table (``CTX_TABLE``, 230 words, even address
+   before odd).
+5. Write ``CONTROL`` = 0. From then on ``se_ready`` rises, and the encoder
+   may send.
+
+To change the table later, set the hold at a frame boundary, when the
+encoder has sent the ``SLICE_END`` of every band and nothing of the next
+frame, and repeat steps 3 to 5 (:doc:`interface`, section *Input hold
+(release 1.2)*). A core reset alone, in the middle of traffic, also sets the
+hold, so the firmware repeats steps 2 to 5 after it. With release 1.1, which
+has no hold, the firmware can only write the table while every busy bit
+reads 0, and a ``SLICE_START`` sent just after that read can still meet the
+writes.
+
+The encoder's firmware must also keep every word's band below the frame's
+band count. A stray word sets ``STATUS.SE_BAND`` and is dropped in release
+1.2; release 1.1 drops a word for band 3 or more without a flag, and lets a
+word for a band from the band count up to 2 reach its engine.
+
 Supply
 ------
 
@@ -177,7 +221,12 @@ There are 16 scan chains: 0 to 14 on ``core_clk`` with 1,893 flops each,
 and 15 on ``ring_clk`` with 241, from ``scan_in[i]`` to ``scan_out[i]``,
 28,636 flops in all. ``SDFH`` flops have only an inverted output, so the
 data inverts at each flop. The order along the chains is that of the tall
-revision in both revisions.
+revision in both revisions. In release 1.2 chain 5 holds the ECO's four new
+flops and has 1,897: ``u_reg_file.events[5]`` and ``u_reg_file.se_hold``
+follow ``u_reg_file.events[4]``, ``u_reg_file.status_flags[5]`` follows
+``u_reg_file.status_flags[4]``, and ``u_se_demux.err_se_band`` follows
+``u_se_demux.err_se_order``. Test patterns of chain 5 must be generated
+again for release 1.2; those of the other chains stay.
 
 Since release 1.1 the chains run through the clock tree's branches one after
 another: the ``core_clk`` flops are taken tap by tap from west to east, and

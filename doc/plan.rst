@@ -409,6 +409,37 @@ edge and the south band its place on the south edge, so the logic band loses
 the 6.48 um, and utilization starts near 65% (the free area falls from about
 29,600 to 27,500 um2).
 
+ECO 1 (release 1.2)
+-------------------
+
+Release 1.2 is the short revision with one functional ECO, which adds the
+input hold and the stray band flag of :doc:`interface` (``CONTROL.SE_HOLD``,
+``STATUS.SE_BAND``). The tall revision keeps release 1.1's function.
+
+The hold closes two gaps around the context table. Without it, a
+``SLICE_START`` sent in the cycle after a ``STATUS`` read has sampled the
+busy bits starts an initialisation that reads the table while the ring still
+writes it, and after a core reset alone ``se_ready`` rises while the ring
+node still refuses every access, so a slice can start on a table that is not
+trusted. With the hold reset to 1 and cleared by software after the table
+load, no word reaches an engine until the table is whole. The flag closes
+the other gap: a word for a band at or past the frame's band count reached
+that band's engine, whose bytes were then counted into the frame's total.
+Such a word is now dropped and flagged.
+
+We make the change as an ECO on the short revision's final layout, not as a
+new netlist. The top has integrated release 1.1 already, and a new synthesis
+would rename every gate and bring a new layout, new timing views and new
+test patterns for every chain. The logic is 45 gates and 4 flops beside the
+register file and the input stage, and no port path changes, so every start
+cell, the clock tree, the pins and the outline can stay. The RTL, testbench
+and flow scripts of release 1.1 stay unchanged, so that ``make`` rebuilds
+release 1.1 to the byte. The new function is a patch
+(``eco/rtl.patch``, ``eco/tb.patch``) that ``make eco-sources`` applies to
+a copy in the build folder, and the ECO stage (``eco/eco1.tcl``) edits the
+short revision's final database by query on its register names. Runs 018
+(the plan) and 019 (the release run) give the details.
+
 Verification
 ------------
 

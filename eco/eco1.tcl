@@ -75,7 +75,8 @@ proc reconnect {name pin net} {
   lappend ::edited_pins "$name/$pin"
 }
 
-# Flops are named as synthesis names them in the patched netlist, so that the proofs pair them.
+# Flops are named as synthesis names them in the patched netlist, so that the proofs pair them,
+# with brackets escaped as in the start database's names.
 # Each hangs on the clock leaf of an anchor flop of its unit and follows it in its scan chain.
 proc scan_next {name} {
   set nets [list [pin_net $name QN]]
@@ -97,8 +98,8 @@ proc scan_next {name} {
   return [lindex $found 0]
 }
 
-proc flop {name d anchor} {
-  set q [new_net ${name}_QN]
+proc flop {name label d anchor} {
+  set q [new_net $::prefix${label}_qn]
   set scan_in [scan_next $anchor]
   set inst [new_cell $name SDFHx1 [dict create D $d CLK [pin_net $anchor CLK] SE [pin_net $anchor SE] \
     SI [$scan_in getNet] QN $q]]
@@ -112,16 +113,16 @@ proc flop {name d anchor} {
 # New flops, their inputs still open: each one's logic reads the others.
 set hold_name {u_reg_file.se_hold$_DFFE_PP_}
 set band_event_name {u_se_demux.err_se_band$_DFF_P_}
-set event_name {u_reg_file.events[5]$_DFF_P_}
-set flag_name {u_reg_file.status_flags[5]$_DFF_P_}
+set event_name {u_reg_file.events\[5\]$_DFF_P_}
+set flag_name {u_reg_file.status_flags\[5\]$_DFF_P_}
 set hold_next [new_net ${prefix}hold_next_y]
 set band_event_next [new_net ${prefix}band_event_next_y]
 set event_next [new_net ${prefix}event_next_y]
 set flag_next [new_net ${prefix}flag_next_y]
-set hold_n [flop $hold_name $hold_next {u_reg_file.events[4]$_DFF_P_}]
-set band_event_n [flop $band_event_name $band_event_next {u_se_demux.err_se_order$_SDFF_PP0_}]
-set event_n [flop $event_name $event_next {u_reg_file.events[4]$_DFF_P_}]
-set flag_n [flop $flag_name $flag_next {u_reg_file.status_flags[4]$_DFF_P_}]
+set hold_n [flop $hold_name hold $hold_next {u_reg_file.events[4]$_DFF_P_}]
+set band_event_n [flop $band_event_name band_event $band_event_next {u_se_demux.err_se_order$_SDFF_PP0_}]
+set event_n [flop $event_name event $event_next {u_reg_file.events[4]$_DFF_P_}]
+set flag_n [flop $flag_name flag $flag_next {u_reg_file.status_flags[4]$_DFF_P_}]
 
 # Register file: CONTROL at 0x000C, decoded beside the select register
 set state_0_n [pin_net {u_reg_file.host_state[0]$_DFFE_PP_} QN]
