@@ -64,3 +64,9 @@ $(ECO_START): FORCE
 $(ECO_SCAN_REPORT): $(ECO_START) ;
 $(filter $(ECO_SRC)/%,$(FLOW_SOURCES)): $(ECO_SRC)/files.f ;
 endif
+
+# The region of the ECO's cells in the final layout, each new cell marked (doc/images/eco1_cells.png)
+.PHONY: eco-picture
+eco-picture: $(ECO_BUILD)/eco1_cells.png
+$(ECO_BUILD)/eco1_cells.png: $(ECO_BUILD)/6_final.odb eco/picture.py
+	$(KLAYOUT_PYTHON) eco/picture.py --def $(ECO_BUILD)/6_final.def --record $(ECO_BUILD)/reports/eco1.txt --image $@
