@@ -10,6 +10,10 @@ NUM_ENGINES = 3
 NODE_ID = 3
 MAX_RUN = 8
 
+# Release 1.2 adds CONTROL.SE_HOLD and STATUS.SE_BAND (interface, input hold
+# and syntax element words). The default is the released design.
+RELEASES = ('1.1', '1.2')
+
 BLOCK_ID = 0x0000
 ENGINES = 0x0001
 FRAME_SIZE = 0x0004
@@ -20,6 +24,7 @@ RC_WORST = 0x0008
 ACT_SHIFT = 0x0009
 OFFSET_LO = 0x000A
 OFFSET_HI = 0x000B
+CONTROL = 0x000C
 STATUS = 0x0010
 FRAMES = 0x0011
 LAST_FRAME_BYTES = 0x0012
@@ -31,6 +36,9 @@ SE_ORDER = 1 << 1
 SE_RUN = 1 << 2
 SE_KIND = 1 << 3
 PA_ORDER = 1 << 4
+SE_BAND = 1 << 5
+
+SE_HOLD = 1 << 0
 
 # address: (reset value, writable mask)
 CONFIG = {
@@ -55,8 +63,12 @@ def context_table_word(index, table=CONTEXT_INIT_I):
 
 
 class Registers:
-    def __init__(self):
+    def __init__(self, release='1.1'):
+        if release not in RELEASES:
+            raise ValueError('release %s is not one of %s' % (release, ', '.join(RELEASES)))
+        self.release = release
         self.values = {address: reset for address, (reset, _) in CONFIG.items()}
+        self.control = SE_HOLD
         self.status = 0
         self.frames_coded = 0
         self.frames_analysed = 0
@@ -64,8 +76,12 @@ class Registers:
         self.ctx_table = {}
         self.held = None
 
+    def has_control(self):
+        return self.release == '1.2'
+
     def known(self, address):
         return (address in (BLOCK_ID, ENGINES, STATUS, FRAMES, LAST_FRAME_BYTES)
+                or (address == CONTROL and self.has_control())
                 or address in CONFIG or CTX_TABLE <= address < CTX_TABLE + 230
                 or ROW_BITS <= address < ROW_BITS + 135)
 
@@ -76,6 +92,8 @@ class Registers:
             return NUM_ENGINES | NODE_ID << 4
         if address in CONFIG:
             return self.values[address]
+        if address == CONTROL and self.has_control():
+            return self.control
         if address == STATUS:
             return self.status
         if address == FRAMES:
@@ -89,8 +107,10 @@ class Registers:
     def write(self, address, data):
         if address in CONFIG:
             self.values[address] = data & CONFIG[address][1]
+        elif address == CONTROL and self.has_control():
+            self.control = data & SE_HOLD
         elif address == STATUS:
-            self.status &= ~(data & 0x1F)
+            self.status &= ~(data & (0x3F if self.has_control() else 0x1F))
         elif CTX_TABLE <= address < CTX_TABLE + 230:
             index = address - CTX_TABLE
             if index % 2 == 0:
@@ -99,6 +119,9 @@ class Registers:
                 self.ctx_table[index - 1] = self.held[1]
                 self.ctx_table[index] = data
                 self.held = None
+
+    def se_hold(self):
+        return self.has_control() and bool(self.control & SE_HOLD)
 
     def frame_size(self):
         value = self.values[FRAME_SIZE]
@@ -126,8 +149,11 @@ class Registers:
 
 
 class Block:
-    def __init__(self):
-        self.registers = Registers()
+    """The block after a core reset. In release 1.2 SE_HOLD is then 1, so
+    se_ words wait until a write of CONTROL clears it."""
+
+    def __init__(self, release='1.1'):
+        self.registers = Registers(release)
         self.complexity = ComplexityPass(self.registers)
         self.rate = RateController(self.registers, self.complexity)
         self.engines = [BandEngine(band) for band in range(NUM_ENGINES)]
@@ -138,10 +164,16 @@ class Block:
         self.run_band = 0
         self.run_length = 0
         self.slices_open_ended = set()
+        self.held_words = []
+        self.stray_words = 0
 
     # ring
     def ring_write(self, address, data):
         self.registers.write(address, data)
+        if address == CONTROL and not self.registers.se_hold():
+            waiting, self.held_words = self.held_words, []
+            for band, word in waiting:
+                self.se_word(band, word)
 
     def ring_read(self, address):
         return self.registers.read(address)
@@ -187,7 +219,16 @@ class Block:
                 ended.clear()
 
     def se_word(self, band, data):
+        """A word offered on se_. While SE_HOLD is 1 it waits, and the words
+        are taken in order once software clears the bit."""
+        if self.registers.se_hold():
+            self.held_words.append((band, data))
+            return
         self.run_check(band, data)
+        if self.registers.has_control() and band >= self.bands_used():
+            self.registers.status |= SE_BAND
+            self.stray_words += 1
+            return
         if band >= NUM_ENGINES:
             return
         engine = self.engines[band]

@@ -5,6 +5,7 @@ import argparse
 import os
 import random
 import sys
+import textwrap
 
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 
@@ -13,10 +14,13 @@ import words as w
 from engine import BandEngine
 from rate import log2_eighths
 from stream import MacroblockMaker, Picture, Style, parameter_sets
+from tables import CONTEXT_INIT_I
 
 COMMAND = 'python3 model/gen_cases.py'
 MAX_RUN = 8
 CASES = ('workload', 'ctx_repeat', 'padding', 'quantizer', 'se_run')
+# Cases of release 1.2 (ECO 1), each in a folder with a README of its own
+ECO_CASES = ('se_band', 'hold_load', 'hold_next', 'hold_reset')
 
 
 def frame_size(width, height, band_rows):
@@ -56,11 +60,61 @@ def coded_bytes(pictures, config):
     return sizes
 
 
+def coded_sizes(pictures, config, tables):
+    """T of each picture when picture k is coded with tables[k]."""
+    model = b.Block()
+    for address, data in config:
+        model.ring_write(address, data)
+    model.ring_write(b.FRAME_BYTES, 0)
+    sizes = []
+    for picture, table in zip(pictures, tables):
+        for index in range(230):
+            model.ring_write(b.CTX_TABLE + index, b.context_table_word(index, table))
+        for band in range(picture.bands):
+            for word in picture.band_words(band):
+                model.se_word(band, word)
+        sizes.append(model.frames[-1]['bytes'])
+    return sizes
+
+
+def coded_units(picture, config, table):
+    """The NAL units of one picture coded alone with a table."""
+    model = b.Block()
+    for address, data in config:
+        model.ring_write(address, data)
+    for index in range(230):
+        model.ring_write(b.CTX_TABLE + index, b.context_table_word(index, table))
+    model.ring_write(b.FRAME_BYTES, 0)
+    for band in range(picture.bands):
+        for word in picture.band_words(band):
+            model.se_word(band, word)
+    return model.frames[-1]['units']
+
+
+# Contexts that the coded pictures use most: mb_type, coded_block_pattern,
+# mb_qp_delta, prediction modes, coded_block_flag, significance, last and
+# levels of 4x4 and 8x8 blocks, frame and field
+BUSY_CONTEXTS = (list(range(3, 11)) + list(range(60, 105)) + list(range(105, 276))
+                 + list(range(277, 399)) + list(range(402, 460)))
+
+
+def changed_table(rng, table, count):
+    """A copy of a table with `count` of its SRAM words (four contexts, two
+    CTX_TABLE addresses) given new random (m, n) values. Returns the table and
+    the CTX_TABLE indices to write, even before odd."""
+    result = list(table)
+    words = rng.sample(sorted({ctx // 4 for ctx in BUSY_CONTEXTS}), count)
+    for word in words:
+        for ctx in range(4 * word, 4 * word + 4):
+            result[ctx] = (rng.randint(-40, 40), rng.randint(-10, 127))
+    return tuple(result), [index for word in sorted(words) for index in (2 * word, 2 * word + 1)]
+
+
 class Case:
-    def __init__(self, name, summary):
+    def __init__(self, name, summary, release='1.1'):
         self.name = name
         self.summary = summary
-        self.model = b.Block()
+        self.model = b.Block(release)
         self.script = []
         self.pa = []
         self.qreq = []
@@ -87,15 +141,40 @@ class Case:
     def wait_cycles(self, cycles):
         self.script.append(w.wait_cycles(cycles))
 
-    def configure(self, config):
-        for address in (b.BLOCK_ID, b.ENGINES, b.FRAME_SIZE, b.RC_QP, b.STATUS):
+    def wait_idle(self):
+        """Step 2 of a table load: STATUS read until no engine is busy."""
+        if not self.model.registers.se_hold():
+            raise AssertionError('%s: the table load reads the busy bits while SE_HOLD is 0'
+                                 % self.name)
+        self.script.append(w.wait_idle())
+
+    def configure(self, config, table=CONTEXT_INIT_I):
+        """Reads of the reset values, the configuration and the whole context
+        table. In release 1.2 the table goes in under SE_HOLD, which the core
+        reset has set, and the bit is cleared last."""
+        holds = self.model.registers.has_control()
+        reads = (b.BLOCK_ID, b.ENGINES, b.FRAME_SIZE, b.RC_QP, b.STATUS)
+        for address in reads + ((b.CONTROL,) if holds else ()):
             self.read(address)
         for address, data in config:
             self.write(address, data)
+        if holds:
+            self.wait_idle()
         for index in range(230):
-            self.write(b.CTX_TABLE + index, b.context_table_word(index))
+            self.write(b.CTX_TABLE + index, b.context_table_word(index, table))
         for index in (0, 1, 30, 137, 229):
             self.read(b.CTX_TABLE + index)
+        if holds:
+            self.write(b.CONTROL, 0)
+
+    def table_words(self, table, indices):
+        """CTX_TABLE writes of some table words, even address first, after
+        which the model must hold the whole table."""
+        for index in indices:
+            self.write(b.CTX_TABLE + index, b.context_table_word(index, table))
+        if self.model.registers.context_table() != list(table):
+            raise AssertionError('%s: the table writes leave another table in the model'
+                                 % self.name)
 
     # qreq_
     def request(self, x, y):
@@ -136,12 +215,17 @@ class Case:
     def check_interleave(self):
         """Both interleave rules over the script: runs of at most 8 words while
         another band still has words of the same frame, and no word of a
-        band's next slice before every band has ended the frame."""
+        band's next slice before every band has ended the frame. A stray word
+        (release 1.2: a band at or past the frame's band count) counts as a
+        word of a band of its own and has no slice."""
+        bands = self.model.bands_used() if self.model.registers.has_control() else 8
         entries = [(entry >> 256 & 7, entry & ((1 << 256) - 1)) for entry in self.script
                    if not entry >> 259]
         slices = {}
         remaining = {}
         for band, data in entries:
+            if band >= bands:
+                continue
             frame = slices.get(band, 0)
             remaining[(band, frame)] = remaining.get((band, frame), 0) + 1
             if w.kind(data) == w.SLICE_END:
@@ -150,11 +234,16 @@ class Case:
         run_band, run = None, 0
         long_runs = 0
         for band, data in entries:
+            run = run + 1 if band == run_band else 1
+            run_band = band
+            if band >= bands:
+                others = any(remaining.get((other, slices[other]), 0) for other in slices)
+                if run == MAX_RUN + 1 and others:
+                    long_runs += 1
+                continue
             frame = slices[band]
             if any(slices[other] < frame for other in slices):
                 raise AssertionError('band %d starts frame %d early' % (band, frame))
-            run = run + 1 if band == run_band else 1
-            run_band = band
             others = any(remaining.get((other, frame), 0) for other in slices if other != band)
             if run == MAX_RUN + 1 and others:
                 long_runs += 1
@@ -520,19 +609,243 @@ def se_run():
     return case
 
 
+# se_band
+def se_band():
+    case = Case('se_band', 'Stray words (release 1.2): two frames of 4x2 macroblocks in two '
+                'bands of one row, so band_count is 2 of the 3 engines, with a whole slice '
+                'for band 2 and words for bands 3 to 7 (a reserved kind among them) sent '
+                'among the frame\'s own words. Each stray word is dropped and sets '
+                'STATUS.SE_BAND, which a written 0 leaves and a written 1 clears; the '
+                'bytes of bands 0 and 1, LAST_FRAME_BYTES and the padding are those of '
+                'the frames without the stray words', release='1.2')
+    width, height, band_rows = 4, 2, 1
+    rng = random.Random(51)
+    maker = MacroblockMaker(rng, Style(density=0.3, p_8x8=0.5, p_no_residual=0.0))
+    pictures = []
+    for index in range(2):
+        picture = Picture(width, height, band_rows, [24 + 4 * index, 30 - 2 * index],
+                          transform_8x8_mode=index % 2, idr_pic_id=index % 2)
+        picture.fill(maker)
+        pictures.append(picture)
+    # band 2 of a picture one row taller gives the words of a third slice
+    taller = Picture(width, height + 1, band_rows, [26, 26, 33], transform_8x8_mode=1)
+    taller.fill(maker)
+    config = [(b.FRAME_SIZE, frame_size(width, height, band_rows))]
+    sizes = coded_bytes(pictures, config)
+    frame_bytes = [sizes[0] + 9, sizes[1] + 4]
+    case.configure(config + [(b.FRAME_BYTES, frame_bytes[0])])
+    reserved = 7 << 252 | rng.getrandbits(64)
+    strays = {
+        2: taller.band_words(2),
+        3: [w.mb_word(1, 0, 0, 0)],
+        4: [reserved],
+        5: w.header_words([1, 0, 1, 1, 0, 0, 1, 0]),
+        6: [w.slice_start_word(30, 0, 1)],
+        7: w.residual_words(2, 3, 1, 0x13, [2, -1, 1]),
+    }
+
+    def send(band, words, count):
+        for _ in range(min(count, len(words))):
+            case.word(band, words.pop(0))
+
+    def expect_flag(flag):
+        case.read(b.STATUS)
+        if case.model.registers.status & 0x3F != flag:
+            raise AssertionError('se_band: the model gives STATUS %x, %x planned'
+                                 % (case.model.registers.status, flag))
+
+    for frame, picture in enumerate(pictures):
+        if frame:
+            case.wait_frames(frame)
+            case.read(b.LAST_FRAME_BYTES)
+            case.write(b.FRAME_BYTES, frame_bytes[frame])
+        words = {band: list(picture.band_words(band)) for band in range(picture.bands)}
+        stray = {band: list(values) for band, values in strays.items()}
+        send(0, words[0], 3)
+        send(1, words[1], 3)
+        expect_flag(0)
+        # the first word of the stray slice; a written 0 leaves the flag
+        send(2, stray[2], 1)
+        expect_flag(b.SE_BAND)
+        case.write(b.STATUS, 0)
+        expect_flag(b.SE_BAND)
+        case.write(b.STATUS, b.SE_BAND)
+        expect_flag(0)
+        # the rest in runs of at most 4, the stray words among them
+        while any(words.values()) or stray[2]:
+            for band in range(picture.bands):
+                send(band, words[band], 4)
+                for other in sorted(stray):
+                    if other != 2 and stray[other] and rng.random() < 0.35:
+                        send(other, stray[other], 2)
+                send(2, stray[2], rng.randint(2, 4))
+        for other in sorted(stray):
+            if other != 2:
+                send(other, stray[other], 4)
+        expect_flag(b.SE_BAND)
+        case.write(b.STATUS, b.SE_BAND | b.SE_RUN)
+        expect_flag(0)
+    case.wait_frames(len(pictures))
+    case.read(b.LAST_FRAME_BYTES)
+    case.read(b.STATUS)
+    case.pictures = pictures
+    if any(case.model.engines[2].bins):
+        raise AssertionError('se_band: engine 2 coded a stray word')
+    case.notes.append('%d stray words in all' % case.model.stray_words)
+    return case
+
+
+# hold_load, hold_next
+def table_sequence(rng, count, words):
+    tables = [CONTEXT_INIT_I]
+    changes = [list(range(230))]
+    for _ in range(count - 1):
+        table, changed = changed_table(rng, tables[-1], words)
+        tables.append(table)
+        changes.append(changed)
+    return tables, changes
+
+
+def check_table_matters(case, pictures, config, tables):
+    """Each picture must code to other bytes with the table before its own, so
+    that a slice started on the old table cannot pass."""
+    for index in range(1, len(pictures)):
+        new = coded_units(pictures[index], config, tables[index])
+        old = coded_units(pictures[index], config, tables[index - 1])
+        for band in range(pictures[index].bands):
+            if new[band] == old[band]:
+                raise AssertionError('%s: band %d of frame %d codes alike with both tables'
+                                     % (case.name, band, index))
+
+
+def load_pictures(seed, count, width, height, band_rows):
+    rng = random.Random(seed)
+    maker = MacroblockMaker(rng, Style(density=0.35, p_8x8=0.6, p_no_residual=0.0,
+                                       p_cbp_luma=0.9, p_cbf=0.9))
+    pictures = []
+    for index in range(count):
+        picture = Picture(width, height, band_rows, [20 + 7 * index, 34 - 3 * index, 27],
+                          transform_8x8_mode=(index + 1) % 2, idr_pic_id=index % 2)
+        picture.fill(maker)
+        pictures.append(picture)
+    return rng, pictures
+
+
+def hold_load():
+    case = Case('hold_load', 'Context table changes under SE_HOLD (release 1.2): four frames '
+                'of 3x3 macroblocks in three bands of one row. Before frames 1 to 3 the '
+                'script sets SE_HOLD once the frame before has been sent, waits for that '
+                'frame, reads STATUS until no engine is busy, offers the next frame\'s '
+                'words, rewrites 10 table words (20 CTX_TABLE addresses) and clears '
+                'SE_HOLD. The words wait and code with the new table, which the generator '
+                'checks gives other bytes than the old one in every band', release='1.2')
+    width, height, band_rows = 3, 3, 1
+    rng, pictures = load_pictures(61, 4, width, height, band_rows)
+    tables, changes = table_sequence(rng, len(pictures), 10)
+    config = [(b.FRAME_SIZE, frame_size(width, height, band_rows))]
+    sizes = coded_sizes(pictures, config, tables)
+    check_table_matters(case, pictures, config, tables)
+    case.configure(config + [(b.FRAME_BYTES, sizes[0] + 3)])
+    case.picture(pictures[0])
+    for index in range(1, len(pictures)):
+        case.write(b.CONTROL, b.SE_HOLD)
+        case.wait_frames(index)
+        case.read(b.LAST_FRAME_BYTES)
+        case.wait_idle()
+        case.picture(pictures[index])
+        case.table_words(tables[index], changes[index])
+        case.write(b.FRAME_BYTES, sizes[index] + 3 + index)
+        case.write(b.CONTROL, 0)
+    case.wait_frames(len(pictures))
+    case.read(b.LAST_FRAME_BYTES)
+    case.read(b.STATUS)
+    case.read(b.CONTROL)
+    return case
+
+
+def hold_next():
+    case = Case('hold_next', 'Context table changes while the next frame\'s words wait '
+                '(release 1.2): three frames of 3x3 macroblocks in three bands of one '
+                'row. Right after the last SLICE_END of frames 0 and 1 the script sets '
+                'SE_HOLD and offers the next frame\'s words before the frame has ended '
+                '(its padding of 6,000 bytes cannot all be staged while the beats wait), '
+                'then waits for the frame, reads STATUS until no engine is busy, rewrites '
+                '10 table words and clears SE_HOLD. The words code with the new table',
+                release='1.2')
+    width, height, band_rows = 3, 3, 1
+    rng, pictures = load_pictures(71, 3, width, height, band_rows)
+    tables, changes = table_sequence(rng, len(pictures), 10)
+    config = [(b.FRAME_SIZE, frame_size(width, height, band_rows))]
+    sizes = coded_sizes(pictures, config, tables)
+    check_table_matters(case, pictures, config, tables)
+    padding = [6000, 6000, 7]
+    case.configure(config + [(b.FRAME_BYTES, sizes[0] + padding[0])])
+    case.picture(pictures[0])
+    for index in range(1, len(pictures)):
+        case.write(b.CONTROL, b.SE_HOLD)
+        case.picture(pictures[index])
+        case.wait_frames(index)
+        case.read(b.LAST_FRAME_BYTES)
+        case.wait_idle()
+        case.table_words(tables[index], changes[index])
+        case.write(b.FRAME_BYTES, sizes[index] + padding[index])
+        case.write(b.CONTROL, 0)
+    case.wait_frames(len(pictures))
+    case.read(b.LAST_FRAME_BYTES)
+    case.read(b.STATUS)
+    return case
+
+
+# hold_reset
+def hold_reset():
+    case = Case('hold_reset', 'First slices after a core reset (release 1.2): two frames of '
+                '4x3 macroblocks in three bands of one row, whose words are offered from '
+                'the start, ahead of the reads of the reset values (CONTROL reads 1), the '
+                'configuration and a whole context table that differs from the standard '
+                'one in 30 table words. The words wait for SE_HOLD to be cleared and code '
+                'with that table', release='1.2')
+    width, height, band_rows = 4, 3, 1
+    rng, pictures = load_pictures(81, 2, width, height, band_rows)
+    table, _ = changed_table(rng, CONTEXT_INIT_I, 30)
+    config = [(b.FRAME_SIZE, frame_size(width, height, band_rows))]
+    sizes = coded_sizes(pictures, config, [table, table])
+    check_table_matters(case, [pictures[0], pictures[0]], config, [CONTEXT_INIT_I, table])
+    case.picture(pictures[0])
+    case.configure(config + [(b.FRAME_BYTES, sizes[0] + 5)], table)
+    case.wait_frames(1)
+    case.read(b.LAST_FRAME_BYTES)
+    case.write(b.FRAME_BYTES, sizes[1] + 1)
+    case.picture(pictures[1])
+    case.wait_frames(len(pictures))
+    case.read(b.LAST_FRAME_BYTES)
+    case.read(b.STATUS)
+    return case
+
+
 BUILDERS = {'workload': workload, 'ctx_repeat': ctx_repeat, 'padding': padding,
-            'quantizer': quantizer, 'se_run': se_run}
+            'quantizer': quantizer, 'se_run': se_run, 'se_band': se_band,
+            'hold_load': hold_load, 'hold_next': hold_next, 'hold_reset': hold_reset}
 
 
 def build(name):
     return BUILDERS[name]()
 
 
+def write_readme(directory, name, summary):
+    title = 'Test case ``%s``' % name
+    with open(os.path.join(directory, 'README.rst'), 'w') as handle:
+        handle.write('%s\n%s\n\n' % (title, '=' * len(title)))
+        handle.write('Generated by ``make cases`` from the reference model '
+                     '(``model/gen_cases.py``),\nlike every file in this folder. '
+                     'Do not edit it by hand.\n\n')
+        handle.write('%s\n' % textwrap.fill(summary, 88))
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument('--out', default='tests/cases')
     parser.add_argument('--bins', default=None, help='directory for bin dumps')
-    parser.add_argument('cases', nargs='*', default=list(CASES))
+    parser.add_argument('cases', nargs='*', default=list(CASES + ECO_CASES))
     args = parser.parse_args()
     lines = []
     for name in args.cases:
@@ -544,8 +857,12 @@ def main():
               'bands %d  bytes %s' % (name, counts[0], counts[1], counts[2], counts[4],
                                       counts[5], counts[6], counts[7],
                                       '/'.join(str(v) for v in counts[8:8 + counts[7]])))
-        lines.append((name, ' '.join([case.summary + '.'] + [note + '.' for note in case.notes])))
-    if set(args.cases) == set(CASES):
+        summary = ' '.join([case.summary + '.'] + [note + '.' for note in case.notes])
+        if name in ECO_CASES:
+            write_readme(os.path.join(args.out, name), name, summary)
+        else:
+            lines.append((name, summary))
+    if set(CASES) <= set(args.cases):
         with open(os.path.join(args.out, 'README.rst'), 'w') as handle:
             handle.write('Test cases\n==========\n\n')
             handle.write('These cases are generated by ``make cases`` from the reference model '

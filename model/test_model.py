@@ -309,5 +309,142 @@ class RunFlagTest(unittest.TestCase):
         self.assertEqual(model.registers.status & b.SE_RUN, 0)
 
 
+class HoldTest(unittest.TestCase):
+    # CONTROL.SE_HOLD (interface, input hold): 1 after a core reset in release
+    # 1.2, and words offered while it is 1 wait until it is cleared
+
+    def block(self):
+        model = b.Block('1.2')
+        model.ring_write(b.FRAME_SIZE, 2 | 1 << 8 | 1 << 16)
+        return model
+
+    def test_reset_value_and_read_back(self):
+        model = b.Block('1.2')
+        self.assertEqual(model.ring_read(b.CONTROL), 1)
+        self.assertTrue(model.registers.known(b.CONTROL))
+        model.ring_write(b.CONTROL, 0)
+        self.assertEqual(model.ring_read(b.CONTROL), 0)
+        model.ring_write(b.CONTROL, 0xFFFFFFFF)
+        self.assertEqual(model.ring_read(b.CONTROL), 1)
+
+    def test_release_1_1_has_no_control(self):
+        model = one_band_block(2, 1, 0)
+        self.assertFalse(model.registers.known(b.CONTROL))
+        model.ring_write(b.CONTROL, 0)
+        self.assertEqual(model.ring_read(b.CONTROL), 0)
+        for word in empty_slice(2, 1):
+            model.se_word(0, word)
+        self.assertEqual(model.registers.frames_coded, 1)
+
+    def test_words_wait_for_the_clear(self):
+        model = self.block()
+        for word in empty_slice(2, 1):
+            model.se_word(0, word)
+        self.assertEqual(len(model.held_words), len(empty_slice(2, 1)))
+        self.assertEqual(model.engines[0].bins, [])
+        self.assertEqual(model.output[0], bytearray())
+        model.ring_write(b.CONTROL, 1)
+        self.assertEqual(model.engines[0].bins, [])
+        model.ring_write(b.CONTROL, 0)
+        self.assertEqual(model.held_words, [])
+        self.assertEqual(model.registers.frames_coded, 1)
+
+    def test_held_slice_codes_with_the_table_written_under_the_hold(self):
+        # mb_type of I_16x16 uses context 3 first: a table word written
+        # under the hold must be the one the slice initialises from
+        def coded(table_word):
+            model = b.Block('1.2')
+            model.ring_write(b.FRAME_SIZE, 2 | 1 << 8 | 1 << 16)
+            model.ring_write(b.FRAME_BYTES, 0)
+            for index in range(230):
+                model.ring_write(b.CTX_TABLE + index, b.context_table_word(index))
+            for word in empty_slice(2, 1):
+                model.se_word(0, word)
+            if table_word is not None:
+                model.ring_write(b.CTX_TABLE + 0, b.context_table_word(0))
+                model.ring_write(b.CTX_TABLE + 1, table_word)
+            model.ring_write(b.CONTROL, 0)
+            return bytes(model.output[0]), model.engines[0].context_table[3]
+        standard, context = coded(None)
+        self.assertEqual(context, (20, -15))
+        changed, context = coded(40 << 16 | 100 << 24)
+        self.assertEqual(context, (40, 100))
+        self.assertNotEqual(standard, changed)
+
+
+class StrayWordTest(unittest.TestCase):
+    # Stray words (interface, syntax element words): in release 1.2 a word for
+    # a band at or past the frame's band count is dropped and sets SE_BAND
+
+    def two_bands(self, release):
+        model = b.Block(release)
+        model.ring_write(b.FRAME_SIZE, 2 | 2 << 8 | 1 << 16)
+        model.ring_write(b.FRAME_BYTES, 0)
+        for index in range(230):
+            model.ring_write(b.CTX_TABLE + index, b.context_table_word(index))
+        model.ring_write(b.CONTROL, 0)
+        return model
+
+    def frame(self, model, strays):
+        slices = {band: empty_slice(2, 1) for band in range(2)}
+        for index in range(len(slices[0])):
+            for band in range(2):
+                model.se_word(band, slices[band][index])
+            if index == 2:
+                for band, word in strays:
+                    model.se_word(band, word)
+
+    def test_dropped_and_flagged(self):
+        plain = self.two_bands('1.2')
+        self.frame(plain, [])
+        model = self.two_bands('1.2')
+        strays = [(2, word) for word in empty_slice(2, 1)[:4]]
+        strays += [(band, w.mb_word(1, 0, 0, 0)) for band in range(3, 8)]
+        self.frame(model, strays)
+        self.assertEqual(model.registers.status & b.SE_BAND, b.SE_BAND)
+        self.assertEqual(model.stray_words, len(strays))
+        self.assertEqual(model.engines[2].bins, [])
+        self.assertEqual(model.output[2], bytearray())
+        self.assertEqual(model.output[:2], plain.output[:2])
+        self.assertEqual(model.registers.last_frame_bytes, plain.registers.last_frame_bytes)
+        self.assertEqual(model.registers.status & ~b.SE_BAND, plain.registers.status)
+
+    def test_cleared_by_one_only(self):
+        model = self.two_bands('1.2')
+        model.se_word(5, w.header_word(1, 1, 0))
+        model.ring_write(b.STATUS, 0)
+        self.assertEqual(model.ring_read(b.STATUS), b.SE_BAND)
+        model.ring_write(b.STATUS, b.SE_RUN | b.SE_KIND)
+        self.assertEqual(model.ring_read(b.STATUS), b.SE_BAND)
+        model.ring_write(b.STATUS, b.SE_BAND)
+        self.assertEqual(model.ring_read(b.STATUS), 0)
+
+    def test_known_band_is_no_stray(self):
+        model = self.two_bands('1.2')
+        model.se_word(1, w.header_word(1, 1, 0))
+        self.assertEqual(model.registers.status, 0)
+        self.assertEqual(model.stray_words, 0)
+
+    def test_release_1_1_unchanged(self):
+        # release 1.1 drops a word for band 3 or more without a flag, and
+        # STATUS has no bit 5 to clear
+        model = self.two_bands('1.1')
+        model.se_word(4, w.header_word(1, 1, 0))
+        self.assertEqual(model.registers.status, 0)
+        model.registers.status = b.SE_BAND
+        model.ring_write(b.STATUS, b.SE_BAND)
+        self.assertEqual(model.registers.status, b.SE_BAND)
+
+    def test_stray_word_ends_a_run(self):
+        # a stray word counts as a word of a band of its own
+        model = b.Block('1.2')
+        model.ring_write(b.FRAME_SIZE, 1 | 3 << 8 | 1 << 16)
+        model.ring_write(b.CONTROL, 0)
+        for _ in range(9):
+            model.run_check(0, w.header_word(1, 1, 0))
+        model.se_word(6, w.header_word(1, 1, 0))
+        self.assertEqual(model.registers.status, b.SE_RUN | b.SE_BAND)
+
+
 if __name__ == '__main__':
     unittest.main()

@@ -106,3 +106,7 @@ def wait_cycles(cycles):
 
 def ring_read(address, expected):
     return command_entry(3, address << 32 | expected)
+
+
+def wait_idle():
+    return command_entry(4, 0)
