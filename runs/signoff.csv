@@ -16,6 +16,23 @@ anglesite_cabac,setup_slack_ns,0.043895
 anglesite_cabac,synth_cells,104176
 anglesite_cabac,timed_endpoints,185235
 anglesite_cabac,wire_length_um,1.1012e+06
+anglesite_cabac-eco1,bench_cycles,41053
+anglesite_cabac-eco1,bench_gbin_per_s,2.037
+anglesite_cabac-eco1,bench_peak_gbin_per_s,3.129
+anglesite_cabac-eco1,bench_qp_latency_cycles,7
+anglesite_cabac-eco1,cell_area_um2,19520.5
+anglesite_cabac-eco1,core_area_um2,67665.8
+anglesite_cabac-eco1,die_area_um2,68829.6
+anglesite_cabac-eco1,excepted_endpoints,520
+anglesite_cabac-eco1,exceptions,12
+anglesite_cabac-eco1,hold_slack_ns,0.004606
+anglesite_cabac-eco1,max_delays_ns,0.909
+anglesite_cabac-eco1,period_ns,0.909
+anglesite_cabac-eco1,power_mw,124.845
+anglesite_cabac-eco1,setup_slack_ns,0.04045
+anglesite_cabac-eco1,synth_cells,104144
+anglesite_cabac-eco1,timed_endpoints,185259
+anglesite_cabac-eco1,wire_length_um,1.07473e+06
 anglesite_cabac-short,bench_cycles,41053
 anglesite_cabac-short,bench_gbin_per_s,2.037
 anglesite_cabac-short,bench_peak_gbin_per_s,3.129
