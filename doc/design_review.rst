@@ -4,7 +4,8 @@ Design review
 The plan was reviewed against the requirements before design work started,
 by working concrete cases through it. A second reading of the plan added
 cases 21 to 24, a review of the signed-off revisions added cases 25 to
-27, and the hold-buffer recovery of release 1.1 case 28. Each row gives the failing case, its severity, the fix now in
+27, the hold-buffer recovery of release 1.1 case 28, and the review of the
+release 1.2 ECO plan cases 29 to 34. Each row gives the failing case, its severity, the fix now in
 the specification (or the reason for none) and the test or run that covers
 it. Test names are bench runs (``+test=NAME``); runs are recorded in
 ``runs/``.
@@ -248,6 +249,64 @@ it. Test names are bench runs (``+test=NAME``); runs are recorded in
      - Own ``hold-buffers`` check in every revision's own checks (at most
        7,300 tall and 4,600 short buffers that feed only scan inputs);
        ``make hold-hops``; run 016
+   * - 29
+     - A ``STATUS`` read samples the busy bits in one cycle between request
+       and response. A ``SLICE_START`` sent in the next cycle starts an
+       initialisation, which reads the context table a word a cycle while
+       the ring writes go on. No definition of the busy bits prevents it
+     - High
+     - Release 1.2: ``CONTROL.SE_HOLD`` holds ``se_ready`` low; the table is
+       loaded in four steps with the hold set, after a read sent once the
+       hold took effect shows every busy bit 0 (interface, *Input hold*)
+     - ``+test=hold_load`` (inside ``+test=ring``) on the patched copy;
+       fails on the released RTL; run 019
+   * - 30
+     - After a core reset alone the table is kept but not trusted,
+       ``se_ready`` rises within 8 cycles and the ring node still refuses
+       requests, so an engine can start a slice before any table write can
+       be served
+     - High
+     - ``SE_HOLD`` resets to 1 with the core, so no word is taken until the
+       firmware has loaded the table and cleared it (integration notes,
+       *Start-up and the context table*)
+     - ``+test=hold_reset`` (inside ``+test=reset_traffic``); the four-state
+       reset check finds ``se_ready`` known and low; run 019
+   * - 31
+     - The documents said that a word of a band's next slice waits in the
+       shared input register until the frame ends, uncounted as busy. In
+       the RTL it moves on into its engine's input buffer, whose head counts
+       as busy; it waits in the input stage only behind a full buffer
+     - Medium
+     - Interface (*STATUS timing*) corrected from the busy trace; the load
+       order is safe whichever busy bit shows the word
+     - ``make busy-trace`` and ``make busy-trace-test`` on the released RTL;
+       ``+test=hold_next`` (inside ``+test=ring``), a table load while a
+       next-slice word waits
+   * - 32
+     - An ECO configuration that includes the common sign-off file would
+       prove and test the released RTL, because ``design`` was set there and
+       an included file cannot be overridden
+     - Medium
+     - Each configuration names its own design JSON; the ECO's
+       (``design_eco1.json``) names the patched copy and testbench
+     - Sign-off ``design``, ``rtl`` and ``equiv`` of the ECO configuration
+       (run 019)
+   * - 33
+     - A word for a band at or past ``band_count`` but below
+       ``NUM_ENGINES`` reaches that engine, whose done report is summed into
+       the frame's total, so padding and frame size can be wrong unflagged
+     - Medium
+     - Release 1.2 drops a stray word and sets ``STATUS.SE_BAND`` (write 1
+       to clear), judged against the count of the frame being coded
+     - ``+test=se_band`` (inside ``+test=interleave``): ``band_count`` 2 with
+       band 2 words and bands 3 to 7; fails on the released RTL
+   * - 34
+     - The interface would stop describing release 1.1, whose revisions stay
+       delivered
+     - Low
+     - Both behaviours are stated, marked by release, and the integration
+       notes say which one the top gets
+     - Reading of :doc:`interface` and :doc:`integration`
 
 Runs on the tall layout
 -----------------------

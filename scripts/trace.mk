@@ -12,17 +12,18 @@ TRACE_EXPECT ?= entry
 # workload case waits for each frame to end before it sends the next, so it has none.
 TRACE_RUNS ?= +test=ctx_repeat +test=reset_traffic@+seed=1 +test=stalls@+seed=1 +test=interleave
 
-TRACE_BENCH = BENCH_BUILD=$(TRACE_BUILD) BENCH_RTL_LIST=$(TRACE_RTL_LIST) BENCH_TB_DIR=$(TRACE_TB_DIR) \
+TRACE_BENCH = BENCH_BUILD=$(1) BENCH_RTL_LIST=$(TRACE_RTL_LIST) BENCH_TB_DIR=$(TRACE_TB_DIR) \
   BENCH_FILES="$(TRACE_TB_DIR)/anglesite_cabac_tb.sv $(TRACE_TB_DIR)/band_reads.sv scripts/busy_trace.sv" \
   BENCH_THREADS=$(TRACE_THREADS)
 
-# $(call trace_run,RUN,PLUSARGS,LOG): one run with the probe, its log copied to LOG. The shell
+# $(call trace_run,RUN,PLUSARGS,LOG,BUILD): one run with the probe in the bench folder BUILD, its log
+# copied to LOG. The trace and its test have folders of their own, since they may run at once. The shell
 # variable code holds the run's exit status and verdict its last TRACE verdict line.
-trace_run = name=$$(echo "$(1)" | tr ' ' '_' | tr -d '+'); rm -f $(TRACE_BUILD)/poppy/$$name.log; \
-  $(MAKE) --no-print-directory bench-four-state $(TRACE_BENCH) RUN="$(1)" \
+trace_run = name=$$(echo "$(1)" | tr ' ' '_' | tr -d '+'); rm -f $(4)/poppy/$$name.log; \
+  $(MAKE) --no-print-directory bench-four-state $(call TRACE_BENCH,$(4)) RUN="$(1)" \
     BENCH_ARGS="$(2)" > $(3).make 2>&1; \
   code=$$?; \
-  cp $(TRACE_BUILD)/poppy/$$name.log $(3) 2>/dev/null || : > $(3); \
+  cp $(4)/poppy/$$name.log $(3) 2>/dev/null || : > $(3); \
   verdict=$$(grep -E '^TRACE (PASS|FAIL)' $(3) | tail -1)
 
 .PHONY: busy-trace busy-trace-test
@@ -32,7 +33,7 @@ busy-trace:
 	@mkdir -p $(TRACE_BUILD)/runs
 	@status=0; for run in $(TRACE_RUNS); do \
 	  args=$$(echo $$run | tr '@' ' '); log=$(TRACE_BUILD)/runs/$$(echo $$run | tr '@' '_' | tr -d '+').log; \
-	  $(call trace_run,$$args,+trace_expect=$(TRACE_EXPECT),$$log); \
+	  $(call trace_run,$$args,+trace_expect=$(TRACE_EXPECT),$$log,$(TRACE_BUILD)); \
 	  bench=$$(grep -E '^BENCH (PASS|FAIL)' $$log | tail -1); \
 	  echo "$$args: $${bench:-no bench verdict}, $${verdict:-no trace verdict} (make status $$code)"; \
 	  grep -E '^TRACE (next-slice|cycles|stalls|edges from|own busy|longest)' $$log | sed 's/^TRACE /  /'; \
@@ -41,20 +42,23 @@ busy-trace:
 
 # Bad inputs. Each run must fail with its own reason while the bench itself passes: the old
 # documented behaviour (the word held in the shared register until the frame ends), a wrong
-# expectation name, and faults that feed each check a wrong view of the first traced word.
+# expectation name, and faults that feed each check a wrong view of the first traced word. The
+# checks of the take expectation (busy counted from the take), which the interleave run meets,
+# get their faults under that expectation.
 # The early fault needs a word that reaches its engine, which the interleave run cuts by a reset.
 TRACE_TEST_RUN ?= +test=interleave
 TRACE_TEST_EARLY_RUN ?= +test=ctx_repeat
 TRACE_TEST_CASES := held:+trace_expect=held setup:+trace_expect=later \
-  $(foreach fault,room busy status any beat rise track,$(fault):+trace_fault=$(fault)) none:+trace_fault=blind \
+  $(foreach fault,room busy status any track,$(fault):+trace_fault=$(fault)) none:+trace_fault=blind \
+  $(foreach fault,beat rise,$(fault):+trace_expect=take@+trace_fault=$(fault)) \
   early:+trace_expect=entry@+trace_fault=early
 
 busy-trace-test:
-	@mkdir -p $(TRACE_BUILD)/negative
+	@mkdir -p $(TRACE_BUILD)_test/negative
 	@status=0; for case in $(TRACE_TEST_CASES); do \
-	  reason=$${case%%:*}; args=$$(echo $${case#*:} | tr '@' ' '); log=$(TRACE_BUILD)/negative/$$reason.log; \
+	  reason=$${case%%:*}; args=$$(echo $${case#*:} | tr '@' ' '); log=$(TRACE_BUILD)_test/negative/$$reason.log; \
 	  if [ $$reason = early ]; then run="$(TRACE_TEST_EARLY_RUN)"; else run="$(TRACE_TEST_RUN)"; fi; \
-	  $(call trace_run,$$run,$$args,$$log); \
+	  $(call trace_run,$$run,$$args,$$log,$(TRACE_BUILD)_test); \
 	  if [ $$code -ne 0 ] && grep -q '^BENCH PASS' $$log && echo "$$verdict" | grep -q "^TRACE FAIL $$reason: "; then \
 	    echo "$$reason: rejected as expected ($$run $$args)"; \
 	  else \
