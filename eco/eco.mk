@@ -59,6 +59,9 @@ $(FLOW_BUILD)/6_final.odb: $(HASH_DIR)/6_final.sha256
 	( export ECO_START=$(ECO_START) ECO_SCAN_REPORT=$(ECO_SCAN_REPORT); \
 	  $(call layout,eco/eco1.tcl,$(LOG_DIR)/6_final.log) )
 
+# Sign-off and the own checks read the patched copy and its synthesized netlist too.
+signoff-revision own-checks: $(NETLIST) $(ECO_SRC)/files.f
+
 $(ECO_START): FORCE
 	$(MAKE) --no-print-directory REVISION=short $(ECO_START)
 $(ECO_SCAN_REPORT): $(ECO_START) ;
