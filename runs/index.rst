@@ -289,3 +289,39 @@ runs are the ``.rst`` files beside this one.
      - 68,830
      - 19,870
      - 69.7%
+   * - 018 ECO 1 plan, trial of the ECO stage on the short revision
+     - ``5c0f45c``
+     - ECO stage (final layout)
+     - 134,521
+     - +37.0 (flow)
+     - 0
+     - +8.6 (flow)
+     - 0
+     - 0 router markers
+     - 68,830
+     - 19,875
+     - 69.7%
+   * - 019 release 1.2, short revision with ECO 1
+     - ``5e1019e``
+     - record runs passed; ``signoff run --release`` in run 019
+     - 134,521
+     - +40.5 (sign-off)
+     - 0
+     - +4.6 (sign-off)
+     - 0
+     - 0 router markers; sign-off DRC in the release run
+     - 68,830
+     - 19,875
+     - 69.7%
+   * - 019 release 1.2, released revisions again
+     - ``a9805f1``
+     - ``signoff run --release``: SIGNOFF PASS (tall, short)
+     - 132,349 / 134,472
+     - +43.9 / +40.5 (sign-off)
+     - 0
+     - +5.2 / +5.2 (sign-off)
+     - 0
+     - the same layouts as run 017, to the byte
+     - 71,009 / 68,830
+     - 19,828 / 19,870
+     - 64.7% / 69.7%
