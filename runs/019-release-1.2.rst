@@ -154,7 +154,21 @@ built the tall, short and ECO layouts and the patched copy with its
 synthesis, the ECO's DEF, GDS and netlist the same to the byte as those that
 the record runs read, then ``make released-digests`` and ``make REVISION=eco1
 signoff-revision SIGNOFF_JOBS=6`` (``signoff run --release`` and the own
-checks).
+checks). The clone's build began at 21:29 UTC and its layouts were done at
+21:41; all of them equal the recorded builds to the byte:
+
+.. code-block:: text
+
+    bf7a99489aacf931...  build/flow/6_final.gds        (release 1.1)
+    25d0403761e52cae...  build/flow/6_final.v          (release 1.1)
+    0bb6abc8562ec8d2...  build/flow_short/6_final.gds  (release 1.1)
+    de121ac53d7ab0a5...  build/flow_short/6_final.v    (release 1.1)
+    0bcdad42903a562e...  build/eco1/1_synth.v
+    b4a17f3729bb4b5d...  build/eco1/6_final.def
+    537b1fd883993de4...  build/eco1/6_final.gds
+    dc4185fbf3166653...  build/eco1/6_final.v
+
+``make released-digests`` passed in the clone.
 
 Released revisions
 ------------------
