@@ -237,6 +237,16 @@ coverage passes and the mutants pass (2 of 2 items). ``make busy-trace``
 settles the busy bit of a next-slice word on the released RTL
 (:doc:`../doc/checks`, section *Busy trace*).
 
+CI
+--
+
+A dry run of CI (``.ci/run`` in a clean clone of ``5e1019e``, an empty
+build folder and an empty ``HOME``) passed in 1,757 s beside the release
+run: the released RTL's function checks, the ECO configuration's function
+checks with mutants, both released flows with their proofs and own checks,
+the ECO stage with its two proofs and own checks, both benches, the busy
+trace and its test, and the model's checks.
+
 Not done
 --------
 
