@@ -406,7 +406,7 @@ diff -ruN a/tb/anglesite_cabac_tb.sv b/tb/anglesite_cabac_tb.sv
      if (address >= REG_STATUS && address <= REG_LAST_FRAME_BYTES) return 1'b1;
      if (address >= REG_CTX_TABLE && address < REG_CTX_TABLE + 16'd230) return 1'b1;
      if (address >= REG_ROW_BITS && address < REG_ROW_BITS + 16'd135) return 1'b1;
-@@ -1614,13 +1873,14 @@
+@@ -1614,27 +1873,34 @@
      reg_expect(REG_ACT_SHIFT, RESET_ACT_SHIFT, 32'h0000_000F, "ACT_SHIFT after reset");
      reg_expect(REG_OFFSET_LO, 32'd0, 32'hFFFF_FFFF, "OFFSET_LO after reset");
      reg_expect(REG_OFFSET_HI, 32'd0, 32'hFFFF_FFFF, "OFFSET_HI after reset");
@@ -417,14 +417,26 @@ diff -ruN a/tb/anglesite_cabac_tb.sv b/tb/anglesite_cabac_tb.sv
      reg_expect(REG_LAST_FRAME_BYTES, 32'd0, 32'hFFFF_FFFF, "LAST_FRAME_BYTES after reset");
    endtask
  
++  // 0x000C is CONTROL from release 1.2 on. The writes alternate bit 0, and
++  // CONTROL must keep its value through them.
    task automatic check_unmapped();
 -    logic [15:0] addresses [10] = '{16'h0002, 16'h0003, 16'h000C, 16'h000F, 16'h0013, 16'h0FFF,
 +    logic [15:0] addresses [10] = '{16'h0002, 16'h0003, 16'h000D, 16'h000F, 16'h0013, 16'h0FFF,
                                      16'h10E6, 16'h2087, 16'h3000, 16'hFFFF};
      logic [1:0] status;
      logic [31:0] data;
-@@ -1634,7 +1894,8 @@
++    logic [31:0] control;
++    reg_read(REG_CONTROL, control);
+     foreach (addresses[i]) begin
+-      ring_access(1'b1, addresses[i], 32'hDEAD_BEEF, status, data);
++      ring_access(1'b1, addresses[i], (i % 2) ? 32'h2152_4110 : 32'hDEAD_BEEF, status, data);
+       if (status != 2'd2) fail($sformatf("write to unmapped address %h: status %0d", addresses[i], status));
+       ring_access(1'b0, addresses[i], 32'd0, status, data);
+       if (status != 2'd2) fail($sformatf("read of unmapped address %h: status %0d", addresses[i], status));
+       if (data != 32'd0) fail($sformatf("read of unmapped address %h returned %h", addresses[i], data));
+       compared++;
      end
++    reg_expect(REG_CONTROL, control, 32'hFFFF_FFFF, "CONTROL after writes to unmapped addresses");
    endtask
  
 -  // Sticky bits, cleared only by a 1 written to them
@@ -433,7 +445,7 @@ diff -ruN a/tb/anglesite_cabac_tb.sv b/tb/anglesite_cabac_tb.sv
    task automatic check_status_w1c();
      logic [255:0] reserved_word = '0;
      logic [31:0] value;
-@@ -1643,17 +1904,80 @@
+@@ -1643,17 +1909,80 @@
      se_send(3'd0, reserved_word, taken);
      reserved_word[255:252] = 4'd7;
      se_send(3'd1, reserved_word, taken);
@@ -518,7 +530,7 @@ diff -ruN a/tb/anglesite_cabac_tb.sv b/tb/anglesite_cabac_tb.sv
    endtask
  
    task automatic check_read_write_registers();
-@@ -1808,9 +2132,32 @@
+@@ -1808,9 +2137,32 @@
      check_context_pairs();
      check_read_write_registers();
      check_unmapped();
@@ -551,7 +563,7 @@ diff -ruN a/tb/anglesite_cabac_tb.sv b/tb/anglesite_cabac_tb.sv
    endtask
  
    // --------------------------------------------------------------------------
-@@ -1914,6 +2261,7 @@
+@@ -1914,6 +2266,7 @@
        reg_expect(target, check_value, 32'hFFFF_FFFF, {where, ": write repeated after the reset"});
      end
      reg_expect(REG_BLOCK_ID, BLOCK_ID_VALUE, 32'hFFFF_FFFF, {where, ": BLOCK_ID"});
@@ -559,7 +571,7 @@ diff -ruN a/tb/anglesite_cabac_tb.sv b/tb/anglesite_cabac_tb.sv
    endtask
  
    task automatic test_reset_ring();
-@@ -1954,6 +2302,7 @@
+@@ -1954,6 +2307,7 @@
      shadow_reset();
      reg_read_retry(REG_BLOCK_ID, value, status);
      if (status != 2'd0 || value != BLOCK_ID_VALUE) fail("ring access after a long core reset failed");
@@ -567,7 +579,7 @@ diff -ruN a/tb/anglesite_cabac_tb.sv b/tb/anglesite_cabac_tb.sv
      accesses_since_reset = 0;
  
      for (int kind = 0; kind < 3; kind++)
-@@ -2059,9 +2408,37 @@
+@@ -2059,9 +2413,37 @@
      join
      if (offer_records && taken_edge[0] == 0) fail("the record offered across the reset was not taken");
      if (offer_requests && taken_edge[1] == 0) fail("the request offered across the reset was not taken");
@@ -608,7 +620,7 @@ diff -ruN a/tb/anglesite_cabac_tb.sv b/tb/anglesite_cabac_tb.sv
      compared++;
    endtask
  
-@@ -2101,6 +2478,7 @@
+@@ -2101,6 +2483,7 @@
      load_case(name);
      first = first_word_index();
      run_script(0, first);
@@ -616,7 +628,7 @@ diff -ruN a/tb/anglesite_cabac_tb.sv b/tb/anglesite_cabac_tb.sv
      bs_ready_mode = 2;
      qp_ready_mode = 2;
      abort_traffic = 1'b0;
-@@ -2129,6 +2507,9 @@
+@@ -2129,6 +2512,9 @@
        ring_after_core_reset();
      join
      shadow_reset();
@@ -626,7 +638,7 @@ diff -ruN a/tb/anglesite_cabac_tb.sv b/tb/anglesite_cabac_tb.sv
      bs_ready_mode = 0;
      qp_ready_mode = 0;
      answers.delete();
-@@ -2164,7 +2545,7 @@
+@@ -2164,7 +2550,7 @@
        end
      end
      reg_read(REG_STATUS, value);
@@ -635,7 +647,7 @@ diff -ruN a/tb/anglesite_cabac_tb.sv b/tb/anglesite_cabac_tb.sv
        fail($sformatf("STATUS is %h; the reserved word taken after the reset should have set SE_KIND alone", value));
      compared++;
  
-@@ -2180,16 +2561,19 @@
+@@ -2180,16 +2566,19 @@
      if (script[first][258:256] != 3'd0) fail("the case's first word is not for band 0");
      ring_after_core_reset();
      shadow_reset();
@@ -660,7 +672,7 @@ diff -ruN a/tb/anglesite_cabac_tb.sv b/tb/anglesite_cabac_tb.sv
      ring_reset_before = first + (int'(counts[0]) - first) / 2;
      while (ring_reset_before < int'(counts[0]) && !is_word(ring_reset_before)) ring_reset_before++;
      @(posedge core_clk);
-@@ -2204,6 +2588,76 @@
+@@ -2204,6 +2593,76 @@
        fail($sformatf("%0d frames left on every band after the resets, the case has %0d", frames_checked, counts[4]));
      check_answers(int'(counts[3]));
      check_status_clean({name, " after the resets"});
@@ -737,7 +749,7 @@ diff -ruN a/tb/anglesite_cabac_tb.sv b/tb/anglesite_cabac_tb.sv
    endtask
  
    // --------------------------------------------------------------------------
-@@ -2486,13 +2940,14 @@
+@@ -2486,13 +2945,14 @@
      int height = band_rows * bands;
      int frame_bytes = 3000 * height;
      void'($value$plusargs("frame_bytes=%d", frame_bytes));
@@ -753,7 +765,7 @@ diff -ruN a/tb/anglesite_cabac_tb.sv b/tb/anglesite_cabac_tb.sv
      @(posedge core_clk);
      for (int y = 0; y < height; y++)
        for (int x = 0; x < width; x++)
-@@ -2560,6 +3015,7 @@
+@@ -2560,6 +3020,7 @@
      reg_write(REG_FRAME_SIZE, {8'd0, 8'(band_rows), 8'(height), 8'(width)});
      reg_write(REG_FRAME_BYTES, 32'(frame_bytes));
      reg_write(REG_RC_QP, {4'd0, 4'd0, 2'd0, 6'd51, 2'd0, 6'd0, 2'd0, 6'd26});
@@ -761,7 +773,7 @@ diff -ruN a/tb/anglesite_cabac_tb.sv b/tb/anglesite_cabac_tb.sv
      @(posedge core_clk);
      for (int y = 0; y < height; y++)
        for (int x = 0; x < width; x++) begin
-@@ -2642,6 +3098,7 @@
+@@ -2642,6 +3103,7 @@
      note($sformatf("completed rows: qp_row %0d before, %0d after rows %0d to %0d completed (E %0d of %0d, %0d bits)",
                     answers[0][5:0], qp_row, band_rows, height - 1, e_done, e_total, bits_done));
      core_reset_between_parts();
@@ -769,7 +781,7 @@ diff -ruN a/tb/anglesite_cabac_tb.sv b/tb/anglesite_cabac_tb.sv
    endtask
  
    task automatic core_reset_between_parts();
-@@ -2674,13 +3131,14 @@
+@@ -2674,13 +3136,14 @@
      bit taken;
  
      core_reset_between_parts();
@@ -785,7 +797,7 @@ diff -ruN a/tb/anglesite_cabac_tb.sv b/tb/anglesite_cabac_tb.sv
      @(posedge core_clk);
      for (int y = 0; y < height; y++)
        for (int x = 0; x < width; x++) pa_send(make_record(x, y, 100, int'(random_below(4096))));
-@@ -2743,7 +3201,8 @@
+@@ -2743,7 +3206,8 @@
  
      // The frame stays open; a reset closes it
      core_reset_between_parts();
@@ -795,7 +807,7 @@ diff -ruN a/tb/anglesite_cabac_tb.sv b/tb/anglesite_cabac_tb.sv
    endtask
  
    // --------------------------------------------------------------------------
-@@ -2793,6 +3252,7 @@
+@@ -2793,6 +3257,7 @@
      compare_bytes = 1'b1;
      first = first_word_index();
      run_script(0, first);
@@ -803,7 +815,7 @@ diff -ruN a/tb/anglesite_cabac_tb.sv b/tb/anglesite_cabac_tb.sv
      if (used_bands.size() < 2) begin
        fail("interleave: the case needs two bands");
        return;
-@@ -2852,7 +3312,7 @@
+@@ -2852,7 +3317,7 @@
      if (value[STATUS_SE_ORDER]) fail($sformatf("STATUS.SE_ORDER is set after a run breach alone (STATUS %h)", value));
      compared++;
      reg_write(REG_STATUS, 32'h1 << STATUS_SE_RUN);
@@ -812,7 +824,7 @@ diff -ruN a/tb/anglesite_cabac_tb.sv b/tb/anglesite_cabac_tb.sv
  
      // The rest of the frame in legal runs, but for the last band's SLICE_END
      @(posedge core_clk);
-@@ -2905,16 +3365,18 @@
+@@ -2905,16 +3370,18 @@
      window_checks = 1'b1;
      ring_after_core_reset();
      shadow_reset();
@@ -833,7 +845,7 @@ diff -ruN a/tb/anglesite_cabac_tb.sv b/tb/anglesite_cabac_tb.sv
    endtask
  
    // Rules status_one_cycle, se_run_at_run_end and busy_from_first_word
-@@ -2942,6 +3404,7 @@
+@@ -2942,6 +3409,7 @@
      for (int offset = busy_sweep_first; offset <= busy_sweep_last; offset++) begin
        core_reset_between_parts();
        reg_write(REG_FRAME_SIZE, {8'd0, 8'd1, 8'd3, 8'd1});
@@ -841,7 +853,7 @@ diff -ruN a/tb/anglesite_cabac_tb.sv b/tb/anglesite_cabac_tb.sv
        core_cycles(4);
        for (int i = 0; i < 9; i++) begin
          se_send(3'd0, word_header(i == 0, 8, bits), taken);
-@@ -2976,6 +3439,98 @@
+@@ -2976,6 +3444,98 @@
      if (with_flag == 0 || without_flag == 0)
        fail("busy sweep: the reads did not fall both before and after the word of engine 2");
      core_reset_between_parts();
@@ -940,7 +952,7 @@ diff -ruN a/tb/anglesite_cabac_tb.sv b/tb/anglesite_cabac_tb.sv
    endtask
  
    // --------------------------------------------------------------------------
-@@ -3003,6 +3558,11 @@
+@@ -3003,6 +3563,11 @@
        "stalls": test_stalls();
        "ring": test_ring();
        "interleave": test_interleave();

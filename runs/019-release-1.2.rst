@@ -250,6 +250,17 @@ trace and its test, and the model's checks.
 Not done
 --------
 
+* After the release run, ``eco/tb.patch`` gained one check: ``CONTROL``
+  keeps its value through writes to unmapped addresses (in ``+test=ring``).
+  It kills a hand mutant of the new decode (a write to any unmapped address
+  changing ``SE_HOLD``) that the bench had let through. The bench with it
+  passed every run in Verilator and in the four-state simulator, and the
+  sign-off ``bench``, ``coverage`` and ``mutants`` checks; the release run at
+  ``5e1019e`` ran the patch without it.
+* The sign-off mutant draw of the patched copy holds no mutant in the new
+  logic (29 of 30 and 16 of 20 caught, the survivors of release 1.1). Fifteen
+  hand mutants of the new logic were all caught by the bench.
+
 * The ECO's new logic is proved and simulated, but no stuck-at test
   patterns were generated for chain 5; the scan check shifts it.
 * The released revisions' sign-off ran at ``a9805f1``; the later commits
