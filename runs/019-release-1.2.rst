@@ -170,6 +170,17 @@ checks). The clone's build began at 21:29 UTC and its layouts were done at
 
 ``make released-digests`` passed in the clone.
 
+``signoff run signoff/anglesite_cabac_eco1.toml --release -j 6`` started at
+21:42 UTC. By 22:46, when this record was written, these checks had passed
+in it: lock, size, structure, design, placement, equiv, frozen, crossings,
+lvs, grid, coverage, rtl, bench (16 of 16), power, parasitics, electrical,
+slack (54 of 54), corners, ir, routing, macros, gatesim (24 of 24) and drc
+(antenna and rebuilt not applicable). The mutants, the timing audits
+(exceptions, clocks, constrained, sdc), goals and record had not finished,
+so the release verdict of the ECO revision is not recorded here. The same
+checks passed on the same bytes in the record runs (goals aside, which
+needed the bench's figures there), and the mutants in their own run.
+
 Released revisions
 ------------------
 
