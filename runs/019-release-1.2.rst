@@ -148,14 +148,19 @@ size,frozen,equiv,rtl,structure,crossings,placement,macros,grid,routing,antenna,
 latency goals need the bench), then ``--only bench --record``, committed as
 ``2d3fc10``.
 
-The release run started from a clean clone of ``main`` at ``5e1019e`` with
-``../shared`` beside it and an empty build folder: ``make REVISION=eco1``
-built the tall, short and ECO layouts and the patched copy with its
-synthesis, the ECO's DEF, GDS and netlist the same to the byte as those that
-the record runs read, then ``make released-digests`` and ``make REVISION=eco1
-signoff-revision SIGNOFF_JOBS=6`` (``signoff run --release`` and the own
-checks). The clone's build began at 21:29 UTC and its layouts were done at
-21:41; all of them equal the recorded builds to the byte:
+The release run was taken twice from a clean clone of ``main`` with
+``../shared`` beside it and an empty build folder. The first, at
+``5e1019e`` (21:29 UTC), had passed 23 checks (bench, gatesim, DRC and LVS
+among them) when the session ended and stopped it, before its mutants,
+timing audits, goals and record. It was taken again at ``62e504c``, which
+adds the testbench patch's check of ``CONTROL`` through unmapped writes
+(below); this second run is the release run of release 1.2.
+
+In the clone of ``62e504c``, ``make REVISION=eco1`` built the tall, short
+and ECO layouts and the patched copy with its synthesis from 23:11 to 23:21
+UTC, then ``make released-digests``, ``make REVISION=eco1 signoff-revision
+SIGNOFF_JOBS=6`` (``signoff run --release`` and the own checks) and ``make
+REVISION=eco1 views``. Every layout equals the recorded builds to the byte:
 
 .. code-block:: text
 
@@ -168,18 +173,47 @@ checks). The clone's build began at 21:29 UTC and its layouts were done at
     537b1fd883993de4...  build/eco1/6_final.gds
     dc4185fbf3166653...  build/eco1/6_final.v
 
-``make released-digests`` passed in the clone.
+``make released-digests`` passed in the clone. ``signoff run
+signoff/anglesite_cabac_eco1.toml --release -j 6`` ran from 23:21 to 00:32
+UTC (4,180 s to its last timing audit):
 
-``signoff run signoff/anglesite_cabac_eco1.toml --release -j 6`` started at
-21:42 UTC. By 22:46, when this record was written, these checks had passed
-in it: lock, size, structure, design, placement, equiv, frozen, crossings,
-lvs, grid, coverage, rtl, bench (16 of 16), power, parasitics, electrical,
-slack (54 of 54), corners, ir, routing, macros, gatesim (24 of 24) and drc
-(antenna and rebuilt not applicable). The mutants, the timing audits
-(exceptions, clocks, constrained, sdc), goals and record had not finished,
-so the release verdict of the ECO revision is not recorded here. The same
-checks passed on the same bytes in the record runs (goals aside, which
-needed the bench's figures there), and the mutants in their own run.
+.. code-block:: text
+
+    PASS  lock         2 of 2 items passed, 0 s
+    PASS  frozen       7 of 7 items passed, 305 s
+    PASS  equiv        6 of 6 items passed, 452 s
+    PASS  lvs          7 of 7 items passed, 486 s
+    PASS  bench        16 of 16 items passed, 1161 s
+    PASS  slack        54 of 54 items passed, 1465 s
+    PASS  coverage     3 of 3 items passed, 1516 s
+    PASS  rtl          7 of 7 items passed, 1588 s
+    PASS  gatesim      24 of 24 items passed, 3107 s
+    PASS  drc          3 of 3 items passed, 3444 s
+    PASS  mutants      2 of 2 items passed, 3731 s
+    PASS  clocks       24 of 24 items passed, 4180 s
+    PASS  goals        12 of 12 items passed, 0 s
+    PASS  record       19 of 19 items passed, 0 s
+    SIGNOFF PASS anglesite_cabac-eco1: 30 passed; not applicable: antenna, rebuilt, levels, faults
+
+Its figures equal the record runs': setup +40.45 ps (``func``, SS), hold
++4.61 ps (FF, ``se_data[154]`` into the skid register), cell area 19,520.5
+um2, 124.85 mW at TT, IR drop 1.45%, 49 cells added, 98 nets rerouted.
+The other 16 checks passed too (size, placement, structure, design,
+crossings, parasitics, grid, electrical, corners, power, IR, routing,
+macros, exceptions, constrained, sdc). Its notes are release 1.1's: DRC on
+143 of the die's 714 windows, 88,542 markers in 13 rules that stock blocks
+break too; ``rtl`` rests 39 of 90,074 compare points on 20,000 random
+cycles; mutant survivors 24, 93, 101, 103 and 107, as in release 1.1. The
+own checks of ``signoff-revision`` passed after it: clock report at three
+corners (the figures above), utilization 69.7%, SLVT 3.7%, hold buffers
+634 scan only and 4,970 without scan, pin compare against the short
+revision (605 pins, the 503 west, north and east pins unchanged from the
+north-west corner and the 102 south pins unchanged on the same edge, since
+both dies are 204.660 um high), scan shift through all 16 chains (chain 5
+with 1,897 flops) and the four-state reset on RTL and netlist. ``make
+REVISION=eco1 views`` then wrote the hand-off views and read them back
+(SDC read-back of 3 modes, LEF abstract and 3 timing models, each written
+in a session of its own corner).
 
 Released revisions
 ------------------
@@ -251,9 +285,9 @@ settles the busy bit of a next-slice word on the released RTL
 CI
 --
 
-A dry run of CI (``.ci/run`` in a clean clone of ``5e1019e``, an empty
-build folder and an empty ``HOME``) passed in 1,757 s beside the release
-run: the released RTL's function checks, the ECO configuration's function
+A dry run of CI (``.ci/run`` in a clean clone, an empty build folder and
+an empty ``HOME``) passed in 1,757 s at ``5e1019e`` and in 1,516 s at
+``62e504c``, each beside a release run: the released RTL's function checks, the ECO configuration's function
 checks with mutants, both released flows with their proofs and own checks,
 the ECO stage with its two proofs and own checks, both benches, the busy
 trace and its test, and the model's checks.
@@ -261,13 +295,11 @@ trace and its test, and the model's checks.
 Not done
 --------
 
-* After the release run, ``eco/tb.patch`` gained one check: ``CONTROL``
-  keeps its value through writes to unmapped addresses (in ``+test=ring``).
-  It kills a hand mutant of the new decode (a write to any unmapped address
-  changing ``SE_HOLD``) that the bench had let through. The bench with it
-  passed every run in Verilator and in the four-state simulator, and the
-  sign-off ``bench``, ``coverage`` and ``mutants`` checks; the release run at
-  ``5e1019e`` ran the patch without it.
+* After the first release run, ``eco/tb.patch`` gained one check:
+  ``CONTROL`` keeps its value through writes to unmapped addresses (in
+  ``+test=ring``). It kills a hand mutant of the new decode (a write to any
+  unmapped address changing ``SE_HOLD``) that the bench had let through. The
+  release run at ``62e504c`` ran the patch with it.
 * The sign-off mutant draw of the patched copy holds no mutant in the new
   logic (29 of 30 and 16 of 20 caught, the survivors of release 1.1). Fifteen
   hand mutants of the new logic were all caught by the bench.

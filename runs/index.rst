@@ -302,14 +302,15 @@ runs are the ``.rst`` files beside this one.
      - 19,875
      - 69.7%
    * - 019 release 1.2, short revision with ECO 1
-     - ``5e1019e``
-     - record runs passed; ``signoff run --release`` in run 019
+     - ``62e504c``
+     - ``signoff run --release``: SIGNOFF PASS (30 passed, lock and frozen
+       included)
      - 134,521
      - +40.5 (sign-off)
      - 0
      - +4.6 (sign-off)
      - 0
-     - 0 router markers; sign-off DRC in the release run
+     - no marker beyond a stock block's rules (143 of 714 windows)
      - 68,830
      - 19,875
      - 69.7%
