@@ -56,7 +56,7 @@ own-checks-test: $(FLOW_BUILD)/6_final.odb
 	$(MAKE) --no-print-directory reset-check-inject RESET_NETLIST=$(FINAL_NETLIST) RESET_RTL_LIST=$(RESET_RTL)
 
 # From a clean checkout to GDS in both released revisions and the ECO revision, then the whole
-# sign-off run and the own checks of each, and the released layouts' digests against release 1.1's
+# sign-off run and the own checks of each, and the released layouts' digests against release 1.2's
 signoff:
 	@status=0; \
 	for revision in tall short eco1; do $(MAKE) --no-print-directory REVISION=$$revision signoff-revision || status=1; done; \

@@ -377,11 +377,16 @@ soon as the buffers let it, and waits at the head of its own buffer.
 Release digests
 ---------------
 
-``make released-digests`` builds the tall and short layouts and compares
-their GDS and final netlists with the SHA-256 digests of release 1.1 in
-``runs/release-1.1.sha256`` (the layouts of run 017). ``make
-released-digests-test`` passes only if a list with one digest changed is
-rejected.
+``make released-digests`` builds the tall, short and ECO layouts and
+compares them with the SHA-256 digests of release 1.2 in
+``runs/release-1.2.sha256``, taken from a rebuild of release 1.2 (commit
+``62e504c``) in a clean clone before any flow file changed. The list holds the
+GDS, DEF and final netlist of each revision and the synthesized netlists of
+the tall and ECO revisions (the short revision shares the tall one's). The
+tall and short GDS and final netlists are also those of release 1.1
+(``runs/release-1.1.sha256``, run 017). ``make signoff`` runs the compare
+after the sign-offs, and ``make released-digests-test`` passes only if a list
+with one digest changed is rejected.
 
 Hand-off views
 --------------

@@ -33,17 +33,20 @@ eco-bench-released: $(ECO_SRC)/files.f
 	$(MAKE) --no-print-directory bench BENCH_BUILD=$(ECO_BUILD)/bench_released BENCH_DESIGN=$(ECO_DESIGN) \
 	  BENCH_RTL_LIST=rtl/files.f BENCH_TB_DIR=$(ECO_SRC)/tb
 
-# The released revisions' GDS and final netlists against release 1.1's digests (run 017)
+# The released layouts against release 1.2's digests (runs/release-1.2.sha256): GDS, DEF and final
+# netlist of the tall, short and ECO revisions, and the tall and ECO revisions' synthesized netlists
 .PHONY: released-digests released-digests-test
+RELEASED_DIGESTS := runs/release-1.2.sha256
 released-digests: $(TALL_BUILD)/6_final.odb
 	$(MAKE) --no-print-directory REVISION=short build/flow_short/6_final.odb
-	sha256sum -c runs/release-1.1.sha256
+	$(MAKE) --no-print-directory REVISION=eco1 build/eco1/6_final.odb build/eco1/1_synth.v
+	sha256sum -c $(RELEASED_DIGESTS)
 
 # Must fail on a digest list with one digest changed
 released-digests-test:
 	@mkdir -p $(ECO_BUILD)
 	@awk 'NR == 1 { $$1 = (substr($$1, 1, 1) == "0" ? "1" : "0") substr($$1, 2) } { print $$1 "  " $$2 }' \
-	  runs/release-1.1.sha256 > $(ECO_BUILD)/digests_bad.sha256
+	  $(RELEASED_DIGESTS) > $(ECO_BUILD)/digests_bad.sha256
 	@if sha256sum --quiet -c $(ECO_BUILD)/digests_bad.sha256; then echo "digest compare passed a changed digest"; exit 1; \
 	else echo "digest compare rejects a changed digest"; fi
 
