@@ -7,6 +7,9 @@ BENCH_TOP ?= anglesite_cabac_tb
 BENCH_SEED ?= 1
 BENCH_THREADS ?= 4
 PERIOD_NS ?= 0.909
+
+# $(call four_state_logs,BENCH_BUILD): the folder of the four-state runs' logs, one NAME.log a run
+four_state_logs = $(1)/poppy
 VERILATOR ?= verilator
 POPPY ?= poppy
 PYTHON ?= python3
@@ -65,14 +68,14 @@ bench: bench-build
 	done; exit $$status
 
 bench-four-state: $(BENCH_BUILD)/files.f
-	mkdir -p $(BENCH_BUILD)/poppy
+	mkdir -p $(call four_state_logs,$(BENCH_BUILD))
 	@status=0; for run in $(if $(RUN),$(subst $(bench_space),@,$(RUN)),$(RUNS)); do \
 	  args=$$(echo $$run | tr '@' ' '); name=$$(echo $$run | tr '@' '_' | tr -d '+'); \
 	  $(POPPY) sim -f $(BENCH_BUILD)/files.f --top $(BENCH_TOP) --seed $(BENCH_SEED) --threads $(BENCH_THREADS) \
 	    --build-threads $(BENCH_THREADS) \
-	    --cache $(BENCH_BUILD)/poppy/cache $$args $(BENCH_ARGS) +period_ns=$(PERIOD_NS) > $(BENCH_BUILD)/poppy/$$name.log 2>&1; \
+	    --cache $(BENCH_BUILD)/poppy/cache $$args $(BENCH_ARGS) +period_ns=$(PERIOD_NS) > $(call four_state_logs,$(BENCH_BUILD))/$$name.log 2>&1; \
 	  code=$$?; \
-	  verdict=$$(grep -E '^BENCH (PASS|FAIL)' $(BENCH_BUILD)/poppy/$$name.log | tail -1); \
+	  verdict=$$(grep -E '^BENCH (PASS|FAIL)' $(call four_state_logs,$(BENCH_BUILD))/$$name.log | tail -1); \
 	  echo "$$args: $${verdict:-no verdict} (exit $$code)"; \
 	  case "$$verdict.$$code" in "BENCH PASS.0") ;; *) status=1 ;; esac; \
 	done; exit $$status
