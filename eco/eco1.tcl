@@ -11,7 +11,7 @@ read_db $::env(ECO_START)
 source $platform_dir/setRC.tcl
 read_constraints
 # The netlist is frozen but for the edits below: repairs may size and buffer, never rebuild logic.
-set_opt_config -keep_logic 1 -copy_registers off
+keep_netlist_logic
 
 set block [ord::get_db_block]
 set prefix eco1_
@@ -24,7 +24,7 @@ foreach inst [$block getInsts] {
     lappend locked $inst
   }
 }
-follow_edits
+place_route_edits
 set added {}
 set edited_pins {}
 
@@ -255,7 +255,7 @@ foreach inst $added {
 }
 
 set start_fillers [llength [lsearch -all -inline -regexp [lmap inst [$block getInsts] {$inst getName}] {^FILLER}]]
-set followed [follow_edits -detailed]
+set followed [place_route_edits -detailed]
 puts "Edits placed and routed: $followed"
 set moved 0
 foreach inst $locked {
@@ -264,7 +264,7 @@ foreach inst $locked {
 
 # Timing of the edited endpoints, at both corners: the new flops, the inputs that were
 # reconnected and the scan inputs behind the new flops. Repair only where one misses.
-extract_parasitics -for_timing -ext_model_file $platform_dir/rcx_patterns.rules
+extract_for_timing
 read_constraints
 proc endpoint_slacks {} {
   set slacks {}
@@ -294,14 +294,14 @@ dict for {pin pair} $slacks {
 }
 if {$repaired} {
   foreach inst $locked { $inst setPlacementStatus LOCKED }
-  follow_edits
+  place_route_edits
   with_hold_cells {
     repair_timing -hold -hold_margin $routed_hold_margin
   }
   repair_timing -setup
-  puts "Repair placed and routed: [follow_edits -detailed]"
+  puts "Repair placed and routed: [place_route_edits -detailed]"
   foreach inst $locked { $inst setPlacementStatus PLACED }
-  extract_parasitics -for_timing -ext_model_file $platform_dir/rcx_patterns.rules
+  extract_for_timing
   read_constraints
   set slacks [endpoint_slacks]
 }
@@ -324,12 +324,12 @@ if {[file exists $report_dir/6_final_check_drc.rpt]} {
   set markers [regexp -all -line {^\s*violation type} [read $stream]]
   close $stream
 }
-set opens [check_wiring]
+set opens [wiring_faults]
 puts "Router markers $markers, wiring faults $opens"
 if {$markers > 0} { fail "$markers router DRC markers, listed in $report_dir/6_final_check_drc.rpt" }
 if {$opens > 0} { fail "$opens wiring faults after the ECO" }
 
-extract_parasitics -for_timing -ext_model_file $platform_dir/rcx_patterns.rules
+extract_for_timing
 read_constraints
 check_endpoints 6_final
 write_stage 6_final
@@ -337,7 +337,7 @@ write_verilog $build_dir/6_final.v
 report_stage 6_final
 
 set gds_files [lsort [glob $platform_dir/gds/asap7sc7p5t_28_*.gds]]
-write_gds -tech $platform_dir/KLayout/asap7.lyt -cells $gds_files -allow_empty $gds_allow_empty $build_dir/6_final.gds
+write_layout_gds $gds_files $gds_allow_empty $build_dir/6_final.gds
 
 # Scan chains: walk each chain from its scan input to its scan output, through buffers and
 # inverters, and renew its line in the chain report.

@@ -141,7 +141,7 @@ create_ndr -name clock_trunk -width [list $ndr_layers *2] -spacing [list $ndr_la
 foreach name $trunk_nets {
   assign_ndr -ndr clock_trunk -net $name
 }
-set_net_routing -layers $clock_trunk_layers [get_nets $trunk_nets]
+route_nets_on_layers $clock_trunk_layers [get_nets $trunk_nets]
 detailed_placement
 set trunk_insts {}
 foreach inst [$block getInsts] {

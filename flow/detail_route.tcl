@@ -12,11 +12,10 @@ detailed_route -output_drc $report_dir/5_2_route_drc.rpt -verbose 1
 
 # Hold into the SRAMs and along the scan chains reads a little worse on extracted wires than on
 # the global routes, so timing is repaired once more on the routed layout.
-set extraction [list -ext_model_file $platform_dir/rcx_patterns.rules]
-extract_parasitics -for_timing {*}$extraction
+extract_for_timing
 read_constraints
 with_hold_cells {
-  repair_routed_timing -hold_margin $routed_hold_margin -extract_args $extraction
+  repair_routed_layout $routed_hold_margin
 }
 
 # Antennas, router markers and opens
@@ -28,12 +27,12 @@ if {[file exists $report_dir/5_2_route_check_drc.rpt]} {
   set markers [regexp -all -line {^\s*violation type} [read $stream]]
   close $stream
 }
-set opens [check_wiring]
+set opens [wiring_faults]
 puts "Router markers $markers, wiring faults $opens"
 if {$markers > 0} { fail "$markers router DRC markers, listed in $report_dir/5_2_route_check_drc.rpt" }
 if {$opens > 0} { fail "$opens wiring faults after detailed routing" }
 
-extract_parasitics -for_timing {*}$extraction
+extract_for_timing
 check_endpoints 5_2_route
 write_stage 5_2_route
 report_stage 5_2_route

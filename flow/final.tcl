@@ -11,7 +11,7 @@ connect_supplies
 check_placement
 check_supplies
 
-extract_parasitics -for_timing -ext_model_file $platform_dir/rcx_patterns.rules
+extract_for_timing
 read_constraints
 check_endpoints 6_final
 write_stage 6_final
@@ -20,6 +20,6 @@ report_stage 6_final
 
 # GDS of the cells; the SRAMs have no layout in the kit and stay empty.
 set gds_files [lsort [glob $platform_dir/gds/asap7sc7p5t_28_*.gds]]
-write_gds -tech $platform_dir/KLayout/asap7.lyt -cells $gds_files -allow_empty $gds_allow_empty $build_dir/6_final.gds
+write_layout_gds $gds_files $gds_allow_empty $build_dir/6_final.gds
 
 check_slack 6_final

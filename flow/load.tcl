@@ -1,6 +1,8 @@
 # Libraries, views and procedures for every layout stage
 
 source [file join [file dirname [info script]] settings.tcl]
+# The steps that need the place-and-route tool's own commands
+source [file join [file dirname [info script]] .. tools layout.tcl]
 
 set build_dir $::env(FLOW_BUILD)
 set revision [expr {[info exists ::env(FLOW_REVISION)] ? $::env(FLOW_REVISION) : "tall"}]
@@ -59,7 +61,7 @@ proc read_constraints {} {
   # The short revision's netlist is frozen: repairs may size, buffer and clone gates, but never
   # rebuild logic, swap pins or copy registers.
   if {$::revision eq "short"} {
-    set_opt_config -keep_logic 1 -copy_registers off
+    keep_netlist_logic
   }
 }
 

@@ -24,7 +24,7 @@ close $stream
 read_sdc $work_dir/undriven_$corner.sdc
 source $platform_dir/setRC.tcl
 
-extract_parasitics -for_timing -ext_model_file $platform_dir/rcx_patterns.rules
+extract_for_timing
 write_timing_model -corner $corner -library_name ${::env(FLOW_TOP)}_$corner $views_dir/$::env(FLOW_TOP)_$corner.lib
 
 # Clock insertion at this corner

@@ -25,7 +25,8 @@ final stage. The sign-off command's ``frozen`` check failed it:
 Setup repair had rebuilt cones of logic (the ``remap`` cells), which the
 frozen netlist does not allow: only sizes, buffers, inverter pairs, cloned
 gates and swaps of like pins may differ. Every short stage now sets
-``set_opt_config -keep_logic 1 -copy_registers off``, so that repair only
+the repair setting that keeps the netlist's logic and copies no register
+(``keep_netlist_logic`` in ``tools/layout.tcl``), so that repair only
 sizes, buffers and clones gates.
 
 Second layout: a port hold miss at sign-off

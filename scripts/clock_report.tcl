@@ -20,7 +20,7 @@ set ::clock_tree_built 1
 source $platform_dir/setRC.tcl
 read_constraints
 if {[limit CLOCK_PARASITICS extract] eq "extract"} {
-  extract_parasitics -for_timing -ext_model_file $platform_dir/rcx_patterns.rules
+  extract_for_timing
 } else {
   set_wire_rc -clock -layer $::clock_wire_layer
   estimate_parasitics -placement

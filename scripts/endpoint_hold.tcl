@@ -11,7 +11,7 @@ set sdc_first [expr {[info exists ::env(ENDPOINT_HOLD_SDC_FIRST)] && $::env(ENDP
 if {$sdc_first} { read_constraints }
 source $platform_dir/setRC.tcl
 if {[info exists ::env(ENDPOINT_HOLD_EXTRACT)] && $::env(ENDPOINT_HOLD_EXTRACT)} {
-  extract_parasitics -for_timing -ext_model_file $platform_dir/rcx_patterns.rules
+  extract_for_timing
 } else {
   set_wire_rc -clock -layer $clock_wire_layer
   estimate_parasitics -placement

@@ -19,11 +19,11 @@ TRACE_BENCH = BENCH_BUILD=$(1) BENCH_RTL_LIST=$(TRACE_RTL_LIST) BENCH_TB_DIR=$(T
 # $(call trace_run,RUN,PLUSARGS,LOG,BUILD): one run with the probe in the bench folder BUILD, its log
 # copied to LOG. The trace and its test have folders of their own, since they may run at once. The shell
 # variable code holds the run's exit status and verdict its last TRACE verdict line.
-trace_run = name=$$(echo "$(1)" | tr ' ' '_' | tr -d '+'); rm -f $(4)/poppy/$$name.log; \
+trace_run = name=$$(echo "$(1)" | tr ' ' '_' | tr -d '+'); rm -f $(call four_state_logs,$(4))/$$name.log; \
   $(MAKE) --no-print-directory bench-four-state $(call TRACE_BENCH,$(4)) RUN="$(1)" \
     BENCH_ARGS="$(2)" > $(3).make 2>&1; \
   code=$$?; \
-  cp $(4)/poppy/$$name.log $(3) 2>/dev/null || : > $(3); \
+  cp $(call four_state_logs,$(4))/$$name.log $(3) 2>/dev/null || : > $(3); \
   verdict=$$(grep -E '^TRACE (PASS|FAIL)' $(3) | tail -1)
 
 .PHONY: busy-trace busy-trace-test
