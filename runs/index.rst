@@ -326,3 +326,16 @@ runs are the ``.rst`` files beside this one.
      - 71,009 / 68,830
      - 19,828 / 19,870
      - 64.7% / 69.7%
+   * - 020 router commands moved into tools/, released layouts rebuilt
+     - ``4667de6``
+     - ``make released-digests`` in a clean clone: 11 of 11 files equal
+       release 1.2's
+     - 132,349 / 134,472 / 134,521
+     - the same layouts
+     -
+     -
+     -
+     - the same layouts, to the byte
+     - 71,009 / 68,830 / 68,830
+     - 19,828 / 19,870 / 19,875
+     - 64.7% / 69.7% / 69.7%
