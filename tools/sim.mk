@@ -6,7 +6,9 @@ BENCH_BUILD ?= build/bench
 BENCH_TOP ?= anglesite_cabac_tb
 BENCH_SEED ?= 1
 BENCH_THREADS ?= 4
-PERIOD_NS ?= 0.909
+# The bench's clock period is the revision's function period (FUNC_PERIOD_PS, from the flow's make
+# file) unless the command line gives one.
+PERIOD_NS ?= $(shell awk 'BEGIN { printf "%.3f", $(FUNC_PERIOD_PS) / 1000 }')
 
 # $(call four_state_logs,BENCH_BUILD): the folder of the four-state runs' logs, one NAME.log a run
 four_state_logs = $(1)/poppy

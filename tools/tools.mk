@@ -13,7 +13,11 @@ ASAP7_LIBS := $(ASAP7)/lib/NLDM
 
 # Synthesis libraries: LVT at the slow corner first, so flops and clock cells come out LVT.
 # The RVT sequential and buffer views give the instantiated clock gates and the port driver of the SDC.
+# With SYNTH_SLVT set (the 1,200 MHz grade), the SLVT views of the logic and buffer cells follow the
+# LVT ones, and synthesis may map logic to either; flops stay LVT.
+SYNTH_SLVT ?=
 SYNTH_LIBS = $(foreach group,SEQ INVBUF SIMPLE AO OA,$(firstword $(wildcard $(ASAP7_LIBS)/asap7sc7p5t_$(group)_LVT_SS_nldm_2*.lib*))) \
+  $(if $(SYNTH_SLVT),$(foreach group,INVBUF SIMPLE AO OA,$(firstword $(wildcard $(ASAP7_LIBS)/asap7sc7p5t_$(group)_SLVT_SS_nldm_2*.lib*)))) \
   $(ASAP7_LIBS)/asap7sc7p5t_SEQ_RVT_SS_nldm_220123.lib \
   $(ASAP7_LIBS)/asap7sc7p5t_INVBUF_RVT_SS_nldm_220122.lib.gz
 SYNTH_MACRO_LIBS = $(foreach macro,fakeram_256x128 fakeram_256x64 fakeram7_128x64 fakeram7_256x32 fakeram7_64x256,$(ASAP7_LIBS)/$(macro).lib)
