@@ -254,7 +254,7 @@ Clocks and modes
    * - ``core_clk``
      - north
      - pin
-     - 0.909 ns
+     - 0.909 ns (0.833 ns in the 1,200 MHz grade)
      - 10 ns
      - 10 ns
    * - ``ring_clk``
@@ -268,8 +268,8 @@ The clocks are asynchronous. Setup uncertainty is 27 ps and hold 8 ps on both
 in every mode. ``func`` has ``test_mode`` 0 and ``scan_en`` 0, ``capture`` 1
 and 0 (stuck-at capture at the shift rate) and ``shift`` 1 and 1. Each
 crossing path is bounded by ``set_max_delay -ignore_clock_latency`` of one
-``core_clk`` period with ``set_false_path -hold``; the reset pins into
-``reset_sync`` get the same bound.
+function period of ``core_clk`` with ``set_false_path -hold``, in every mode;
+the reset pins into ``reset_sync`` get the same bound.
 
 Clock gating uses ``ICGx*_ASAP7_75t_*`` cells behind the ``clock_gate``
 wrapper, with ``scan_en`` on the test enable. Gating is coarse: one gate for
@@ -439,6 +439,102 @@ release 1.1 to the byte. The new function is a patch
 a copy in the build folder, and the ECO stage (``eco/eco1.tcl``) edits the
 short revision's final database by query on its register names. Runs 018
 (the plan) and 019 (the release run) give the details.
+
+1,200 MHz grade (release 1.3)
+-----------------------------
+
+The grade is release 1.2 at 1.2 GHz, for a faster part that takes the block
+in the short revision's slot. Function, ports, registers and pin order are
+release 1.2's, and no RTL change is planned. Unlike ECO 1 it is a new
+implementation: the patched copy (``rtl/`` with ``eco/rtl.patch``) is
+synthesized anew at 833 ps and placed, clocked and routed from scratch, while
+the tall, short and ECO layouts are still rebuilt to the byte.
+
+Outline and pins. The outline is the short revision's, 336.312 x 204.660 um,
+and each of the 605 pins keeps that revision's coordinates and layer. The
+floorplan takes the short revision's macro places: the bands and channels
+come out of the same rules in the same core, and the logic band's macros,
+whose places the rules spread by register count, are set where the short
+revision has them, since ECO 1's four flops would move them by up to 0.27 um.
+The macro stage stops if any macro differs from the short revision's pin
+stage. Any later move needs a reason from a path or congestion report, given
+in the run record.
+
+Clocks and modes. ``core_clk`` runs at 1.2 GHz in ``func`` and at 100 MHz in
+``capture`` and ``shift``; ``ring_clk`` runs at 100 MHz in every mode. The
+function period is set once for each revision, as ``FUNC_PERIOD_PS`` in the
+make files: 909 ps for the tall, short and ECO revisions and 833 ps for the
+grade. Synthesis, every layout stage, the views and the hand-off SDC read it
+from there, and each sign-off configuration sets it in its modes. The
+constraints stop with an error where it is unset. The crossing bounds, the
+reset-pin bound and the layout's bound on the test controls are one function
+period in every mode, so the grade's are 833 ps. The capture and shift clocks
+stay at 10 ns. The read-back of the hand-off views checks that the ``func``
+SDC's period equals the limits file's ``period_ns``.
+
+Clock targets. Insertion is at most 380 ps to every flop and SRAM and skew at
+most 60 ps, at every corner. Clock-pin slew has the sign-off bar of 60 ps at
+TT; our clock report gives SS and FF beside it. At SS it would read about 71
+to 73 ps on the inherited floorplan (the project's SS/TT ratios), so the bar
+stays at TT, and the tree aims below the short revision's 55.9 ps there. The
+port registers must lie within 5% of the period (41.7 ps) of the mean
+arrival, and we aim for 30 ps. The hold margins are release 1.1's (8 ps at the
+tree and after routing, from the spread between the flow's and sign-off's
+hold at the ports and scan inputs, run 016).
+
+Closure budget. The short revision reached about 868 ps of the 909 (setup
++40.5 ps at SS), so the grade needs some 36 ps more and a margin.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 40 38
+
+   * - Lever
+     - Budget
+     - Reason
+   * - Synthesis
+     - 833 ps at SS, medium effort, SLVT views of the logic and buffer cells
+       beside the LVT ones; flops stay LVT
+     - A trial synthesis estimated 833 ps missed by 3 ps with LVT alone and
+       met by 1 ps with SLVT allowed, at 4% SLVT cells and 1% fewer cells.
+       High effort kept the medium build (0.5% worse by its own estimate).
+   * - SLVT cells
+     - At most 15% of cells (limit 35%): synthesis about 4%, repair and the
+       clock tree's SLVT buffers and gates the rest
+     - An SLVT cell leaks about ten times its LVT twin at TT, so each
+       percent of the cells in SLVT costs about 0.4 mW; speed comes first
+       only on paths that need it.
+   * - Sizing and buffering
+     - The flow's repair at placement, after the tree and after routing, as
+       in release 1.1; utilization at most 80% by our definition, and at
+       most 160,000 placed cells
+     - The short revision reached 69.7% and 134,472 cells (122,354 placed
+       by the sign-off count) at 909 ps.
+   * - Useful skew
+     - None
+     - The insertion cap and the 41.7 ps window for the port registers leave
+       no room to skew the tree.
+
+Power and IR. Release 1.2 draws 124.85 mW at TT on the workload, of which
+the SRAMs take about 102 mW, the clock tree about 11 and leakage 4.6. Dynamic
+power scales with the clock, so the grade should draw about
+120.2 x 1200 / 1100 = 131.2 mW dynamic and 5 to 6 mW leakage with the added
+SLVT cells, some 137 mW in all. Static IR drop scales with the current, from
+1.45% to about 1.6% on VDD, under the 3% limit per rail.
+
+Release 1.1 raised the static drop by about 40% (short revision: 1.00% and
+1.02% to 1.45% and 1.33% on VDD and VSS), with its worst points at clock delay
+cells on the trunk row by the clock taps. The cause of that rise is found
+before the grade's grid is settled, and the grade's grid and tree take it
+into account.
+
+Order of work. Synthesis, placement, then the first placed timing at SS with
+scan, clock gates, OCV and uncertainty in. Each class of failing paths is
+read and its cause fixed before the tree. Detailed routing starts only with
+no overflow and setup nearly met. Each run that decides something gets a
+record in ``runs/``. If 833 ps is missed after three well-founded attempts,
+the grade is listed with the best period it reached and the class of path
+that limits it.
 
 Verification
 ------------
