@@ -21,7 +21,8 @@ SIGNOFF_JOBS ?= 4
 SIGNOFF_RELEASE ?= --release
 SIGNOFF_OUT := build/signoff/full$(if $(filter-out tall,$(REVISION)),_$(REVISION))
 
-.PHONY: ci function-check eco-function-check eco-checks signoff signoff-revision own-checks own-checks-test flow-checks flow-checks-short own-checks-short model-checks
+.PHONY: ci function-check eco-function-check eco-checks signoff signoff-revision own-checks own-checks-test flow-checks flow-checks-short own-checks-short model-checks \
+  short-pins flow-checks-1200 own-checks-1200
 
 # Function checks of the sign-off command: lock, design, bench and coverage of the released RTL, and
 # the same with mutants on the ECO revision's patched copy. The released RTL no longer changes, so its
@@ -38,9 +39,9 @@ eco-function-check: eco-sources
 # four-state reset, and for the short revision the pin compare with the tall one. All run; the
 # target fails if any fails.
 FINAL_NETLIST := $(FLOW_BUILD)/6_final.v
-OWN_CHECKS := clock-report utilization slvt hold-buffers $(if $(filter short eco1,$(REVISION)),pin-compare)
-SCAN_REPORT := $(if $(filter eco1,$(REVISION)),$(FLOW_BUILD),$(TALL_BUILD))/reports/scan_chains.txt
-RESET_RTL := $(if $(filter eco1,$(REVISION)),$(ECO_SRC)/files.f,rtl/files.f)
+OWN_CHECKS := clock-report utilization slvt hold-buffers $(if $(filter short eco1 g1200,$(REVISION)),pin-compare)
+SCAN_REPORT := $(if $(filter eco1 g1200,$(REVISION)),$(FLOW_BUILD),$(TALL_BUILD))/reports/scan_chains.txt
+RESET_RTL := $(if $(filter eco1 g1200,$(REVISION)),$(ECO_SRC)/files.f,rtl/files.f)
 own-checks: $(FLOW_BUILD)/6_final.odb
 	@status=0; \
 	for target in $(OWN_CHECKS); do $(MAKE) --no-print-directory $$target || status=1; done; \
@@ -51,15 +52,16 @@ own-checks: $(FLOW_BUILD)/6_final.odb
 # Each own check must reject a bad input
 own-checks-test: $(FLOW_BUILD)/6_final.odb
 	$(MAKE) --no-print-directory clock-report-test utilization-test slvt-test hold-buffers-test \
-	  $(if $(filter eco1,$(REVISION)),,check-floorplan-test) $(if $(filter short eco1,$(REVISION)),pin-compare-test)
+	  $(if $(filter eco1,$(REVISION)),,check-floorplan-test) $(if $(filter short eco1 g1200,$(REVISION)),pin-compare-test)
 	$(MAKE) --no-print-directory scan-check-inject SCAN_NETLIST=$(FINAL_NETLIST)
 	$(MAKE) --no-print-directory reset-check-inject RESET_NETLIST=$(FINAL_NETLIST) RESET_RTL_LIST=$(RESET_RTL)
 
-# From a clean checkout to GDS in both released revisions and the ECO revision, then the whole
-# sign-off run and the own checks of each, and the released layouts' digests against release 1.2's
+# From a clean checkout to GDS in the tall, short and ECO revisions and the 1,200 MHz grade, then
+# the whole sign-off run and the own checks of each, and the released layouts' digests against
+# release 1.2's
 signoff:
 	@status=0; \
-	for revision in tall short eco1; do $(MAKE) --no-print-directory REVISION=$$revision signoff-revision || status=1; done; \
+	for revision in tall short eco1 g1200; do $(MAKE) --no-print-directory REVISION=$$revision signoff-revision || status=1; done; \
 	$(MAKE) --no-print-directory released-digests || status=1; \
 	exit $$status
 
@@ -74,8 +76,21 @@ signoff-revision: $(FLOW_BUILD)/6_final.odb
 flow-checks: flow-ci
 	$(MAKE) --no-print-directory own-checks own-checks-test
 
-flow-checks-short: $(TALL_BUILD)/3_2_stitch.odb
+flow-checks-short: short-pins
 	$(MAKE) --no-print-directory REVISION=short flow-ci
+
+# The short revision's pin stage, from which the 1,200 MHz grade takes its outline, macro places and
+# pins, is built once before both flows start.
+short-pins: $(TALL_BUILD)/3_2_stitch.odb
+	$(MAKE) --no-print-directory REVISION=short build/flow_short/2_3_pins.odb
+
+# The grade's flow through GDS with its equivalence proofs, then its own checks and their tests once
+# the short revision's final layout, against which its pins are compared, is built
+flow-checks-1200: short-pins
+	$(MAKE) --no-print-directory REVISION=g1200 flow-ci
+
+own-checks-1200: flow-checks-1200 flow-checks-short
+	$(MAKE) --no-print-directory REVISION=g1200 own-checks own-checks-test
 
 # The short revision's pin compare reads the tall final layout, which this make builds.
 own-checks-short: flow-checks-short $(TALL_BUILD)/6_final.odb
@@ -91,9 +106,10 @@ model-checks:
 	$(MAKE) --no-print-directory model-test model-check
 
 # The test command of the README, run by CI on a clean checkout. The sign-off command's function
-# checks (4 cores each) run beside the flows of both released revisions and the ECO stage (8
-# threads each), the model's tests, the testbench with the band-array checks, which the sign-off
-# bench may not bind, on the released and the patched RTL, and the busy trace with its test.
+# checks (4 cores each) run beside the flows of both released revisions, the ECO stage and the
+# 1,200 MHz grade (8 threads each), the model's tests, the testbench with the band-array checks,
+# which the sign-off bench may not bind, on the released and the patched RTL and at the grade's
+# period, and the busy trace with its test.
 ci:
-	$(MAKE) -j 6 flow-checks eco-function-check function-check own-checks-short eco-checks model-checks \
-	  bench eco-bench busy-trace busy-trace-test
+	$(MAKE) -j 6 flow-checks eco-function-check function-check own-checks-short eco-checks own-checks-1200 \
+	  model-checks bench eco-bench grade-bench busy-trace busy-trace-test sdc-period-test

@@ -6,8 +6,22 @@ if {[info exists ::env(SIGNOFF_MODE)]} { set mode $::env(SIGNOFF_MODE) }
 if {[info exists ::SIGNOFF_MODE]} { set mode $::SIGNOFF_MODE }
 if {[lsearch -exact {func capture shift layout} $mode] < 0} { error "unknown mode $mode" }
 
+# Function period of core_clk in ps. Each revision sets it once: the make files export
+# FUNC_PERIOD_PS to synthesis, every layout stage and the views, and each sign-off configuration's
+# modes set it among their variables. There is no default.
+if {[info exists ::FUNC_PERIOD_PS]} {
+  set function_period $::FUNC_PERIOD_PS
+} elseif {[info exists ::env(FUNC_PERIOD_PS)]} {
+  set function_period $::env(FUNC_PERIOD_PS)
+} else {
+  error "FUNC_PERIOD_PS is unset: the revision's function period (ps) must be given"
+}
+if {![string is double -strict $function_period] || $function_period <= 0} {
+  error "FUNC_PERIOD_PS is not a period in ps: '$function_period'"
+}
+
 # Clocks
-set core_period [expr {$mode in {func layout} ? 909.0 : 10000.0}]
+set core_period [expr {$mode in {func layout} ? double($function_period) : 10000.0}]
 set ring_period 10000.0
 create_clock -name core_clk -period $core_period [get_ports core_clk]
 create_clock -name ring_clk -period $ring_period [get_ports ring_clk]
@@ -131,8 +145,8 @@ port_budget ring_clk 0.20 {scan_in[15]} {scan_out[15]}
 if {$mode eq "layout"} {
   port_delay set_input_delay core_clk 0 0 {test_mode scan_en}
   # Layout only: test_mode and scan_en change while both clocks are stopped, so their trees need
-  # only a bound of one core period to every flop and clock gate, in either domain.
-  set_max_delay -ignore_clock_latency 909 -from [get_ports {test_mode scan_en}]
+  # only a bound of one function period to every flop and clock gate, in either domain.
+  set_max_delay -ignore_clock_latency $function_period -from [get_ports {test_mode scan_en}]
   # Layout only: no hold check on the static test controls.
   set_false_path -hold -from [get_ports {test_mode scan_en}]
 }
@@ -146,8 +160,8 @@ if {$mode in {func layout}} {
   # below a launching clock.
   port_delay set_input_delay core_clk 0 0 core_rst_n
   port_delay set_input_delay ring_clk 0 0 ring_rst_n
-  # An asynchronous reset pin must reach its synchronizer within one core period.
-  set_max_delay -ignore_clock_latency 909 -from [get_ports {core_rst_n ring_rst_n}] -to $reset_first
+  # An asynchronous reset pin must reach its synchronizer within one function period.
+  set_max_delay -ignore_clock_latency $function_period -from [get_ports {core_rst_n ring_rst_n}] -to $reset_first
   if {$mode eq "func"} {
     # No hold check on an asynchronous reset pin.
     set_false_path -hold -from [get_ports {core_rst_n ring_rst_n}] -to $reset_first
@@ -165,12 +179,13 @@ if {$mode in {func layout}} {
 # synchronized request or acknowledge is seen.
 set into_core [get_pins {u_reg_file.u_sync_*.stage1*/D u_reg_file.access_write*/D u_reg_file.access_addr*/D u_reg_file.access_wdata*/D}]
 set into_ring [get_pins {u_ring_node.u_sync_*.stage1*/D u_ring_node.response_status*/D u_ring_node.response_data*/D}]
-# One core period from ring register to core register keeps the held data ahead of the
-# synchronized request, whatever the clock tree adds on either side.
-set_max_delay -ignore_clock_latency 909 -from [get_clocks ring_clk] -to $into_core
+# One function period of the core clock from ring register to core register keeps the held data
+# ahead of the synchronized request, whatever the clock tree adds on either side. The bound is the
+# same in every mode.
+set_max_delay -ignore_clock_latency $function_period -from [get_clocks ring_clk] -to $into_core
 # The clocks are unrelated, so a hold check across has no meaning.
 set_false_path -hold -from [get_clocks ring_clk] -to $into_core
 # As above, from the core side back to the ring node.
-set_max_delay -ignore_clock_latency 909 -from [get_clocks core_clk] -to $into_ring
+set_max_delay -ignore_clock_latency $function_period -from [get_clocks core_clk] -to $into_ring
 # The clocks are unrelated, so a hold check across has no meaning.
 set_false_path -hold -from [get_clocks core_clk] -to $into_ring

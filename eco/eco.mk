@@ -71,6 +71,18 @@ $(ECO_SCAN_REPORT): $(ECO_START) ;
 $(filter $(ECO_SRC)/%,$(FLOW_SOURCES)): $(ECO_SRC)/files.f ;
 endif
 
+# The 1,200 MHz grade's bench: the patched copy and bench with the grade's runs, at its period
+.PHONY: grade-bench
+grade-bench: $(ECO_SRC)/files.f
+	$(MAKE) --no-print-directory REVISION=g1200 bench BENCH_BUILD=build/flow_1200/bench BENCH_DESIGN=design_1200.json \
+	  BENCH_RTL_LIST=$(ECO_SRC)/files.f BENCH_TB_DIR=$(ECO_SRC)/tb
+
+# The 1,200 MHz grade is synthesized from the patched copy, which sign-off and the own checks read too.
+ifeq ($(REVISION),g1200)
+$(filter $(ECO_SRC)/%,$(FLOW_SOURCES)): $(ECO_SRC)/files.f ;
+signoff-revision own-checks: $(NETLIST) $(ECO_SRC)/files.f
+endif
+
 # The region of the ECO's cells in the final layout, each new cell marked (doc/images/eco1_cells.png)
 .PHONY: eco-picture
 eco-picture: $(ECO_BUILD)/eco1_cells.png

@@ -183,8 +183,8 @@ clock_tree_synthesis -clk_nets $tree_nets -buf_list $clock_tree_cells -max_skew 
 # (Hung one level above the nearest leaf, the far north banks came 48 ps after the registers' mean;
 # with the delay cells beside the SRAM, legalization spread them along the channel and the branch
 # overshot by 100 ps; driven from the tap alone, the SRAM pin's edge took 177 ps.)
-set tap_leads [expr {$revision eq "short" ? $short_clock_tap_leads : {}}]
-set clock_gate_delays_at_driver [expr {$revision eq "short" && $short_clock_gate_delays_at_driver}]
+set tap_leads [expr {$revision in {short g1200} ? $short_clock_tap_leads : {}}]
+set clock_gate_delays_at_driver [expr {$revision in {short g1200} && $short_clock_gate_delays_at_driver}]
 proc tap_lead {name} {
   return [expr {[dict exists $::tap_leads $name] ? [dict get $::tap_leads $name] : 0}]
 }

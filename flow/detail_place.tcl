@@ -2,7 +2,7 @@
 
 source [file join [file dirname [info script]] load.tcl]
 source [file join [file dirname [info script]] supply.tcl]
-read_stage [expr {$revision eq "tall" ? "3_2_stitch" : "3_1_global"}]
+read_stage [expr {$revision eq "short" ? "3_1_global" : "3_2_stitch"}]
 
 set_routing_layers -signal $signal_layers -clock $clock_layers
 estimate_parasitics -placement

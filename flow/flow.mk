@@ -3,24 +3,41 @@
 TOP ?= anglesite_cabac
 NUM_ENGINES ?=
 
-# Revision: tall, short (the tall outline less the proxy encoder's strip at the south edge), or eco1
-# (the short revision's final layout with ECO 1, eco/)
+# Revision: tall, short (the tall outline less the proxy encoder's strip at the south edge), eco1
+# (the short revision's final layout with ECO 1, eco/), or g1200 (the 1,200 MHz grade: ECO 1's
+# patched RTL laid out anew in the short revision's outline and pins)
 # The build folder follows the revision unless the command line names one (not the environment,
 # which a parent make fills).
+# FUNC_PERIOD_PS is the revision's one function period of core_clk (ps). Synthesis, every layout
+# stage, the views and the hand-off SDC take it from here; the constraints stop where it is unset.
 REVISION ?= tall
 TALL_BUILD := build/flow
 ifeq ($(REVISION),tall)
 REVISION_BUILD := $(TALL_BUILD)
 SIGNOFF_CONFIG := signoff/anglesite_cabac.toml
+LIMITS_FILE := signoff/anglesite_cabac.limits.toml
+FUNC_PERIOD_PS := 909
 else ifeq ($(REVISION),short)
 REVISION_BUILD := build/flow_short
 SIGNOFF_CONFIG := signoff/anglesite_cabac_short.toml
+LIMITS_FILE := signoff/anglesite_cabac.limits.toml
+FUNC_PERIOD_PS := 909
 else ifeq ($(REVISION),eco1)
 REVISION_BUILD := build/eco1
 SIGNOFF_CONFIG := signoff/anglesite_cabac_eco1.toml
+LIMITS_FILE := signoff/anglesite_cabac.limits.toml
+FUNC_PERIOD_PS := 909
+else ifeq ($(REVISION),g1200)
+REVISION_BUILD := build/flow_1200
+SIGNOFF_CONFIG := signoff/anglesite_cabac_1200.toml
+LIMITS_FILE := signoff/anglesite_cabac_1200.limits.toml
+FUNC_PERIOD_PS := 833
+# The grade's synthesis may map logic to SLVT cells too (plan, 1,200 MHz grade)
+SYNTH_SLVT := 1
 else
-$(error REVISION is tall, short or eco1, not $(REVISION))
+$(error REVISION is tall, short, eco1 or g1200, not $(REVISION))
 endif
+export FUNC_PERIOD_PS
 SHORT_BUILD := build/flow_short
 ifneq ($(origin FLOW_BUILD),command line)
 FLOW_BUILD := $(REVISION_BUILD)
@@ -30,14 +47,15 @@ PYTHON ?= python3
 KLAYOUT_PYTHON ?= $(or $(PYTHON_EXE),python3)
 
 # Sources come from the revision's design JSON unless FLOW_SOURCES names them.
-FLOW_DESIGN := $(if $(filter eco1,$(REVISION)),design_eco1.json,design.json)
+FLOW_DESIGN := $(if $(filter eco1,$(REVISION)),design_eco1.json,$(if $(filter g1200,$(REVISION)),design_1200.json,design.json))
 FLOW_SOURCES ?= $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("$(FLOW_DESIGN)"))["files"]))' 2>/dev/null)
 
 SYNTH_DIR := $(FLOW_BUILD)/synth
 NETLIST := $(FLOW_BUILD)/1_synth.v
 HASH_DIR := $(FLOW_BUILD)/hash
 LOG_DIR := $(FLOW_BUILD)/logs
-FLOW_COMMON := flow/settings.tcl flow/load.tcl tools/layout.tcl flow/bands.tcl flow/supply.tcl flow/scan.tcl flow/clock.tcl $(FLOW_SDC)
+FLOW_COMMON := flow/settings.tcl flow/load.tcl tools/layout.tcl flow/bands.tcl flow/supply.tcl flow/scan.tcl flow/clock.tcl $(FLOW_SDC) \
+  $(HASH_DIR)/period.txt
 CLOCK_CORNERS := slow typical fast
 UTILIZATION_MAX ?= 80
 SLVT_MAX ?= 35
@@ -48,7 +66,7 @@ export FLOW_REVISION := $(REVISION)
 export FLOW_TOP := $(TOP)
 export FLOW_MODE := layout
 
-.PHONY: hold-buffers hold-buffers-test hold-hops pin-compare pin-compare-test views views-sdc views-sdc-test views-readback views-readback-test final-picture utilization-test slvt-test feed-points synth floorplan place cts route final clock-report clock-report-test utilization slvt flow flow-ci summary picture early equiv check-floorplan check-floorplan-test clean-flow FORCE
+.PHONY: sdc-period-test hold-buffers hold-buffers-test hold-hops pin-compare pin-compare-test views views-sdc views-sdc-test views-readback views-readback-test final-picture utilization-test slvt-test feed-points synth floorplan place cts route final clock-report clock-report-test utilization slvt flow flow-ci summary picture early equiv check-floorplan check-floorplan-test clean-flow FORCE
 
 synth: $(NETLIST)
 floorplan: $(FLOW_BUILD)/2_5_pdn.odb
@@ -76,8 +94,29 @@ $(HASH_DIR)/$(1).sha256: FORCE $(2)
 	if cmp -s $$@.new.$$$$$$$$ $$@; then rm $$@.new.$$$$$$$$; else mv $$@.new.$$$$$$$$ $$@; fi
 endef
 
+# The constraints must stop where the period is unset or not a number, before any command runs, and
+# must get past that point with the revision's period
+sdc-period-test:
+	@for value in unset abc; do \
+	  if [ $$value = unset ]; then run="env -u FUNC_PERIOD_PS"; else run="env FUNC_PERIOD_PS=$$value"; fi; \
+	  echo 'source $(FLOW_SDC)' | $$run FLOW_MODE=func tclsh > $(HASH_DIR)/sdc_period_$$value.txt 2>&1; \
+	  grep -q "^FUNC_PERIOD_PS is" $(HASH_DIR)/sdc_period_$$value.txt \
+	    || { echo "the constraints went on with the period $$value"; cat $(HASH_DIR)/sdc_period_$$value.txt; exit 1; }; \
+	  echo "the constraints stop with the period $$value: $$(head -1 $(HASH_DIR)/sdc_period_$$value.txt)"; \
+	done
+	@echo 'source $(FLOW_SDC)' | env FUNC_PERIOD_PS=$(FUNC_PERIOD_PS) FLOW_MODE=func tclsh > $(HASH_DIR)/sdc_period_set.txt 2>&1; \
+	if grep -q "^FUNC_PERIOD_PS is" $(HASH_DIR)/sdc_period_set.txt; then echo "the constraints stop with the period $(FUNC_PERIOD_PS)"; exit 1; fi; \
+	echo "the constraints take the period $(FUNC_PERIOD_PS)"
+
+# The function period is an input of every stage; the file changes only when the period does.
+$(HASH_DIR)/period.txt: FORCE
+	@mkdir -p $(@D)
+	@test -n "$(FUNC_PERIOD_PS)" || { echo "FUNC_PERIOD_PS is unset for revision $(REVISION)"; exit 1; }
+	@echo FUNC_PERIOD_PS=$(FUNC_PERIOD_PS) > $@.new.$$$$ && \
+	if cmp -s $@.new.$$$$ $@; then rm $@.new.$$$$; else mv $@.new.$$$$ $@; fi
+
 # Synthesis
-$(eval $(call digest,1_synth,$(FLOW_SOURCES) tools/synth.tcl tools/tools.mk $(FLOW_SDC) $(HASH_DIR)/sources.list))
+$(eval $(call digest,1_synth,$(FLOW_SOURCES) tools/synth.tcl tools/tools.mk $(FLOW_SDC) $(HASH_DIR)/sources.list $(HASH_DIR)/period.txt))
 
 $(HASH_DIR)/sources.list: FORCE
 	@mkdir -p $(@D)
@@ -112,6 +151,19 @@ LAYOUT_STAGES := 2_1_floorplan:floorplan:$(FLOW_NETLIST) $(FLOOR_STAGES) \
 $(FLOW_TALL_DEF): $(FLOW_NETLIST) ;
 $(FLOW_NETLIST): FORCE
 	$(MAKE) --no-print-directory REVISION=tall FLOW_BUILD=$(TALL_BUILD) $(TALL_BUILD)/3_2_stitch.odb
+else ifeq ($(REVISION),g1200)
+# The grade is synthesized from ECO 1's patched copy and stitches its own chains, as the tall
+# revision does. Its outline, macro places and pins are the short revision's, from that
+# revision's pin stage.
+export FLOW_NETLIST := $(NETLIST)
+export FLOW_SLOT_DEF := $(SHORT_BUILD)/2_3_pins.def
+FLOW_COMMON += $(FLOW_SLOT_DEF)
+LAYOUT_STAGES := 2_1_floorplan:floorplan:$(NETLIST) $(FLOOR_STAGES) 2_6_scan:scan_swap:2_5_pdn.odb \
+  3_1_global:global_place:2_6_scan.odb 3_2_stitch:scan_stitch:3_1_global.odb 3_3_place:detail_place:3_2_stitch.odb \
+  $(ROUTE_STAGES)
+
+$(FLOW_SLOT_DEF): FORCE
+	$(MAKE) --no-print-directory REVISION=short $(SHORT_BUILD)/2_3_pins.odb
 endif
 
 stage_name = $(word 1,$(subst :, ,$(1)))
@@ -200,8 +252,8 @@ early: $(FLOW_BUILD)/3_3_place.odb
 # 35 minutes, when it was stopped.)
 # The short revision shares the tall revision's synthesized netlist, and with it the first proof.
 # The ECO revision's netlist is proved against a synthesis of the patched RTL, which is proved
-# against that RTL.
-ifneq ($(filter tall eco1,$(REVISION)),)
+# against that RTL, and so is the 1,200 MHz grade's against its own synthesis of that RTL.
+ifneq ($(filter tall eco1 g1200,$(REVISION)),)
 equiv: $(FLOW_BUILD)/6_final.odb $(NETLIST)
 	$(call equivalence,$(NETLIST),$(SYNTH_DIR)/sources.f,$(TOP),$(FLOW_BUILD)/equiv_rtl,$(SYNTH_DIR)/stages)
 	$(call equivalence_gates,$(NETLIST),$(FLOW_BUILD)/6_final.v,$(TOP),$(FLOW_BUILD)/equiv_final)
@@ -231,17 +283,18 @@ views: $(FLOW_BUILD)/6_final.odb
 # Each hand-off SDC with the final netlist in a plain timer: no error, no query that matches
 # nothing, no unconstrained endpoint
 views-sdc:
-	$(PYTHON) scripts/views_readback.py sdc --views $(VIEWS_DIR) --work $(VIEWS_WORK)/sdc
+	$(PYTHON) scripts/views_readback.py sdc --views $(VIEWS_DIR) --work $(VIEWS_WORK)/sdc --limits $(LIMITS_FILE)
 
-# Must fail on a copy of the function mode's SDC that names a port the block does not have, and
-# on one that leaves pa_ready without an output delay
+# Must fail on a copy of the function mode's SDC that names a port the block does not have, on one
+# that leaves pa_ready without an output delay, and on one whose core clock period is not the limits'
 views-sdc-test:
 	@mkdir -p $(VIEWS_WORK)/sdc_test
-	@for fault in 's/get_ports pa_ready\]/get_ports pa_readyy]/:not found' '/get_ports pa_ready\]/d:unconstrained endpoints'; do \
+	@for fault in 's/get_ports pa_ready\]/get_ports pa_readyy]/:not found' '/get_ports pa_ready\]/d:unconstrained endpoints' \
+	    's/-name core_clk -period [0-9.]*/-name core_clk -period 1000/:the limits give'; do \
 	  sed "$${fault%%:*}" $(VIEWS_DIR)/$(TOP)_func.sdc > $(VIEWS_WORK)/sdc_test/$(TOP)_func.sdc; \
 	  if cmp -s $(VIEWS_DIR)/$(TOP)_func.sdc $(VIEWS_WORK)/sdc_test/$(TOP)_func.sdc; then echo "no fault made by $${fault%%:*}"; exit 1; fi; \
 	  if $(PYTHON) scripts/views_readback.py sdc --views $(VIEWS_DIR) --work $(VIEWS_WORK)/sdc_test --modes func \
-	    --sdc func=$(VIEWS_WORK)/sdc_test/$(TOP)_func.sdc > $(VIEWS_WORK)/sdc_test/result.txt; \
+	    --limits $(LIMITS_FILE) --sdc func=$(VIEWS_WORK)/sdc_test/$(TOP)_func.sdc > $(VIEWS_WORK)/sdc_test/result.txt; \
 	  then cat $(VIEWS_WORK)/sdc_test/result.txt; echo "SDC read-back passed the fault $${fault%%:*}"; exit 1; fi; \
 	  cat $(VIEWS_WORK)/sdc_test/result.txt; \
 	  grep -q "$${fault#*:}" $(VIEWS_WORK)/sdc_test/result.txt || { echo "SDC read-back failed, but not for $${fault#*:}"; exit 1; }; \
@@ -295,8 +348,9 @@ pin-compare-test: $(FLOW_BUILD)/6_final.odb $(TALL_BUILD)/6_final.def
 	done
 endif
 
-# The ECO revision's pins against the short revision's, which share the outline: every pin in place
-ifeq ($(REVISION),eco1)
+# The ECO revision's and the 1,200 MHz grade's pins against the short revision's, which share the
+# outline: every pin in place
+ifneq ($(filter eco1 g1200,$(REVISION)),)
 $(SHORT_BUILD)/6_final.def: FORCE
 	$(MAKE) --no-print-directory REVISION=short $(SHORT_BUILD)/6_final.odb
 
@@ -311,8 +365,8 @@ pin-compare-test: $(FLOW_BUILD)/6_final.odb $(SHORT_BUILD)/6_final.def
 endif
 
 # Floorplan and scan targets on the placed DEF
-# (the short revision's outline against the tall one's)
-FLOORPLAN_REFERENCE := $(if $(filter short,$(REVISION)),--tall $(FLOW_TALL_DEF))
+# (the short revision's and the grade's outline against the tall one's)
+FLOORPLAN_REFERENCE := $(if $(filter short g1200,$(REVISION)),--tall $(TALL_BUILD)/3_2_stitch.def)
 check-floorplan: $(FLOW_BUILD)/3_3_place.odb
 	$(PYTHON) scripts/check_floorplan.py --def $(FLOW_BUILD)/3_3_place.def --settings flow/settings.tcl \
 	  $(FLOORPLAN_REFERENCE) --report $(FLOW_BUILD)/reports/floorplan_check.txt

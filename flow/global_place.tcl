@@ -2,7 +2,7 @@
 
 source [file join [file dirname [info script]] load.tcl]
 # The short revision's netlist is scan-stitched already.
-read_stage [expr {$revision eq "tall" ? "2_6_scan" : "2_5_pdn"}]
+read_stage [expr {$revision eq "short" ? "2_5_pdn" : "2_6_scan"}]
 
 set_routing_layers -signal $signal_layers -clock $clock_layers
 global_placement -density $place_density -timing_driven

@@ -174,11 +174,35 @@ set west_end [expr {$core_x0 + max(2 * $shared_width + $channel + 2 * $macro_hal
 set east_end [expr {$core_x1 - $core_width * [dict get $shares arbiter] / double([dict get $shares total])}]
 set stretch [expr {($east_end - $west_end) / $engine_count}]
 
+# The 1,200 MHz grade starts from the short revision's macro placement in the same core. The
+# register shares above count ECO 1's four new flops and would move the logic band's macros by up
+# to 0.27 um, so those take the short revision's places; the check below holds every macro to them.
+if {$revision eq "g1200"} {
+  set stream [open $::env(FLOW_SLOT_DEF)]
+  set text [read $stream]
+  close $stream
+  regexp {UNITS DISTANCE MICRONS (\d+)} $text -> slot_units
+  set slot_places {}
+  foreach {line name master x y orientation} [regexp -all -inline -line \
+      {^\s*- (\S+) (fakeram\S+) \+ (?:FIXED|FIRM|PLACED) \( (-?\d+) (-?\d+) \) (\S+) ;} $text] {
+    set orientation [dict get {N R0 S R180 W R90 E R270 FN MY FS MX FW MXR90 FE MYR90} $orientation]
+    dict set slot_places $name [list $x $y $orientation]
+  }
+}
+proc place_logic_macro {inst x y orientation} {
+  if {$::revision eq "g1200" && [dict exists $::slot_places [$inst getName]]} {
+    lassign [dict get $::slot_places [$inst getName]] x y orientation
+    set x [expr {$x / double($::slot_units)}]
+    set y [expr {$y / double($::slot_units)}]
+  }
+  place $inst $x $y $orientation
+}
+
 for {set engine 0} {$engine < $engine_count} {incr engine} {
   set parts [lindex $engines $engine]
   set start [expr {$west_end + $engine * $stretch}]
-  place [dict get $parts row_above] $start $logic_y MY
-  place [dict get $parts context] [expr {$start + $stretch / 2}] $logic_y MY
+  place_logic_macro [dict get $parts row_above] $start $logic_y MY
+  place_logic_macro [dict get $parts context] [expr {$start + $stretch / 2}] $logic_y MY
 }
 
 # Macro legality: inside the core, on the manufacturing grid, no overlaps
@@ -199,6 +223,25 @@ foreach inst [macro_insts] {
     }
   }
   lappend boxes [list [$inst getName] [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+}
+
+# Every macro of the grade where the short revision has it
+if {$revision eq "g1200"} {
+  if {[dict size $slot_places] != [llength [macro_insts]]} {
+    fail "the short revision's pin stage has [dict size $slot_places] macros, the grade [llength [macro_insts]]"
+  }
+  set moved 0
+  foreach inst [macro_insts] {
+    set name [$inst getName]
+    if {![dict exists $slot_places $name]} { fail "macro $name is not in the short revision" }
+    set place [list {*}[$inst getLocation] [$inst getOrient]]
+    if {$place ne [dict get $slot_places $name]} {
+      puts "Macro $name at $place, the short revision's at [dict get $slot_places $name]"
+      incr moved
+    }
+  }
+  if {$moved > 0} { fail "$moved macros are not where the short revision has them" }
+  puts "Macro places equal the short revision's: [llength [macro_insts]] macros"
 }
 
 # Soft blockages keep global placement out of the channels, which are left to hold buffers and the clock trunk.

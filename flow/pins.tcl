@@ -55,11 +55,15 @@ if {$revision eq "tall"} {
   place_pins -hor_layers $pin_layer_horizontal -ver_layers $pin_layer_vertical -min_distance 2 -min_distance_in_tracks
 } else {
   # West, north and east pins keep their place from the north-west corner, and the south pins
-  # keep theirs along the south edge, which moves up.
-  lassign [def_die_size $::env(FLOW_TALL_DEF)] tall_width tall_height
+  # keep theirs along the south edge, which moves up. The short revision takes them from the
+  # tall one; the 1,200 MHz grade takes the short revision's, in the same outline, unmoved.
+  set reference [expr {$revision eq "g1200" ? $::env(FLOW_SLOT_DEF) : $::env(FLOW_TALL_DEF)}]
+  set source_name [expr {$revision eq "g1200" ? "short" : "tall"}]
+  lassign [def_die_size $reference] tall_width tall_height
   set rise [expr {$tall_height - [microns [$die yMax]]}]
+  if {$revision eq "g1200" && $rise != 0} { fail "the grade's outline differs from the short revision's" }
   set kept 0
-  foreach pin [def_pins $::env(FLOW_TALL_DEF)] {
+  foreach pin [def_pins $reference] {
     lassign $pin name layer x y width height
     if {[lsearch -exact $south $name] < 0} {
       set y [expr {$y - $rise}]
@@ -67,9 +71,9 @@ if {$revision eq "tall"} {
     place_pin -pin_name $name -layer $layer -location [list $x $y] -pin_size [list $width $height]
     incr kept
   }
-  puts [format "Pins copied from the tall revision: %d, south edge raised by %.3f um" $kept $rise]
+  puts [format "Pins copied from the %s revision: %d, south edge raised by %.3f um" $source_name $kept $rise]
   if {$kept != [llength $west] + [llength $east] + [llength $north] + [llength $south]} {
-    fail "the tall revision has $kept signal pins, but the edge lists name a different number"
+    fail "the $source_name revision has $kept signal pins, but the edge lists name a different number"
   }
 }
 

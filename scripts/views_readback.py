@@ -105,6 +105,32 @@ def unconstrained(report):
     return names
 
 
+def limits_period_ps(limits):
+    """core_clk's period in mode func from a limits file, in ps"""
+    import tomllib
+    with open(limits, "rb") as stream:
+        data = tomllib.load(stream)
+    for clock in data.get("timing", {}).get("clock", []):
+        if clock.get("name") == "core_clk" and "func" in clock.get("modes", ["func"]):
+            return float(clock["period_ns"]) * 1000.0
+    raise ReadBackError(f"{limits}: no period of core_clk in mode func")
+
+
+def check_period(sdc, limits):
+    """The function mode's core_clk period against the limits file's"""
+    periods = re.findall(r"^\s*create_clock\s+-name\s+core_clk\s+-period\s+(\S+)", open(sdc).read(), re.M)
+    if len(periods) != 1:
+        raise ReadBackError(f"{len(periods)} create_clock lines for core_clk")
+    try:
+        period = float(periods[0])
+    except ValueError:
+        raise ReadBackError(f"period of core_clk not understood: {periods[0]}")
+    wanted = limits_period_ps(limits)
+    if abs(period - wanted) > 1e-6:
+        raise ReadBackError(f"period of core_clk {period:g} ps, the limits give {wanted:g} ps")
+    return period
+
+
 def check_sdc(args):
     overrides = dict(item.split("=", 1) for item in args.sdc)
     os.makedirs(args.work, exist_ok=True)
@@ -117,6 +143,7 @@ def check_sdc(args):
             outside = SELF_CONTAINED.search(open(sdc).read())
             if outside:
                 raise ReadBackError(f"{sdc} depends on something outside it: '{outside.group()}'")
+            period = check_period(sdc, args.limits) if mode == "func" else None
             report = os.path.join(args.work, f"sdc_{mode}.txt")
             if os.path.exists(report):
                 os.remove(report)
@@ -125,7 +152,8 @@ def check_sdc(args):
             names = unconstrained(report)
             if names:
                 raise ReadBackError(f"{len(names)} unconstrained endpoints, first {', '.join(names[:5])}")
-            print(f"SDC {mode}: read without fault, no unconstrained endpoint ({os.path.relpath(sdc, ROOT)})")
+            equal = f", core_clk period {period:g} ps as the limits give" if period is not None else ""
+            print(f"SDC {mode}: read without fault, no unconstrained endpoint{equal} ({os.path.relpath(sdc, ROOT)})")
         except ReadBackError as error:
             print(f"SDC {mode}: {error}")
             failures += 1
@@ -418,6 +446,7 @@ def main():
     sdc.add_argument("--work", required=True, help="folder for logs and reports")
     sdc.add_argument("--modes", nargs="+", default=list(MODES), choices=MODES)
     sdc.add_argument("--sdc", action="append", default=[], metavar="MODE=PATH", help="read this file for the mode")
+    sdc.add_argument("--limits", required=True, help="limits file whose core_clk period the func SDC must give")
     views = commands.add_parser("views", help="read back the LEF abstract and the timing models")
     views.add_argument("--views", required=True)
     views.add_argument("--work", required=True, help="folder for logs and reports")

@@ -2,6 +2,23 @@
 include = ["signoff/anglesite_cabac.limits.toml", "signoff/anglesite_cabac_common.toml", "signoff/feed_points.toml"]
 design = "design.json"
 
+# Modes. The constraints read the revision's function period of core_clk (ps) from FUNC_PERIOD_PS,
+# which the make files set for synthesis and layout.
+[[mode]]
+name = "func"
+sdc = ["constraints/anglesite_cabac.sdc"]
+vars = { FUNC_PERIOD_PS = "909" }
+
+[[mode]]
+name = "capture"
+sdc = ["constraints/anglesite_cabac.sdc"]
+vars = { FUNC_PERIOD_PS = "909" }
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/anglesite_cabac.sdc"]
+vars = { FUNC_PERIOD_PS = "909" }
+
 [files]
 synth = "build/flow/1_synth.v"
 def = "build/flow/6_final.def"

@@ -1,18 +1,6 @@
-# Anglesite-CABAC, what every revision shares: modes, macros, scan, ports, crossings, power
+# Anglesite-CABAC, what every revision shares: macros, scan, ports, crossings, power. Each
+# revision's configuration names its modes, with its function period.
 patience = 3
-
-# Modes
-[[mode]]
-name = "func"
-sdc = ["constraints/anglesite_cabac.sdc"]
-
-[[mode]]
-name = "capture"
-sdc = ["constraints/anglesite_cabac.sdc"]
-
-[[mode]]
-name = "shift"
-sdc = ["constraints/anglesite_cabac.sdc"]
 
 # SRAMs without a simulation model in the kit
 [[macro]]

@@ -4,6 +4,23 @@ name = "anglesite_cabac-eco1"
 design = "design_eco1.json"
 
 # The synthesized netlist of the patched RTL, against which the ECO netlist is proved
+# Modes. The constraints read the revision's function period of core_clk (ps) from FUNC_PERIOD_PS,
+# which the make files set for synthesis and layout.
+[[mode]]
+name = "func"
+sdc = ["constraints/anglesite_cabac.sdc"]
+vars = { FUNC_PERIOD_PS = "909" }
+
+[[mode]]
+name = "capture"
+sdc = ["constraints/anglesite_cabac.sdc"]
+vars = { FUNC_PERIOD_PS = "909" }
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/anglesite_cabac.sdc"]
+vars = { FUNC_PERIOD_PS = "909" }
+
 [files]
 synth = "build/eco1/1_synth.v"
 def = "build/eco1/6_final.def"

@@ -3,6 +3,23 @@ include = ["signoff/anglesite_cabac.limits.toml", "signoff/anglesite_cabac_commo
 name = "anglesite_cabac-short"
 design = "design.json"
 
+# Modes. The constraints read the revision's function period of core_clk (ps) from FUNC_PERIOD_PS,
+# which the make files set for synthesis and layout.
+[[mode]]
+name = "func"
+sdc = ["constraints/anglesite_cabac.sdc"]
+vars = { FUNC_PERIOD_PS = "909" }
+
+[[mode]]
+name = "capture"
+sdc = ["constraints/anglesite_cabac.sdc"]
+vars = { FUNC_PERIOD_PS = "909" }
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/anglesite_cabac.sdc"]
+vars = { FUNC_PERIOD_PS = "909" }
+
 [files]
 synth = "build/flow/1_synth.v"
 def = "build/flow_short/6_final.def"
