@@ -502,8 +502,10 @@ Closure budget. The short revision reached about 868 ps of the 909 (setup
      - At most 15% of cells (limit 35%): synthesis about 4%, repair and the
        clock tree's SLVT buffers and gates the rest
      - An SLVT cell leaks about ten times its LVT twin at TT, so each
-       percent of the cells in SLVT costs about 0.4 mW; speed comes first
-       only on paths that need it.
+       percent of the cells in SLVT adds about 15 uW of leakage at TT
+       (about 0.1 mW at SS, where leakage is seven times higher); the SRAMs'
+       4.3 mW dominate either way. Speed still goes only to the paths that
+       need it.
    * - Sizing and buffering
      - The flow's repair at placement, after the tree and after routing, as
        in release 1.1; utilization at most 80% by our definition, and at
@@ -518,15 +520,34 @@ Closure budget. The short revision reached about 868 ps of the 909 (setup
 Power and IR. Release 1.2 draws 124.85 mW at TT on the workload, of which
 the SRAMs take about 102 mW, the clock tree about 11 and leakage 4.6. Dynamic
 power scales with the clock, so the grade should draw about
-120.2 x 1200 / 1100 = 131.2 mW dynamic and 5 to 6 mW leakage with the added
-SLVT cells, some 137 mW in all. Static IR drop scales with the current, from
-1.45% to about 1.6% on VDD, under the 3% limit per rail.
+(124.85 - 4.6) x 1200 / 1100 = 131.2 mW dynamic. The TT Liberty gives an SLVT
+cell about ten times its LVT twin's leakage (BUFx2: 6,808 against 671 pW),
+so an SLVT share of up to 10% adds about 0.14 mW, and leakage stays near
+4.8 mW: some 136 mW in all. Static IR drop scales with the current, from
+1.45% to about 1.6% on VDD if the layout kept release 1.1's cause, under the
+3% limit per rail.
 
 Release 1.1 raised the static drop by about 40% (short revision: 1.00% and
 1.02% to 1.45% and 1.33% on VDD and VSS), with its worst points at clock delay
-cells on the trunk row by the clock taps. The cause of that rise is found
-before the grade's grid is settled, and the grade's grid and tree take it
-into account.
+cells on the trunk row by the clock taps. Total current did not change (178.8
+and 178.3 mA a rail) and the grid is the same; the cause is where the west
+tap stands. Release 1.1 puts each tap at the mean x of its own registers,
+which for the west tap is x 38.9 um, inside the halo of the row-estimate
+SRAM (x 23.4 to 40.2 um). Legalization moved the tap and its gate driver to
+x 41.3 um, the first site east of the halo, and the levelling delay cells
+(60) and the SRAM clock buffers (9), which the tree builds at the tap,
+followed it. Rows that start at a halo reach their first strap connection
+3.4 to 3.6 um in, and the M5 straps over the SRAM connect to no rail, so the
+cluster's 392 uA on VDD entered its rails from one end only. That stub alone
+added about 5.5 mV (0.8%) at its west end. Release 1.0's west tap stood at
+x 50.5 um, between two connections. Without the stub the worst points of
+release 1.1 read 6.71 mV and 6.75 mV (0.96%).
+
+The grade keeps the short revision's grid and moves the cause instead: each
+tap stands at least one strap pitch (5.4 um) clear of the halo of any macro
+in its rows, so that the west tap's cluster lies between two strap
+connections. With the stub gone the worst drop is estimated at about 1.05%
+on each rail at 1.2 GHz (6.7 mV x 1.09).
 
 Order of work. Synthesis, placement, then the first placed timing at SS with
 scan, clock gates, OCV and uncertainty in. Each class of failing paths is

@@ -69,12 +69,45 @@ foreach iterm $sinks {
   set sum_y [expr {$sum_y + [lindex [iterm_centre $iterm] 1]}]
 }
 set trunk_y [expr {$sum_y / [llength $sinks]}]
+# The nearest x to X, inside the core, that lies CLEARANCE away from the halo of every macro whose
+# halo spans the rows within 3 um of Y
+proc clear_of_macros {x y clearance} {
+  set core [[ord::get_db_block] getCoreArea]
+  set low [expr {[microns [$core xMin]] + $clearance}]
+  set high [expr {[microns [$core xMax]] - $clearance}]
+  set spans {}
+  foreach inst [macro_insts] {
+    set box [$inst getBBox]
+    if {[microns [$box yMin]] - $::macro_halo > $y + 3.0 || [microns [$box yMax]] + $::macro_halo < $y - 3.0} { continue }
+    lappend spans [list [expr {[microns [$box xMin]] - $::macro_halo - $clearance}] \
+      [expr {[microns [$box xMax]] + $::macro_halo + $clearance}]]
+  }
+  for {set round 0} {$round < [llength $spans] + 1} {incr round} {
+    set inside ""
+    foreach span $spans {
+      lassign $span west east
+      if {$x > $west && $x < $east} { set inside $span; break }
+    }
+    if {$inside eq ""} { return $x }
+    lassign $inside west east
+    set x [expr {($x - $west <= $east - $x && $west >= $low) || $east > $high ? $west : $east}]
+  }
+  fail "no place for a tap near x $x clear of the macros"
+}
 proc mean {values} {
   return [expr {[tcl::mathop::+ {*}$values] / double([llength $values])}]
 }
 set taps {}
 dict for {name members} $tap_sinks {
   lappend taps [list $name [mean [lmap iterm $members {lindex [iterm_centre $iterm] 0}]]]
+}
+if {$revision eq "g1200"} {
+  set taps [lmap tap $taps {
+    lassign $tap name x
+    set moved [clear_of_macros $x $trunk_y $grade_clock_tap_clearance]
+    if {$moved != $x} { puts [format "Tap %s moved from x %.2f to %.2f, clear of the macro halos" $name $x $moved] }
+    list $name $moved
+  }]
 }
 set taps [lsort -real -index 1 $taps]
 

@@ -32,6 +32,11 @@ set short_clock_tap_leads {west 20}
 # A staging buffer's gate in the south edge row, beside the SRAMs, had its two delay cells legalized
 # 22 um away, which added 47 ps of wire and a 66 ps edge at the gate.
 set short_clock_gate_delays_at_driver 1
+# 1,200 MHz grade: a tap stands at least one strap pitch clear of any macro halo in its rows. Rows
+# that start at a halo reach their first strap connection 3.4 to 3.6 um in, so a tap legalized onto
+# that stub, with its delay cells and SRAM buffers, drew its current from one end of the rails
+# (release 1.1's worst static drop, 1.45% at the west tap against 0.96% elsewhere; run 021).
+set grade_clock_tap_clearance 5.4
 
 # Macros and channels
 set macro_halo 1.0
