@@ -22,7 +22,7 @@ SIGNOFF_RELEASE ?= --release
 SIGNOFF_OUT := build/signoff/full$(if $(filter-out tall,$(REVISION)),_$(REVISION))
 
 .PHONY: ci function-check eco-function-check eco-checks signoff signoff-revision own-checks own-checks-test flow-checks flow-checks-short own-checks-short model-checks \
-  short-pins flow-checks-1200 own-checks-1200
+  short-pins flow-checks-1200 own-checks-1200 signoff-inputs released-inputs released-inputs-test
 
 # Function checks of the sign-off command: lock, design, bench and coverage of the released RTL, and
 # the same with mutants on the ECO revision's patched copy. The released RTL no longer changes, so its
@@ -64,6 +64,30 @@ signoff:
 	for revision in tall short eco1 g1200; do $(MAKE) --no-print-directory REVISION=$$revision signoff-revision || status=1; done; \
 	$(MAKE) --no-print-directory released-digests || status=1; \
 	exit $$status
+
+# What a revision's last sign-off run read (its report's inputs, the configuration with its
+# includes, the design JSON), as a digest list in runs/. make released-inputs compares this checkout
+# with the lists of the released revisions, whose sign-off may then stand from that run.
+signoff-inputs:
+	$(PYTHON) scripts/signoff_inputs.py --config $(SIGNOFF_CONFIG) --report $(SIGNOFF_OUT)/report.json \
+	  --output runs/signoff-inputs-$(REVISION).sha256
+
+RELEASED_INPUTS := $(foreach revision,tall short eco1,runs/signoff-inputs-$(revision).sha256)
+released-inputs: $(TALL_BUILD)/6_final.odb
+	$(MAKE) --no-print-directory REVISION=short build/flow_short/6_final.odb
+	$(MAKE) --no-print-directory REVISION=eco1 build/eco1/6_final.odb build/eco1/1_synth.v eco-sources
+	@status=0; for list in $(RELEASED_INPUTS); do \
+	  if sha256sum --quiet -c $$list; then echo "$$list: $$(wc -l < $$list) inputs unchanged"; \
+	  else echo "$$list: inputs changed"; status=1; fi; \
+	done; exit $$status
+
+# Must fail on a list with one digest changed
+released-inputs-test:
+	@mkdir -p build/checks
+	@awk 'NR == 1 { $$1 = (substr($$1, 1, 1) == "0" ? "1" : "0") substr($$1, 2) } { print $$1 "  " $$2 }' \
+	  $(firstword $(RELEASED_INPUTS)) > build/checks/inputs_bad.sha256
+	@if sha256sum --quiet -c build/checks/inputs_bad.sha256 2>/dev/null; then echo "input compare passed a changed digest"; exit 1; \
+	else echo "input compare rejects a changed digest"; fi
 
 signoff-revision: $(FLOW_BUILD)/6_final.odb
 	@status=0; \

@@ -388,6 +388,41 @@ tall and short GDS and final netlists are also those of release 1.1
 after the sign-offs, and ``make released-digests-test`` passes only if a list
 with one digest changed is rejected.
 
+Sign-off inputs
+---------------
+
+A released revision's sign-off may stand from an earlier run under
+``--release`` only where everything that the run read is the same as at the
+release commit. ``make signoff-inputs`` (with ``REVISION``) writes a digest
+list in ``runs/signoff-inputs-REVISION.sha256`` from the run's own report:
+every file that the report lists as an input, with the digest that the run
+took (the layouts, netlists, RTL, bench and SDC), the configuration with every
+file it includes, the design JSON and the bench's case files. It refuses a
+report that is not a passing run under ``--release``, and an input whose
+content differs from the report's digest. ``make released-inputs`` builds the
+three released revisions and compares the checkout with the lists of the
+tall, short and ECO revisions, and ``make released-inputs-test`` passes only
+if a list with one digest changed is rejected.
+
+Function period
+---------------
+
+``make sdc-period-test`` sources the constraints in a plain Tcl shell with
+``FUNC_PERIOD_PS`` unset and set to a non-number, and passes only if both stop
+at the period check before any other command; with the revision's period they
+must get past it. The hand-off SDC read-back (below) also compares the
+``func`` SDC's ``core_clk`` period with the limits file of the revision.
+
+The 1,200 MHz grade
+-------------------
+
+``make REVISION=g1200 own-checks`` runs every check above on the grade's
+final layout: the clock report, utilization, SLVT share and hold buffers, the
+scan shift against the grade's own chain report (it stitches its own chains),
+the four-state reset on the patched RTL and the grade's netlist, and the pin
+compare against the short revision's final DEF. The floorplan check reads the
+grade's outline against the tall revision's, as for the short revision.
+
 Hand-off views
 --------------
 
