@@ -5,7 +5,8 @@ The plan was reviewed against the requirements before design work started,
 by working concrete cases through it. A second reading of the plan added
 cases 21 to 24, a review of the signed-off revisions added cases 25 to
 27, the hold-buffer recovery of release 1.1 case 28, and the review of the
-release 1.2 ECO plan cases 29 to 34. Each row gives the failing case, its severity, the fix now in
+release 1.2 ECO plan cases 29 to 34, and the review of the 1,200 MHz grade's plan
+cases 35 to 39. Each row gives the failing case, its severity, the fix now in
 the specification (or the reason for none) and the test or run that covers
 it. Test names are bench runs (``+test=NAME``); runs are recorded in
 ``runs/``.
@@ -307,6 +308,58 @@ it. Test names are bench runs (``+test=NAME``); runs are recorded in
      - Both behaviours are stated, marked by release, and the integration
        notes say which one the top gets
      - Reading of :doc:`interface` and :doc:`integration`
+   * - 35
+     - With the period only in the sign-off configuration, synthesis, layout
+       and the hand-off SDC of the grade run at 909 ps: the top gets 1.1 GHz
+       constraints for the 1.2 GHz part, and the crossing bounds keep a
+       literal 909 ps
+     - High
+     - One function period per revision in the make files
+       (``FUNC_PERIOD_PS``), which synthesis, layout, the views and the
+       hand-off SDC take and each sign-off mode sets; the constraints stop
+       where it is unset; every bound of one period takes it
+     - ``make sdc-period-test`` (the constraints stop with the period unset
+       and with a non-number, and take the revision's); the hand-off SDC
+       read-back compares the ``func`` period with the limits file and
+       ``views-sdc-test`` rejects a copy at 1,000 ps; sign-off slack of the
+       grade at 0.833 ns (run 021)
+   * - 36
+     - A ``+period_ns`` plusarg beside a JSON clock of 0.909 ns breaks the
+       bench's rule that some run applies each clock's period
+     - Medium
+     - The grade has its own design JSON with ``core_clk`` at 0.833 ns,
+       which sign-off passes to every bench run
+     - Sign-off bench and coverage on the grade's configuration:
+       ``bench_gbin_per_s`` 2.223 at 0.833 ns (2.037 at 0.909 ns), run 021
+   * - 37
+     - A released sign-off kept on layout digests alone misses the changed
+       SDC and configurations
+     - High
+     - Digests of every sign-off input (layouts, SDC, configuration and its
+       includes, design JSON, bench) are compared in the release clone, and
+       each released revision is signed off once with the release commit's
+       SDC and configurations
+     - Run 022
+   * - 38
+     - The byte-identity proof has no full baseline and leaves out the ECO
+       layout
+     - Medium
+     - ``runs/release-1.2.sha256`` from a clean-clone rebuild of ``62e504c``
+       taken before any flow change, and ``released-digests`` covers the
+       tall, short and ECO revisions
+     - Run 020 (11 of 11 equal after the router commands moved into
+       ``tools/``), and the same compare after the function period moved
+       into the make files (run 022)
+   * - 39
+     - A clock-pin slew bar of 60 ps at every corner would fail at SS on the
+       inherited floorplan (about 71 to 73 ps from the project's SS/TT
+       ratios)
+     - Medium
+     - The sign-off bar stays at TT; the own clock report gives SS and FF
+       beside it, and the grade's tree aims below the short revision's
+       55.9 ps at TT
+     - Own clock report of the grade: 35.5 ps at TT, 52.4 ps at SS, 27.0 ps
+       at FF (run 021)
 
 Runs on the tall layout
 -----------------------

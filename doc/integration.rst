@@ -2,7 +2,8 @@ Integration notes
 =================
 
 Anglesite-CABAC is delivered as a hard block in two revisions of one
-netlist, and as release 1.2, the short revision with a functional ECO. This page gives what the top needs to place, clock, supply, reset,
+netlist, as release 1.2, the short revision with a functional ECO, and as
+release 1.3, a 1,200 MHz grade of release 1.2 in the same slot. This page gives what the top needs to place, clock, supply, reset,
 test and time it. Every figure names the run in ``runs/`` that gave it.
 
 Which revision to take
@@ -34,6 +35,10 @@ changed (sections *Clocks* and *Scan and test pins*).
      - 336.312 x 204.660 um (68,830 um2)
      - ``build/eco1/``
      - release 1.2: the short revision with ECO 1, which the top takes
+   * - g1200
+     - 336.312 x 204.660 um (68,830 um2)
+     - ``build/flow_1200/``
+     - release 1.3: release 1.2 at 1.2 GHz, for a faster part in the same slot
 
 Release 1.2 (ECO 1) is the short revision's final layout with 45 gates and 4
 flops added, and the same ports, pins, outline, cell places and clock tree
@@ -55,9 +60,21 @@ scan-stitched netlist, which the sign-off command's ``frozen`` check holds
 unchanged but for physical repair, so both have the same function, scan
 chains and test behaviour.
 
-Pictures of both final layouts, signal wires left out, are
-``doc/images/final.png`` (tall) and ``doc/images/final_short.png`` (short),
-drawn by ``make final-picture``.
+The 1,200 MHz grade (release 1.3) has release 1.2's function, registers,
+ports and pin order, and each pin at the short revision's coordinates and
+layer, in the same outline (``make REVISION=g1200 pin-compare``). It is a
+new synthesis and layout at 833 ps (runs 021 and 022), so for the top it
+differs from release 1.2 in its timing views and hand-off SDCs (``core_clk``
+at 833 ps in ``func``, every bound of one function period at 833 ps), its
+clock insertion (mean 284.9 ps at SS, 224.6 ps at TT and 192.9 ps at FF,
+run 021) and its scan chains (16 chains of 241 to 1,894 flops in an order
+of its own, whose test patterns are generated for it). The firmware's view
+is release 1.2's. A 1.1 GHz part keeps release 1.2.
+
+Pictures of the final layouts, signal wires left out, are
+``doc/images/final.png`` (tall), ``doc/images/final_short.png`` (short) and
+``doc/images/final_1200.png`` (the 1,200 MHz grade), drawn by ``make
+final-picture``.
 
 Outline and pins
 ----------------
