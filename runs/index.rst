@@ -339,3 +339,53 @@ runs are the ``.rst`` files beside this one.
      - 71,009 / 68,830 / 68,830
      - 19,828 / 19,870 / 19,875
      - 64.7% / 69.7% / 69.7%
+   * - 021 1,200 MHz grade, first route
+     - ``bd4c0ea``
+     - GDS; ``--only slack,electrical,corners`` passed (setup +15.4, hold
+       +9.5 sign-off)
+     - 129,673
+     - +10.8
+     - 0
+     - +9.0
+     - 0
+     - 0 router markers
+     - 68,830
+     - 19,622
+     - 68.9%
+   * - 021 1,200 MHz grade, taps clear of the macro halos
+     - ``1506b95``
+     - GDS; ``--record`` on 14 checks at ``f5f5ddb`` (setup +18.8, hold +5.9
+       sign-off)
+     - 129,440
+     - +18.3
+     - 0
+     - +9.1
+     - 0
+     - 0 router markers
+     - 68,830
+     - 19,611
+     - 68.8%
+   * - 022 release 1.3, released revisions again
+     - ``bd4c0ea``
+     - ``signoff run --release``: SIGNOFF PASS (tall, short, ECO)
+     - 132,349 / 134,472 / 134,521
+     - +43.9 / +40.5 / +40.5 (sign-off)
+     - 0
+     - +5.2 / +5.2 / +4.6 (sign-off)
+     - 0
+     - the same layouts as run 019, to the byte
+     - 71,009 / 68,830 / 68,830
+     - 19,828 / 19,870 / 19,875
+     - 64.7% / 69.7% / 69.7%
+   * - 022 release 1.3, 1,200 MHz grade
+     - ``2be57d9``
+     - ``signoff run --release``: SIGNOFF PASS (29 passed, lock included)
+     - 129,440
+     - +18.8 (sign-off)
+     - 0
+     - +5.9 (sign-off)
+     - 0
+     - no marker beyond a stock block's rules (143 of 714 windows)
+     - 68,830
+     - 19,611
+     - 68.8%
