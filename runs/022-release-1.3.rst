@@ -140,7 +140,9 @@ order from the same layout in ``build/`` and read each back: ``SDC
 READ-BACK PASS 3 modes`` (the ``func`` SDC's ``core_clk`` period 833 ps, as
 the grade's limits give) and ``VIEW READ-BACK PASS LEF abstract and 3 timing
 models``; ``views-sdc-test`` rejected each of its three faults and
-``views-readback-test`` each of its three.
+``views-readback-test`` each of its three. In the release clone, after the
+sign-off, ``make REVISION=g1200 views`` wrote and read them back again with
+the same two results.
 
 CI
 --
