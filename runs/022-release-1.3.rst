@@ -154,3 +154,14 @@ early sign-off, equivalence proofs and own checks with their tests, and its
 bench at 0.833 ns, beside the tall, short and ECO flows and the function
 checks. The commits after ``e1f012f`` change only ``runs/`` and the
 documents.
+
+The first CI run of the submitted ``be68109`` stopped after 374 s with exit
+code 2 on a full disk, not on a check: the short flow's pins stage could not
+write its DEF (``No space left on device``), and the benches' compiles and
+archives of the sign-off's function checks broke off for the same reason. The
+disk that CI shares held the build folders of earlier release clones and
+studies, with about 2.4 GB free. Those folders were removed (105 GB free),
+``.ci/run`` now prints the free space before it builds (``f3a80c8``), and a
+dry run of ``f3a80c8`` in a clean clone with an empty ``HOME`` passed in
+1,515 s, alone on the machine. Its build folder, sampled every 20 s, peaked
+at 11.8 GB.
