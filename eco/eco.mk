@@ -33,13 +33,15 @@ eco-bench-released: $(ECO_SRC)/files.f
 	$(MAKE) --no-print-directory bench BENCH_BUILD=$(ECO_BUILD)/bench_released BENCH_DESIGN=$(ECO_DESIGN) \
 	  BENCH_RTL_LIST=rtl/files.f BENCH_TB_DIR=$(ECO_SRC)/tb
 
-# The released layouts against release 1.2's digests (runs/release-1.2.sha256): GDS, DEF and final
-# netlist of the tall, short and ECO revisions, and the tall and ECO revisions' synthesized netlists
+# The released layouts against release 1.3's digests (runs/release-1.3.sha256, a clean-clone
+# rebuild of its commit): GDS, DEF and final netlist of the tall, short and ECO revisions and the
+# 1,200 MHz grade, and the synthesized netlists of the tall revision, the ECO revision and the grade
 .PHONY: released-digests released-digests-test
-RELEASED_DIGESTS := runs/release-1.2.sha256
+RELEASED_DIGESTS := runs/release-1.3.sha256
 released-digests: $(TALL_BUILD)/6_final.odb
 	$(MAKE) --no-print-directory REVISION=short build/flow_short/6_final.odb
 	$(MAKE) --no-print-directory REVISION=eco1 build/eco1/6_final.odb build/eco1/1_synth.v
+	$(MAKE) --no-print-directory REVISION=g1200 build/flow_1200/6_final.odb build/flow_1200/1_synth.v
 	sha256sum -c $(RELEASED_DIGESTS)
 
 # Must fail on a digest list with one digest changed
