@@ -28,6 +28,11 @@ proc wiring_faults {} {
   return [check_wiring]
 }
 
+# Opens rings of wire and mends the markers left on a routed design; returns the count that remains
+proc mend_routing {} {
+  return [finish_route]
+}
+
 # Places and routes what was edited in the loaded layout since the last call. With -detailed it
 # returns what it placed and routed.
 proc place_route_edits {args} {
