@@ -28,9 +28,27 @@ proc wiring_faults {} {
   return [check_wiring]
 }
 
-# Opens rings of wire and mends the markers left on a routed design; returns the count that remains
-proc mend_routing {} {
-  return [finish_route]
+# Nets whose wiring check reports a ring of wire
+proc looped_nets {} {
+  sta::redirect_string_begin
+  check_wiring -verbose
+  set text [sta::redirect_string_end]
+  set nets {}
+  foreach {line name} [regexp -all -inline -line {^Loop (\S+) } $text] {
+    lappend nets $name
+  }
+  return [lsort -unique $nets]
+}
+
+# Routes the given nets anew: their wiring is removed, and the incremental session routes them
+# in detail again
+proc reroute_nets {names} {
+  foreach name $names {
+    set net [[ord::get_db_block] findNet $name]
+    if {$net eq "NULL"} { fail "no net $name to route anew" }
+    odb::dbWire_destroy [$net getWire]
+  }
+  return [follow_edits -detailed]
 }
 
 # Places and routes what was edited in the loaded layout since the last call. With -detailed it
