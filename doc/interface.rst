@@ -11,7 +11,10 @@ Two releases are delivered. Release 1.1 is the tall revision and the first
 short revision. Release 1.2 is the short revision with a functional ECO that
 adds the input hold (``CONTROL.SE_HOLD``) and the stray band flag
 (``STATUS.SE_BAND``). Where the two differ, both behaviours are given, marked
-by release. Everything else holds for both.
+by release. Everything else holds for both. Release 1.3 is release 1.2 at
+1.2 GHz with the same interface. Release 1.4 adds ``anglesite_cabac_4k60``, a
+two-engine part with release 1.2's ports, registers and behaviour; what its
+engine count changes is given in `Two-engine part (release 1.4)`_.
 
 All multi-bit fields are unsigned unless marked signed (two's complement).
 Bit ranges are inclusive, ``[msb:lsb]``. Reserved fields are sent as zero and
@@ -932,3 +935,42 @@ Both together: both of the above. After either reset, the first access that
 the port may take is taken: on ``pa_``, ``qreq_`` and ``se_`` in the first
 cycle in which ready is high, on the ring in the third ``ring_clk`` cycle
 after ``ring_rst_n`` rises.
+
+Two-engine part (release 1.4)
+-----------------------------
+
+``anglesite_cabac_4k60`` is release 1.2 built with ``NUM_ENGINES`` 2. Its
+ports, pin names, register map and behaviour are release 1.2's, and
+everything in this document holds with the engine count 2 in place of 3.
+Firmware and the top see these differences:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 72
+
+   * - Item
+     - Two-engine part
+   * - ``ENGINES``
+     - Reads ``0x32``: ``[3:0]`` 2 engines, ``[7:4]`` ``NODE_ID`` 3
+   * - Band count
+     - ``band_count`` is at most 2. A frame whose ``FRAME_HEIGHT`` is more
+       than twice ``BAND_ROWS`` still has two bands, and its rows from
+       ``2 x BAND_ROWS`` on belong to band 2 or above, whose words are
+       stray. Firmware must therefore set ``BAND_ROWS`` to at least half the
+       frame height in macroblock rows: 68 for a 4K frame of 135 rows. The
+       reset value of ``FRAME_SIZE`` (45 rows a band) describes three bands,
+       so it must be rewritten before the first frame.
+   * - Stray words
+     - A word for band 2 to 7 is always stray: it is dropped and sets
+       ``STATUS.SE_BAND``, as a word for a band at or past ``band_count``
+       does in release 1.2.
+   * - ``STATUS`` busy bits
+     - ``[17:16]`` are the two engines' busy bits; ``[20:18]`` read 0.
+   * - ``bs_band``
+     - Carries 0 or 1. ``bs_band[2:1]`` are held at 0 from reset; the pins
+       stay, so the top's wiring is that of release 1.2.
+   * - Throughput
+     - With one band carrying 1.6 times its share, two engines sustain
+       1.1 x 2 / 1.6 = 1.375 Gbin/s, above the 0.8 Gbin/s of 4K 60p at
+       Class 480.
+

@@ -557,6 +557,236 @@ record in ``runs/``. If 833 ps is missed after three well-founded attempts,
 the grade is listed with the best period it reached and the class of path
 that limits it.
 
+Two-engine derivative (release 1.4)
+-----------------------------------
+
+``anglesite_cabac_4k60`` is release 1.2 at two engines, for a 4K 60p part.
+With one band carrying 1.6 times its share, two engines sustain
+1.1 x 2 / 1.6 = 1.375 Gbin/s against the 0.8 Gbin/s that 4K 60p at Class 480
+needs. Function, ports and register map are release 1.2's, clocks and modes
+are the main block's at 1.1 GHz, and every limit but the cell count and the
+throughput is the main block's. It is a new implementation with its own
+synthesis, outline, floorplan, pins, tree, grid and routing, and it carries
+spare cells for metal-only changes. The tall, short, ECO and grade layouts
+are still rebuilt to the byte, and none of their sign-off inputs changes.
+
+Function. The derivative's source copy is the patched copy (``rtl/`` with
+``eco/rtl.patch``, and ``tb/`` with ``eco/tb.patch``) with the engine count
+set to 2 as the default of the top's ``NUM_ENGINES`` and of the bench's
+``ENGINES``. The engine count is set once per revision in the make files
+(``ENGINE_COUNT``: 3 for the released revisions, 2 for ``4k60``), as the
+function period is, and the copy rule stops unless each default is set
+exactly once. Synthesis, the bench, gate simulation and sign-off read the
+copy with its defaults; the case generator takes the count from the make
+files, and the design JSON names the copy. No function changes.
+
+What a two-engine part changes for firmware and the top is given in
+:doc:`interface` and :doc:`integration`: the band count is at most 2,
+``ENGINES`` reads 2 in its engine field, words for bands 2 to 7 are stray
+words, and ``bs_band[2:1]`` are held at 0. The pins stay, so the interface is
+release 1.2's. ``bs_band[1]`` and ``bs_band[2]`` come from the output
+register, whose two high bits are never loaded with a 1, so sign-off's
+structure check does not see them as constant outputs: a trial that listed
+them failed on names that match no finding (run 023). They are therefore not
+listed, and :doc:`interface` gives their reason.
+
+Model, cases and bench. The model takes the engine count as an argument, and
+the committed generator writes the derivative's cases at two engines into
+``tests/cases/engines2/``. At three engines it gives the locked cases back to
+the byte, which ``make cases-check`` compares, and the compare rejects a copy
+with one case changed. The derivative's bench is the locked bench with
+``eco/tb.patch`` and ``derivative/tb.patch``, which changes only the places
+that assume three bands or engine 2 (:doc:`design_review` lists them). At
+three engines the patched bench passes on the ECO revision's sources with the
+same runs and ``FIGURE`` lines as the locked one. Each locked case runs on
+the derivative where its band count allows, and a two-engine case takes the
+purpose of each one that cannot.
+
+Constraints. The same SDC serves every revision, and no line of it depends
+on the engine count. The released revisions' SDC and configurations are
+unchanged. Every exception must still match real paths at two engines, which
+sign-off's timing check reports.
+
+Size and memories. The first synthesis at two engines, at 909 ps with LVT
+cells and medium effort as the released revisions, gave 75,386 cells
+(20,635 registers) against the estimate of about 75,000 (16,400 shared and
+29,300 an engine). The ECO revision's synthesis of the same copy at three
+engines gives 104,144, so an engine costs 28,758 cells and the shared logic
+17,870. Synthesis estimated 909 ps met with 8 ps to spare. The 28 SRAMs are
+those of the floorplan table at N = 2: 16 activity banks, the 2 row memories,
+and for each engine two bin buffers, a staging buffer, a row-above memory and
+a context table.
+
+Outline. The outline comes from this synthesis as the main block's did:
+cells 12,819 um2 (with 1,504 um2 for the scan flops that replace the plain
+ones), macros with halos 35,936 um2, so 60% utilization gives a core of
+12,819 / 0.6 + 35,936 = 57,301 um2. At 1.6:1 that is 302.8 x 189.2 um,
+rounded up to 5,608 sites and 701 rows: a core of 302.832 x 189.270 um and a
+die of 304.992 x 191.430 um (58,384 um2, 15.2% less than release 1.2's
+68,830 um2).
+
+Floorplan. The main block's band plan does not fit this outline. The 16
+activity banks in one north row need 16 x 16.72 um, eight pair channels of
+at least 5.5 um (pin escape and the SRAM inputs' hold buffers) and the 6 um
+clock entry, or 317.5 um. The north band (86 um),
+the south band (48 um) and the 64 um pin span of the logic band need 198 um
+of height. The derivative's plan therefore uses the south band's spare width
+and lets the pin span reach down beside it.
+
+* North band: 14 activity banks in 7 mirrored pairs (278.6 um with minimum
+  channels), three pairs west of the clock entry and four east of it. The
+  spare width widens each pair channel by 3 um (to 8.5 um), and the rest
+  (3.2 um) opens at the west end. ``core_clk`` and ``core_rst_n`` enter
+  through the clock entry, 19 um west of the centre.
+* South band, west to east: engine 0's bin buffers, row-above memory and
+  staging buffer, the two shared row memories, the last activity bank pair,
+  the ring channel, and engine 1's memories in the same order. Every pair
+  has its pin edges facing a shared channel (the row-above memory is
+  mirrored against its staging buffer). The bank pair, 84 um tall, leaves a
+  passage of 19.3 um under the north band. The band's spare width widens the
+  pin channels by 3 um and leaves gaps of 4.3 um at the ends and between the
+  groups.
+* Logic band: each engine's context table stands a corridor of 8 um above
+  its own memories, centred on them. The logic band is 58 um tall, its
+  registers face the channels above and below, and the shared logic sits in
+  the middle, between the two engines, beside the bank pair and the row
+  memories.
+
+Every activity bank keeps the same stages of the quantizer path (request
+register, two stages out, the read, its register by the rate controller), so
+the path's 7 of 10 cycles hold for the banks in the south band too; the
+farthest bank is about 150 um from the centre, as in the main block. The
+west pins (``pa_``, ``qreq_``, ``qp_``, ``se_``) and the east pins (``bs_``)
+take the 64 um pin span below the north band, from 41.3 to 105.3 um, which is
+above the south 5% of the edge (9.6 um). ``core_clk`` and ``core_rst_n`` are
+north at the clock entry, and the ring, test and scan pins south at the ring
+channel. Each clock tap stands a strap pitch (5.4 um) clear of every macro
+halo in its rows, as the grade's do.
+
+A placed trial in this outline (run 023) fitted the plan at 60.0% starting
+utilization: placement reached setup +68.9 ps at SS with scan, clock gates,
+OCV and uncertainty in, and global routing had no overflow. The outline's
+width and height then went into the derivative's configuration as goals;
+they change only with a written reason from a report.
+
+Clock. The targets hold at every corner: insertion at most 380 ps to every
+flop and SRAM, and skew at most 60 ps. Clock-pin slew keeps the sign-off bar
+of 60 ps at TT, and our clock report gives SS and FF beside it. Port
+registers must lie within 5% of the period (45.5 ps) of the mean arrival,
+and we aim for 30 ps. The tree is the main block's: a trunk from the clock
+entry along the mean register height, taps at the mean x of their registers,
+levelled branches, and the SRAM clock pins on the register tree's leaves.
+
+Closure budget.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 40 38
+
+   * - Lever
+     - Budget
+     - Reason
+   * - Synthesis
+     - 909 ps at SS, medium effort, LVT cells, as for the released revisions
+     - Synthesis estimated 909 ps met with 8 ps to spare; the released
+       revisions closed with the same settings.
+   * - SLVT cells
+     - At most 10% of cells (limit 35%): the clock tree's buffers and gates
+       and what repair picks
+     - Release 1.2 reached 3.7%. Each percent adds about 10 uW of leakage at
+       TT.
+   * - Sizing and buffering
+     - The flow's repair at placement, after the tree and after routing;
+       utilization at most 80% by our definition
+     - The placed trial reached 60.6% and setup +68.9 ps.
+   * - Useful skew
+     - None
+     - The insertion cap and the 45.5 ps window for the port registers leave
+       no room to skew the tree.
+   * - Hold margins
+     - 8 ps at the tree and after routing
+     - Release 1.1's derivation (run 016): the spread between the flow's and
+       sign-off's hold at the ports and scan inputs.
+
+Power and IR. Release 1.2 draws 124.85 mW at TT on the workload: about 102
+mW in the 33 SRAMs, 11 in the clock tree and 4.6 of leakage. The
+derivative's workload codes two bands instead of three, its SRAMs fall to 28
+(the 16 activity banks and the row memories stay), and its logic to 72% of
+the cells. We estimate about 0.75 x 124.85, or 94 mW. Each SRAM counts 2.5
+mW at full activity in sign-off's power, which the Liberty clock energy
+already gives. Static IR drop scales with the current over the grid's area:
+about 0.75 / 0.85 of release 1.2's drop without the tap stub of release
+1.1, or about 0.9% on each rail, under the 3% limit.
+
+Order of work. Synthesis, placement, then the first placed timing at SS with
+scan, clock gates, OCV and uncertainty in. Each class of failing paths is
+read and its cause fixed before the tree. Detailed routing starts only with
+no overflow and setup nearly met. Each run that decides something gets a
+record in ``runs/``. If a target is missed after three well-founded
+attempts, it is listed with its best figure and the cause that limits it.
+
+Spare cells. The derivative carries spare gates, so that a fix after its
+base layers are made can be done in metal alone. A cluster holds 20 LVT
+cells: 4 inverters (3 INVx1, 1 INVx2), 2 BUFx2, 3 NAND2x1, 3 NOR2x1, one
+each of AOI21x1, OAI21x1, AOI22x1 and OAI22x1, 2 AO22x1 and 2 XOR2x1, with a
+TIELOx1. The kit has no MUX2 cell, so an AO22 with a spare inverter on its
+select stands in for one. Clusters stand on a 9 x 6 grid over the core (33.6
+x 31.5 um), each moved out of any macro, halo or pin channel to the nearest
+free place, and grid points that land within 5 um of another cluster join
+it. A register that the grid still leaves more than 26 um away gets a
+cluster of its own beside it, which may stand in a pin channel: this takes
+the staging buffers' registers that placement puts deep in the south
+channels. The aim leaves 4 um for legalization, so that every register and
+clock gate lies within 30 um of a full cluster, in every engine, in the
+shared logic, and by ``reg_file`` and ``se_demux``, where ECO 1 landed. That
+gives about 800 spares, just over 1% of the 75,386 synthesized cells.
+
+Every data input of a spare is tied to its cluster's tie cell, and every
+output is left open. The spares go in after the chains are stitched, and
+detailed placement legalizes them with the rest. Spares, tie cells and tie
+nets are marked so that repair never removes, sizes or buffers them, and
+the final layout writes ``derivative/spare_cells.csv`` (instance, cell,
+place, and the tie net and cell of each input) for a later metal-only ECO.
+Our spare check holds the final layout to the mix, the count, the reach and
+the tie-off, and it is seen failing on a copy with one spare's input left
+open, among other faults.
+
+Their cost and treatment:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 78
+
+   * - Item
+     - Spares
+   * - Area and utilization
+     - About 80 um2 of cells and 2 um2 of ties, 0.6% of the cell area, counted
+       in the utilization like any cell
+   * - Power
+     - Leakage only, since their inputs are constant: about 800 small LVT
+       cells, some microwatts at TT
+   * - Scan
+     - Gates only, so no chain changes
+   * - Equivalence
+     - No output reaches a register or a port, so the proofs see no new
+       compare point; the final netlist is proved against the synthesized
+       one as before
+   * - Structure
+     - Their open outputs and tied inputs are what sign-off's structure check
+       sees; the trial shows what it reports
+   * - Constraints
+     - Constant inputs start no timed path, and the SDC is unchanged
+   * - LVS and gate simulation
+     - They are in the netlist and the layout alike; in simulation their
+       outputs are constant
+
+Spare flops. A trial put one DFFHQNx1 in each cluster, its D tied low and its
+clock on the nearest tap, which the tree builder then hung on a leaf. Sign-off's
+structure, equiv and rtl checks accepted it, but our scan check rejects any
+sequential cell that no chain reaches (39 of them). A scan flop in a chain
+would change the chains' lengths and order for a cell that holds nothing, so
+the mix holds gates alone (run 023).
+
 Verification
 ------------
 
