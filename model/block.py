@@ -6,7 +6,9 @@ from rate import ComplexityPass, RateController, signed4
 from tables import CONTEXT_INIT_I
 import words as w
 
+# Engines and slice bands (2 to 5 are legal, the design has 3)
 NUM_ENGINES = 3
+ENGINE_RANGE = range(2, 6)
 NODE_ID = 3
 MAX_RUN = 8
 
@@ -63,10 +65,14 @@ def context_table_word(index, table=CONTEXT_INIT_I):
 
 
 class Registers:
-    def __init__(self, release='1.1'):
+    def __init__(self, release='1.1', engines=NUM_ENGINES):
         if release not in RELEASES:
             raise ValueError('release %s is not one of %s' % (release, ', '.join(RELEASES)))
+        if engines not in ENGINE_RANGE:
+            raise ValueError('%d engines, the interface allows %d to %d'
+                             % (engines, ENGINE_RANGE[0], ENGINE_RANGE[-1]))
         self.release = release
+        self.engine_count = engines
         self.values = {address: reset for address, (reset, _) in CONFIG.items()}
         self.control = SE_HOLD
         self.status = 0
@@ -89,7 +95,7 @@ class Registers:
         if address == BLOCK_ID:
             return 0x43414243
         if address == ENGINES:
-            return NUM_ENGINES | NODE_ID << 4
+            return self.engine_count | NODE_ID << 4
         if address in CONFIG:
             return self.values[address]
         if address == CONTROL and self.has_control():
@@ -149,15 +155,16 @@ class Registers:
 
 
 class Block:
-    """The block after a core reset. In release 1.2 SE_HOLD is then 1, so
-    se_ words wait until a write of CONTROL clears it."""
+    """The block after a core reset, with `engines` engines (NUM_ENGINES of
+    the top). In release 1.2 SE_HOLD is then 1, so se_ words wait until a
+    write of CONTROL clears it."""
 
-    def __init__(self, release='1.1'):
-        self.registers = Registers(release)
+    def __init__(self, release='1.1', engines=NUM_ENGINES):
+        self.registers = Registers(release, engines)
         self.complexity = ComplexityPass(self.registers)
         self.rate = RateController(self.registers, self.complexity)
-        self.engines = [BandEngine(band) for band in range(NUM_ENGINES)]
-        self.output = [bytearray() for _ in range(NUM_ENGINES)]
+        self.engines = [BandEngine(band) for band in range(engines)]
+        self.output = [bytearray() for _ in range(engines)]
         self.frame_ends = {}
         self.frames = []
         # interleave check on se_ (interface, STATUS.SE_RUN)
@@ -193,7 +200,7 @@ class Block:
 
     def bands_used(self):
         width, height, band_rows = self.registers.frame_size()
-        return min(NUM_ENGINES, -(-height // band_rows))
+        return min(len(self.engines), -(-height // band_rows))
 
     # se_
     def run_check(self, band, data):
@@ -229,7 +236,7 @@ class Block:
             self.registers.status |= SE_BAND
             self.stray_words += 1
             return
-        if band >= NUM_ENGINES:
+        if band >= len(self.engines):
             return
         engine = self.engines[band]
         kind = data >> 252

@@ -446,5 +446,77 @@ class StrayWordTest(unittest.TestCase):
         self.assertEqual(model.registers.status, b.SE_RUN | b.SE_BAND)
 
 
+class TwoEngineTest(unittest.TestCase):
+    # The block at NUM_ENGINES 2: ENGINES reads 2, a frame has at most two
+    # bands, and in release 1.2 a word for band 2 is stray
+
+    def two_bands(self, release, engines):
+        model = b.Block(release, engines)
+        model.ring_write(b.FRAME_SIZE, 2 | 2 << 8 | 1 << 16)
+        model.ring_write(b.FRAME_BYTES, 0)
+        for index in range(230):
+            model.ring_write(b.CTX_TABLE + index, b.context_table_word(index))
+        model.ring_write(b.CONTROL, 0)
+        return model
+
+    def frame(self, model, strays=()):
+        slices = {band: empty_slice(2, 1, 26 + 4 * band) for band in range(2)}
+        for index in range(len(slices[0])):
+            for band in range(2):
+                model.se_word(band, slices[band][index])
+            if index == 2:
+                for band, word in strays:
+                    model.se_word(band, word)
+
+    def test_engines_register(self):
+        self.assertEqual(b.Block().ring_read(b.ENGINES), 0x33)
+        self.assertEqual(b.Block('1.2', 2).ring_read(b.ENGINES), 0x32)
+        for engines in (1, 6):
+            with self.assertRaises(ValueError):
+                b.Block(engines=engines)
+
+    def test_band_count(self):
+        # three bands of one row in FRAME_SIZE give a band count of 2
+        model = b.Block('1.2', 2)
+        model.ring_write(b.FRAME_SIZE, 1 | 3 << 8 | 1 << 16)
+        self.assertEqual(model.bands_used(), 2)
+        model.ring_write(b.FRAME_SIZE, 1 | 3 << 8 | 3 << 16)
+        self.assertEqual(model.bands_used(), 1)
+        self.assertEqual(len(model.engines), 2)
+        self.assertEqual(len(model.output), 2)
+
+    def test_same_bytes_as_three_engines(self):
+        two = self.two_bands('1.2', 2)
+        three = self.two_bands('1.2', 3)
+        self.frame(two)
+        self.frame(three)
+        self.assertEqual(two.registers.frames_coded, 1)
+        self.assertEqual(two.output, three.output[:2])
+        self.assertEqual(three.output[2], bytearray())
+        self.assertEqual(two.registers.last_frame_bytes, three.registers.last_frame_bytes)
+
+    def test_band_2_is_stray(self):
+        plain = self.two_bands('1.2', 2)
+        self.frame(plain)
+        model = self.two_bands('1.2', 2)
+        strays = [(2, word) for word in empty_slice(2, 1)[:4]] + [(7, w.slice_end_word())]
+        self.frame(model, strays)
+        self.assertEqual(model.registers.status, plain.registers.status | b.SE_BAND)
+        self.assertEqual(plain.registers.status & b.SE_BAND, 0)
+        self.assertEqual(model.stray_words, len(strays))
+        self.assertEqual(model.output, plain.output)
+        self.assertEqual(model.registers.frames_coded, 1)
+
+    def test_release_1_1_drops_band_2(self):
+        # no flag and no engine for band 2 in release 1.1
+        model = self.two_bands('1.1', 2)
+        for word in empty_slice(2, 1):
+            model.se_word(2, word)
+        self.assertEqual(model.registers.status, 0)
+        self.assertEqual(model.stray_words, 0)
+        self.assertTrue(all(engine.bins == [] for engine in model.engines))
+        self.assertEqual(model.registers.frames_coded, 0)
+
+
 if __name__ == '__main__':
     unittest.main()
