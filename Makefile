@@ -6,6 +6,7 @@ include tools/tools.mk
 include tools/checks.mk
 include flow/flow.mk
 include eco/eco.mk
+include derivative/derivative.mk
 include proofs/proofs.mk
 
 # Testbench
@@ -21,27 +22,36 @@ SIGNOFF_JOBS ?= 4
 SIGNOFF_RELEASE ?= --release
 SIGNOFF_OUT := build/signoff/full$(if $(filter-out tall,$(REVISION)),_$(REVISION))
 
-.PHONY: ci function-check eco-function-check eco-checks signoff signoff-revision own-checks own-checks-test flow-checks flow-checks-short own-checks-short model-checks \
+.PHONY: ci function-check eco-function-check d4k-function-check flow-checks-4k60 eco-checks signoff signoff-revision own-checks own-checks-test flow-checks flow-checks-short own-checks-short model-checks \
   short-pins flow-checks-1200 own-checks-1200 signoff-inputs released-inputs released-inputs-test
 
-# Function checks of the sign-off command: lock, design, bench and coverage of the released RTL, and
-# the same with mutants on the ECO revision's patched copy. The released RTL no longer changes, so its
-# mutants run in make signoff alone.
+# Function checks of the sign-off command: lock, design, bench and coverage of the released RTL and
+# of the ECO revision's patched copy, and the same with mutants on the two-engine derivative's copy,
+# whose sources and bench are new. The released and patched RTL no longer change, so their mutant
+# draws run in make signoff alone (the ECO revision's moved there with release 1.4, to keep CI's time).
 function-check:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage -j $(SIGNOFF_JOBS) --out build/ci/function
 
 eco-function-check: eco-sources
-	signoff run signoff/anglesite_cabac_eco1.toml --only lock,design,bench,coverage,mutants -j $(SIGNOFF_JOBS) \
+	signoff run signoff/anglesite_cabac_eco1.toml --only lock,design,bench,coverage -j $(SIGNOFF_JOBS) \
 	  --out build/ci/function_eco1
+
+d4k-function-check:
+	$(MAKE) --no-print-directory REVISION=4k60 d4k-sources
+	signoff run signoff/anglesite_cabac_4k60.toml --only lock,design,bench,coverage,mutants -j $(SIGNOFF_JOBS) \
+	  --out build/ci/function_4k60
 
 # The project's own checks on the final layout and netlist of a revision, beside the sign-off
 # command: clock insertion, skew and slew, utilization, SLVT share, hold buffers, scan shift, the
 # four-state reset, and for the short revision the pin compare with the tall one. All run; the
 # target fails if any fails.
 FINAL_NETLIST := $(FLOW_BUILD)/6_final.v
-OWN_CHECKS := clock-report utilization slvt hold-buffers $(if $(filter short eco1 g1200,$(REVISION)),pin-compare)
-SCAN_REPORT := $(if $(filter eco1 g1200,$(REVISION)),$(FLOW_BUILD),$(TALL_BUILD))/reports/scan_chains.txt
-RESET_RTL := $(if $(filter eco1 g1200,$(REVISION)),$(ECO_SRC)/files.f,rtl/files.f)
+# The derivative has pins of its own, so no pin compare; its floorplan check and its spare cells
+# are among its own checks.
+OWN_CHECKS := clock-report utilization slvt hold-buffers $(if $(filter short eco1 g1200,$(REVISION)),pin-compare) \
+  $(if $(filter 4k60,$(REVISION)),check-floorplan spare-check)
+SCAN_REPORT := $(if $(filter eco1 g1200 4k60,$(REVISION)),$(FLOW_BUILD),$(TALL_BUILD))/reports/scan_chains.txt
+RESET_RTL := $(or $(if $(filter eco1 g1200,$(REVISION)),$(ECO_SRC)/files.f),$(if $(filter 4k60,$(REVISION)),$(D4K_SRC)/files.f),rtl/files.f)
 own-checks: $(FLOW_BUILD)/6_final.odb
 	@status=0; \
 	for target in $(OWN_CHECKS); do $(MAKE) --no-print-directory $$target || status=1; done; \
@@ -52,16 +62,17 @@ own-checks: $(FLOW_BUILD)/6_final.odb
 # Each own check must reject a bad input
 own-checks-test: $(FLOW_BUILD)/6_final.odb
 	$(MAKE) --no-print-directory clock-report-test utilization-test slvt-test hold-buffers-test \
-	  $(if $(filter eco1,$(REVISION)),,check-floorplan-test) $(if $(filter short eco1 g1200,$(REVISION)),pin-compare-test)
+	  $(if $(filter eco1,$(REVISION)),,check-floorplan-test) $(if $(filter short eco1 g1200,$(REVISION)),pin-compare-test) \
+	  $(if $(filter 4k60,$(REVISION)),spare-check-test)
 	$(MAKE) --no-print-directory scan-check-inject SCAN_NETLIST=$(FINAL_NETLIST)
 	$(MAKE) --no-print-directory reset-check-inject RESET_NETLIST=$(FINAL_NETLIST) RESET_RTL_LIST=$(RESET_RTL)
 
-# From a clean checkout to GDS in the tall, short and ECO revisions and the 1,200 MHz grade, then
-# the whole sign-off run and the own checks of each, and the released layouts' digests against
-# release 1.2's
+# From a clean checkout to GDS in the tall, short and ECO revisions, the 1,200 MHz grade and the
+# two-engine derivative, then the whole sign-off run and the own checks of each, and the released
+# layouts' digests against release 1.3's
 signoff:
 	@status=0; \
-	for revision in tall short eco1 g1200; do $(MAKE) --no-print-directory REVISION=$$revision signoff-revision || status=1; done; \
+	for revision in tall short eco1 g1200 4k60; do $(MAKE) --no-print-directory REVISION=$$revision signoff-revision || status=1; done; \
 	$(MAKE) --no-print-directory released-digests || status=1; \
 	exit $$status
 
@@ -120,6 +131,11 @@ own-checks-1200: flow-checks-1200 flow-checks-short
 own-checks-short: flow-checks-short $(TALL_BUILD)/6_final.odb
 	$(MAKE) --no-print-directory REVISION=short own-checks own-checks-test
 
+# The derivative's flow through GDS with its equivalence proofs, then its own checks and their tests
+flow-checks-4k60:
+	$(MAKE) --no-print-directory REVISION=4k60 flow-ci
+	$(MAKE) --no-print-directory REVISION=4k60 own-checks own-checks-test
+
 # The ECO stage once the short revision's layout is built, its equivalence proofs, own checks and
 # their tests
 eco-checks: flow-checks-short
@@ -130,10 +146,12 @@ model-checks:
 	$(MAKE) --no-print-directory model-test model-check
 
 # The test command of the README, run by CI on a clean checkout. The sign-off command's function
-# checks (4 cores each) run beside the flows of both released revisions, the ECO stage and the
-# 1,200 MHz grade (8 threads each), the model's tests, the testbench with the band-array checks,
-# which the sign-off bench may not bind, on the released and the patched RTL and at the grade's
-# period, and the busy trace with its test.
+# checks (4 cores each) run beside the flows of both released revisions, the ECO stage, the
+# 1,200 MHz grade and the two-engine derivative (8 threads each), the model's tests, the cases
+# against their generator, the testbench with the band-array checks, which the sign-off bench may
+# not bind, on the released and the patched RTL, at the grade's period and, with the derivative's
+# bench patch, at three engines, and the busy trace with its test.
 ci:
-	$(MAKE) -j 6 flow-checks eco-function-check function-check own-checks-short eco-checks own-checks-1200 \
-	  model-checks bench eco-bench grade-bench busy-trace busy-trace-test sdc-period-test
+	$(MAKE) -j 6 flow-checks eco-function-check function-check d4k-function-check own-checks-short eco-checks \
+	  own-checks-1200 flow-checks-4k60 model-checks cases-check cases-check-test bench eco-bench grade-bench d4k-bench3 \
+	  busy-trace busy-trace-test sdc-period-test

@@ -101,7 +101,7 @@ set taps {}
 dict for {name members} $tap_sinks {
   lappend taps [list $name [mean [lmap iterm $members {lindex [iterm_centre $iterm] 0}]]]
 }
-if {$revision eq "g1200"} {
+if {$revision in {g1200 4k60}} {
   set taps [lmap tap $taps {
     lassign $tap name x
     set moved [clear_of_macros $x $trunk_y $grade_clock_tap_clearance]
@@ -217,7 +217,7 @@ clock_tree_synthesis -clk_nets $tree_nets -buf_list $clock_tree_cells -max_skew 
 # with the delay cells beside the SRAM, legalization spread them along the channel and the branch
 # overshot by 100 ps; driven from the tap alone, the SRAM pin's edge took 177 ps.)
 set tap_leads [expr {$revision in {short g1200} ? $short_clock_tap_leads : {}}]
-set clock_gate_delays_at_driver [expr {$revision in {short g1200} && $short_clock_gate_delays_at_driver}]
+set clock_gate_delays_at_driver [expr {$revision in {short g1200 4k60} && $short_clock_gate_delays_at_driver}]
 proc tap_lead {name} {
   return [expr {[dict exists $::tap_leads $name] ? [dict get $::tap_leads $name] : 0}]
 }

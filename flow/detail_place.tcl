@@ -2,7 +2,9 @@
 
 source [file join [file dirname [info script]] load.tcl]
 source [file join [file dirname [info script]] supply.tcl]
-read_stage [expr {$revision eq "short" ? "3_1_global" : "3_2_stitch"}]
+# The short revision starts from the tall one's stitched chains; the derivative's spare cells go in
+# after its own chains are stitched.
+read_stage [expr {$revision eq "short" ? "3_1_global" : ($revision eq "4k60" ? "3_2_spares" : "3_2_stitch")}]
 
 set_routing_layers -signal $signal_layers -clock $clock_layers
 estimate_parasitics -placement

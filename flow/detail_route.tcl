@@ -18,6 +18,13 @@ with_hold_cells {
   repair_routed_layout $routed_hold_margin
 }
 
+# A net whose wire closes a ring is routed anew. The router's own mending left such a ring on a
+# scan enable net of the two-engine derivative.
+set looped [looped_nets]
+if {[llength $looped] > 0} {
+  puts "Rings of wire on [join $looped {, }], routed anew: [reroute_nets $looped]"
+}
+
 # Antennas, router markers and opens
 check_antennas -report_file $report_dir/5_2_route_antenna.rpt
 drt::check_drc -output_file $report_dir/5_2_route_check_drc.rpt

@@ -4,12 +4,16 @@ TOP ?= anglesite_cabac
 NUM_ENGINES ?=
 
 # Revision: tall, short (the tall outline less the proxy encoder's strip at the south edge), eco1
-# (the short revision's final layout with ECO 1, eco/), or g1200 (the 1,200 MHz grade: ECO 1's
-# patched RTL laid out anew in the short revision's outline and pins)
+# (the short revision's final layout with ECO 1, eco/), g1200 (the 1,200 MHz grade: ECO 1's
+# patched RTL laid out anew in the short revision's outline and pins), or 4k60 (the two-engine
+# derivative: ECO 1's patched RTL at two engines in an outline, floorplan and pins of its own)
 # The build folder follows the revision unless the command line names one (not the environment,
 # which a parent make fills).
 # FUNC_PERIOD_PS is the revision's one function period of core_clk (ps). Synthesis, every layout
 # stage, the views and the hand-off SDC take it from here; the constraints stop where it is unset.
+# ENGINE_COUNT is the revision's engine count. The released revisions take the RTL's default of 3;
+# the derivative's source copy makes 2 its default (derivative/derivative.mk), which synthesis,
+# the bench, gate simulation and sign-off then read, and the case generator takes it from here.
 REVISION ?= tall
 TALL_BUILD := build/flow
 ifeq ($(REVISION),tall)
@@ -34,9 +38,15 @@ LIMITS_FILE := signoff/anglesite_cabac_1200.limits.toml
 FUNC_PERIOD_PS := 833
 # The grade's synthesis may map logic to SLVT cells too (plan, 1,200 MHz grade)
 SYNTH_SLVT := 1
+else ifeq ($(REVISION),4k60)
+REVISION_BUILD := build/flow_4k60
+SIGNOFF_CONFIG := signoff/anglesite_cabac_4k60.toml
+LIMITS_FILE := signoff/anglesite_cabac_4k60.limits.toml
+FUNC_PERIOD_PS := 909
 else
-$(error REVISION is tall, short, eco1 or g1200, not $(REVISION))
+$(error REVISION is tall, short, eco1, g1200 or 4k60, not $(REVISION))
 endif
+ENGINE_COUNT := $(if $(filter 4k60,$(REVISION)),2,3)
 export FUNC_PERIOD_PS
 SHORT_BUILD := build/flow_short
 ifneq ($(origin FLOW_BUILD),command line)
@@ -47,7 +57,7 @@ PYTHON ?= python3
 KLAYOUT_PYTHON ?= $(or $(PYTHON_EXE),python3)
 
 # Sources come from the revision's design JSON unless FLOW_SOURCES names them.
-FLOW_DESIGN := $(if $(filter eco1,$(REVISION)),design_eco1.json,$(if $(filter g1200,$(REVISION)),design_1200.json,design.json))
+FLOW_DESIGN := $(or $(if $(filter eco1,$(REVISION)),design_eco1.json),$(if $(filter g1200,$(REVISION)),design_1200.json),$(if $(filter 4k60,$(REVISION)),design_4k60.json),design.json)
 FLOW_SOURCES ?= $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("$(FLOW_DESIGN)"))["files"]))' 2>/dev/null)
 
 SYNTH_DIR := $(FLOW_BUILD)/synth
@@ -164,6 +174,15 @@ LAYOUT_STAGES := 2_1_floorplan:floorplan:$(NETLIST) $(FLOOR_STAGES) 2_6_scan:sca
 
 $(FLOW_SLOT_DEF): FORCE
 	$(MAKE) --no-print-directory REVISION=short $(SHORT_BUILD)/2_3_pins.odb
+else ifeq ($(REVISION),4k60)
+# The derivative is synthesized from its own copy at two engines and laid out in its own outline,
+# with its own macro places and pins, then stitches its own chains. Its spare cells go in after
+# the chains are stitched, before detailed placement legalizes them with the rest.
+export FLOW_NETLIST := $(NETLIST)
+LAYOUT_STAGES := 2_1_floorplan:floorplan_4k60:$(NETLIST) 2_2_macros:macros_4k60:2_1_floorplan.odb \
+  2_3_pins:pins_4k60:2_2_macros.odb 2_4_taps:taps:2_3_pins.odb 2_5_pdn:pdn:2_4_taps.odb 2_6_scan:scan_swap:2_5_pdn.odb \
+  3_1_global:global_place:2_6_scan.odb 3_2_stitch:scan_stitch:3_1_global.odb 3_2_spares:spares:3_2_stitch.odb \
+  3_3_place:detail_place:3_2_spares.odb $(ROUTE_STAGES)
 endif
 
 stage_name = $(word 1,$(subst :, ,$(1)))
@@ -253,7 +272,7 @@ early: $(FLOW_BUILD)/3_3_place.odb
 # The short revision shares the tall revision's synthesized netlist, and with it the first proof.
 # The ECO revision's netlist is proved against a synthesis of the patched RTL, which is proved
 # against that RTL, and so is the 1,200 MHz grade's against its own synthesis of that RTL.
-ifneq ($(filter tall eco1 g1200,$(REVISION)),)
+ifneq ($(filter tall eco1 g1200 4k60,$(REVISION)),)
 equiv: $(FLOW_BUILD)/6_final.odb $(NETLIST)
 	$(call equivalence,$(NETLIST),$(SYNTH_DIR)/sources.f,$(TOP),$(FLOW_BUILD)/equiv_rtl,$(SYNTH_DIR)/stages)
 	$(call equivalence_gates,$(NETLIST),$(FLOW_BUILD)/6_final.v,$(TOP),$(FLOW_BUILD)/equiv_final)
@@ -323,6 +342,11 @@ FEED_PITCH ?= 21.6
 ifeq ($(REVISION),tall)
 FEED_OFFSETS ?= --offset VDD=5.4 --offset VSS=16.2
 FEED_FILE := signoff/feed_points.toml
+else ifeq ($(REVISION),4k60)
+# The derivative has an outline of its own; the top's straps are assumed at the tall revision's
+# offsets from its south edge.
+FEED_OFFSETS ?= --offset VDD=5.4 --offset VSS=16.2
+FEED_FILE := signoff/feed_points_4k60.toml
 else
 FEED_OFFSETS ?= --offset VDD=20.52 --offset VSS=9.72
 FEED_FILE := signoff/feed_points_short.toml
@@ -365,8 +389,8 @@ pin-compare-test: $(FLOW_BUILD)/6_final.odb $(SHORT_BUILD)/6_final.def
 endif
 
 # Floorplan and scan targets on the placed DEF
-# (the short revision's and the grade's outline against the tall one's)
-FLOORPLAN_REFERENCE := $(if $(filter short g1200,$(REVISION)),--tall $(TALL_BUILD)/3_2_stitch.def)
+# (the short revision's and the grade's outline against the tall one's, the derivative's own bands)
+FLOORPLAN_REFERENCE := $(if $(filter short g1200,$(REVISION)),--tall $(TALL_BUILD)/3_2_stitch.def)$(if $(filter 4k60,$(REVISION)),--revision 4k60)
 check-floorplan: $(FLOW_BUILD)/3_3_place.odb
 	$(PYTHON) scripts/check_floorplan.py --def $(FLOW_BUILD)/3_3_place.def --settings flow/settings.tcl \
 	  $(FLOORPLAN_REFERENCE) --report $(FLOW_BUILD)/reports/floorplan_check.txt

@@ -10,6 +10,7 @@ from collections import defaultdict
 PIN_EDGE = {"N": "left", "FS": "left", "S": "right", "FN": "right"}
 CLOCK_AT_TOP = {"N", "FN"}
 NORTH_MASTER = "fakeram_256x128"
+CONTEXT_MASTER = "fakeram7_128x64"
 # Macro positions snap to the placement grid, which can take one site off a channel.
 SNAP = 0.054
 WEST = ("pa_", "qreq_", "qp_", "se_")
@@ -90,10 +91,14 @@ def read_def(path):
     layout["die"] = [v / layout["dbu"] for v in die]
 
     rows = []
+    steps = set()
     for match in re.finditer(r"^ROW \S+ (\S+) (-?\d+) (-?\d+) \S+ DO (\d+) BY (\d+) STEP (\d+) (\d+)", text, re.M):
         site, x, y, count_x, count_y, step_x, step_y = match.groups()
         rows.append((int(x), int(y), int(count_x) * max(int(step_x), 1), int(count_y)))
+        if int(count_x) > 1:
+            steps.add(int(step_x) / layout["dbu"])
     layout["rows"] = rows
+    layout["site_steps"] = steps
 
     components = {}
     for words in statements(section(text, "COMPONENTS")):
@@ -175,11 +180,12 @@ def union_area(rects):
 
 
 class Check:
-    def __init__(self, layout, masters, settings, tall=None):
+    def __init__(self, layout, masters, settings, tall=None, revision="tall"):
         self.layout = layout
         self.masters = masters
         self.settings = settings
         self.tall = tall
+        self.revision = revision
         self.failures = []
         self.lines = []
 
@@ -248,6 +254,8 @@ class Check:
         if self.tall is None:
             self.report(abs(aspect - self.settings["aspect_ratio"]) < 0.02,
                         f"core {width:.1f} x {height:.1f} um, aspect {aspect:.3f} (long edges north and south)")
+            if self.revision == "4k60":
+                self.outline(core)
             return
         # Short revision: the tall die less a south strip of at least 3% of its height, in whole rows
         tall_die, die = self.tall["die"], self.layout["die"]
@@ -259,6 +267,33 @@ class Check:
                     and round(rows) == int(self.settings["short_rows"]),
                     f"die {die[2] - die[0]:.3f} x {die[3] - die[1]:.3f} um: the tall die less {strip:.3f} um "
                     f"({strip / tall_height:.2%}, {rows:.2f} rows) at the south edge; core aspect {aspect:.3f}")
+
+    # Derivative's outline: the 1.6:1 core rounded up to whole sites and rows, the core margin around it
+    def outline(self, core):
+        die = self.layout["die"]
+        row_height = self.masters_site_height()
+        steps = self.layout["site_steps"]
+        site_width = min(steps) if steps else 0.0
+        width, height = core[2] - core[0], core[3] - core[1]
+        problems = []
+        if len(steps) != 1:
+            problems.append(f"rows step by {sorted(steps)} um, not one site width")
+        sites = width / site_width if site_width else 0.0
+        rows = height / row_height
+        if abs(sites - round(sites)) > 1e-3 or abs(rows - round(rows)) > 1e-3:
+            problems.append("not whole sites and rows")
+        # Rounding each side up from an exact 1.6:1 core leaves the width at most a site over and
+        # at most 1.6 rows short of 1.6 times the height.
+        excess = width - self.settings["aspect_ratio"] * height
+        if not -self.settings["aspect_ratio"] * row_height - 1e-3 < excess < site_width + 1e-3:
+            problems.append(f"width {excess:+.3f} um from {self.settings['aspect_ratio']} times the height")
+        margin = round(self.settings["core_margin"] / row_height) * row_height
+        gaps = (core[0] - die[0], core[1] - die[1], die[2] - core[2], die[3] - core[3])
+        if any(abs(gap - margin) > 1e-3 for gap in gaps):
+            problems.append("core margins " + " ".join(f"{gap:.3f}" for gap in gaps) + f" um, not {margin:.3f}")
+        self.report(not problems, f"outline: core {round(sites)} sites x {round(rows)} rows ({width:.3f} x {height:.3f} um), "
+                    f"die {die[2] - die[0]:.3f} x {die[3] - die[1]:.3f} um"
+                    + (": " + "; ".join(problems) if problems else ""))
 
     # Halos: no standard cell within a macro's halo; macros inside the core and apart
     def keepouts(self):
@@ -362,12 +397,84 @@ class Check:
         self.report(not wrong, "macro orientations: north banks flipped (MX or R180) at the north edge, others R0 or MY"
                     + (": " + "; ".join(wrong) if wrong else ""))
 
+    # Derivative's bands: activity banks in the upper half of the core form the north band, and
+    # every other macro but the context tables stands in the south band
+    def band_members(self):
+        core = self.core()
+        middle = (core[1] + core[3]) / 2
+        boxes = {name: self.box(name) for name in self.macros()}
+        master = lambda name: self.layout["components"][name]["master"]
+        north = [n for n in boxes if master(n) == NORTH_MASTER and boxes[n][1] > middle]
+        contexts = [n for n in boxes if master(n) == CONTEXT_MASTER]
+        south = [n for n in boxes if n not in north and n not in contexts]
+        return boxes, north, south, contexts
+
+    def bands(self):
+        halo = self.settings["macro_halo"]
+        core = self.core()
+        boxes, north, south, contexts = self.band_members()
+        components = self.layout["components"]
+        wrong = []
+
+        for name in north:
+            orient = components[name]["placed"][2]
+            if orient not in ("S", "FS"):
+                wrong.append(f"{name} {orient} in the north band")
+            if boxes[name][3] < core[3] - 1.0:
+                wrong.append(f"{name} off the north edge")
+        for name in south:
+            orient = components[name]["placed"][2]
+            if orient not in CLOCK_AT_TOP:
+                wrong.append(f"{name} {orient} in the south band")
+            if boxes[name][1] > core[1] + 1.0:
+                wrong.append(f"{name} off the south edge")
+
+        # The south band's banks must be the last pair
+        banks = [n for n in boxes if components[n]["master"] == NORTH_MASTER]
+        index = {}
+        for name in banks:
+            match = re.search(r"g_bank\\?\[(\d+)\\?\]", name)
+            if match:
+                index[name] = int(match.group(1))
+            else:
+                wrong.append(f"bank {name} has no index")
+        south_banks = sorted(index[n] for n in south if n in index)
+        last_pair = sorted(index.values())[-2:]
+        if len(banks) != len(index) or south_banks != last_pair or len(last_pair) != 2:
+            wrong.append(f"the south band holds banks {south_banks}, not the last pair {last_pair}")
+
+        north_bottom = min((boxes[n][1] for n in north), default=core[3])
+        south_top = max((boxes[n][3] for n in south if n not in banks), default=core[1])
+        low, high = south_top + 2 * halo, north_bottom - 2 * halo
+        for name in contexts:
+            orient = components[name]["placed"][2]
+            if orient not in CLOCK_AT_TOP:
+                wrong.append(f"context table {name} {orient}")
+            if boxes[name][1] < low - 1e-3 or boxes[name][3] > high + 1e-3:
+                wrong.append(f"{name} at y {boxes[name][1]:.2f}-{boxes[name][3]:.2f}, outside the logic band")
+
+        self.report(not wrong, f"bands: {len(north)} activity banks flipped (MX or R180) at the north edge; "
+                    f"{len(south)} macros R0 or MY at the south edge, banks {south_banks} among them; "
+                    f"{len(contexts)} context tables R0 or MY in the logic band (y {low:.2f}-{high:.2f} with halos)"
+                    + (": " + "; ".join(wrong[:8]) + (" ..." if len(wrong) > 8 else "") if wrong else ""))
+
+        # The south band's banks leave a passage for the logic band under the north band.
+        tops = [boxes[n][3] for n in south if n in banks]
+        passage = north_bottom - max(tops, default=core[1]) - 2 * halo
+        needed = 2 * self.settings["logic_macro_corridor"]
+        self.report(bool(tops) and passage >= needed - 1e-3,
+                    f"passage between the south bank pair and the north band {passage:.2f} um (at least {needed:.1f})")
+
     # Pin sides
     def pin_sides(self):
         die = self.layout["die"]
         halo = self.settings["macro_halo"]
-        north_bottom = min((self.box(n)[1] for n in self.macros()
-                            if self.layout["components"][n]["master"] == NORTH_MASTER), default=die[3])
+        if self.revision == "4k60":
+            boxes, north, _, _ = self.band_members()
+            north_bottom = min((boxes[n][1] for n in north), default=die[3])
+        else:
+            north_bottom = min((self.box(n)[1] for n in self.macros()
+                                if self.layout["components"][n]["master"] == NORTH_MASTER), default=die[3])
         band_top = north_bottom - halo
         band_bottom = band_top - self.settings["pin_band_height"]
         height = die[3] - die[1]
@@ -400,7 +507,8 @@ class Check:
             if not ok:
                 wrong.append(f"{name} at ({x:.2f}, {y:.2f})")
         summary = ", ".join(f"{k} {v}" for k, v in sorted(counts.items()))
-        self.report(not wrong, f"pin sides ({summary}); west and east within {band_bottom:.1f}-{band_top:.1f} um"
+        floor = f" and above {die[1] + 0.05 * height:.1f} um" if self.revision == "4k60" else ""
+        self.report(not wrong, f"pin sides ({summary}); west and east within {band_bottom:.1f}-{band_top:.1f} um{floor}"
                     + (": " + "; ".join(wrong[:8]) + (" ..." if len(wrong) > 8 else "") if wrong else ""))
 
     # Layers: signals and pins on M2 to M7, supplies up to M7, nothing on M8 or M9
@@ -551,12 +659,15 @@ def trace_forward(net, nets, pin_net, components):
     return ports
 
 
-def run(layout, masters, settings, tall=None):
-    check = Check(layout, masters, settings, tall)
+def run(layout, masters, settings, tall=None, revision="tall"):
+    check = Check(layout, masters, settings, tall, revision)
     check.utilization()
     check.keepouts()
     check.channels()
-    check.orientations()
+    if revision == "4k60":
+        check.bands()
+    else:
+        check.orientations()
     check.pin_sides()
     check.layers()
     check.chains()
@@ -585,15 +696,66 @@ def perturbations(text, short=False):
     yield "soft blockages removed", text[:blockages.start()] + text[blockages.end():] if blockages else None
 
 
+def macro_line(text, master, orientations):
+    return re.search(r"^\s*- \S+ %s \+ (?:FIXED|PLACED|FIRM) (\( (-?\d+) (-?\d+) \) (%s)) ;" % (master, orientations), text, re.M)
+
+
+def derivative_perturbations(text):
+    """Layouts of the derivative that must fail, each with the failure that it must bring."""
+    top = max((int(y) for y in re.findall(r"^ROW \S+ \S+ -?\d+ (-?\d+) ", text, re.M)), default=None)
+    shorter = re.sub(r"^ROW \S+ \S+ -?\d+ %d .*\n" % top, "", text, flags=re.M) if top is not None else None
+    yield "core one row lower at the north edge", shorter, "outline:"
+
+    bank = macro_line(text, NORTH_MASTER, "N|FN")
+    flipped = {"N": "FS", "FN": "S"}[bank.group(4)] if bank else None
+    yield "south activity bank flipped, pin edge kept", replace_span(text, bank, 4, flipped) if bank else None, "in the south band"
+
+    bank = macro_line(text, NORTH_MASTER, "S|FS")
+    yield ("north activity bank moved 10 um off the north edge",
+           replace_span(text, bank, 3, str(int(bank.group(3)) - 10000)) if bank else None, "off the north edge")
+
+    lowered = re.sub(r"^(\s*- \S+ %s \+ (?:FIXED|PLACED|FIRM) \( -?\d+ )(-?\d+)( \) F?S ;)" % NORTH_MASTER,
+                     lambda match: match.group(1) + str(int(match.group(2)) - 4000) + match.group(3), text, flags=re.M)
+    yield "north band lowered 4 um onto the passage", lowered, "passage between"
+
+    north, south = macro_line(text, NORTH_MASTER, "S|FS"), macro_line(text, NORTH_MASTER, "N|FN")
+    swapped = None
+    if north and south:
+        first, second = sorted((north, south), key=lambda match: match.start())
+        swapped = (text[:first.start(1)] + second.group(1) + text[first.end(1):second.start(1)]
+                   + first.group(1) + text[second.end(1):])
+    yield "a north and a south activity bank swap places", swapped, "not the last pair"
+
+    staging = macro_line(text, "fakeram7_64x256", "N|FN")
+    yield ("staging buffer lifted 2 um off the south edge",
+           replace_span(text, staging, 3, str(int(staging.group(3)) + 2000)) if staging else None, "off the south edge")
+
+    context = macro_line(text, CONTEXT_MASTER, "N|FN")
+    yield ("context table moved 9 um down into the south band's halo",
+           replace_span(text, context, 3, str(int(context.group(3)) - 9000)) if context else None, "outside the logic band")
+
+    expected = {"west pin": "pin sides", "activity bank turned": "in the north band", "supply strap": "routing layers",
+                "scan flop": "scan chains", "soft blockages": "faces no channel"}
+    for name, broken in perturbations(text):
+        yield name, broken, next(value for key, value in expected.items() if name.startswith(key))
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--def", dest="def_file", required=True)
     parser.add_argument("--settings", required=True)
     parser.add_argument("--report")
     parser.add_argument("--tall", help="DEF of the tall revision, when the layout is the short one")
+    parser.add_argument("--revision", choices=("tall", "short", "g1200", "4k60"),
+                        help="revision of the layout; without it, short when --tall is given and tall otherwise")
     parser.add_argument("--self-test", action="store_true",
                         help="also check that each of a set of broken copies of the layout fails")
     args = parser.parse_args()
+    revision = args.revision or ("short" if args.tall else "tall")
+    if revision in ("short", "g1200") and not args.tall:
+        parser.error(f"revision {revision} is checked against the tall revision's DEF (--tall)")
+    if revision in ("tall", "4k60") and args.tall:
+        parser.error(f"revision {revision} takes no --tall")
 
     settings = read_settings(args.settings)
     platform = os.path.join(os.environ.get("FLOW_HOME", "/opt/orfs/flow"), "platforms", "asap7", "lef")
@@ -603,7 +765,7 @@ def main():
     text = open(args.def_file).read()
 
     tall = read_def(args.tall) if args.tall else None
-    check = run(read_def(args.def_file), masters, settings, tall)
+    check = run(read_def(args.def_file), masters, settings, tall, revision)
     output = "\n".join(check.lines)
     print(output)
     if args.report:
@@ -613,7 +775,11 @@ def main():
 
     if args.self_test:
         import tempfile
-        for name, broken in perturbations(text, tall is not None):
+        if revision == "4k60":
+            cases = derivative_perturbations(text)
+        else:
+            cases = ((name, broken, None) for name, broken in perturbations(text, tall is not None))
+        for name, broken, expected in cases:
             if broken is None or broken == text:
                 print(f"SELF-TEST FAIL could not make a layout with {name}")
                 status = 1
@@ -621,7 +787,16 @@ def main():
             with tempfile.NamedTemporaryFile("w", suffix=".def") as stream:
                 stream.write(broken)
                 stream.flush()
-                caught = [f for f in run(read_def(stream.name), masters, settings, tall).failures if f not in check.failures]
+                caught = [f for f in run(read_def(stream.name), masters, settings, tall, revision).failures
+                          if f not in check.failures]
+            # The derivative's cases must be caught by the check that each one breaks, which is listed first.
+            if expected is not None:
+                aimed = [f for f in caught if expected in f]
+                if not aimed:
+                    print(f"SELF-TEST FAIL {name}: no failure names '{expected}'" + "".join("; " + f for f in caught[:2]))
+                    status = 1
+                    continue
+                caught = aimed + [f for f in caught if expected not in f]
             print(f"SELF-TEST {'PASS' if caught else 'FAIL'} {name}: " + ("; ".join(caught[:2]) if caught else "not caught"))
             if not caught:
                 status = 1
