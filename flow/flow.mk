@@ -296,8 +296,16 @@ views: $(FLOW_BUILD)/6_final.odb
 	$(call layout,flow/handoff_sdc.tcl,$(VIEWS_WORK)/handoff_sdc.log)
 	cp $(FLOW_BUILD)/6_final.gds $(FLOW_BUILD)/6_final.v $(FLOW_BUILD)/6_final.def $(VIEWS_DIR)/
 	$(PYTHON) scripts/pin_compare.py --layout $(FLOW_BUILD)/6_final.def --order $(VIEWS_DIR)/pin_order.csv
-	$(MAKE) --no-print-directory views-sdc views-readback
+	$(MAKE) --no-print-directory views-sdc views-readback $(if $(filter 4k60,$(REVISION)),views-spares)
 	@ls $(VIEWS_DIR)
+
+# The derivative's spare list among its views, read back against the committed list
+.PHONY: views-spares
+views-spares:
+	$(MAKE) --no-print-directory spare-list SPARE_LIST=$(VIEWS_DIR)/spare_cells.csv
+	@if cmp -s $(VIEWS_DIR)/spare_cells.csv derivative/spare_cells.csv; then \
+	  echo "SPARE LIST READ-BACK PASS $$(grep -c '^spare_' $(VIEWS_DIR)/spare_cells.csv) spares, equal to derivative/spare_cells.csv"; \
+	else echo "SPARE LIST READ-BACK FAIL: the final layout's list differs from derivative/spare_cells.csv"; exit 1; fi
 
 # Each hand-off SDC with the final netlist in a plain timer: no error, no query that matches
 # nothing, no unconstrained endpoint
