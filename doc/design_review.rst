@@ -5,8 +5,9 @@ The plan was reviewed against the requirements before design work started,
 by working concrete cases through it. A second reading of the plan added
 cases 21 to 24, a review of the signed-off revisions added cases 25 to
 27, the hold-buffer recovery of release 1.1 case 28, and the review of the
-release 1.2 ECO plan cases 29 to 34, and the review of the 1,200 MHz grade's plan
-cases 35 to 39. Each row gives the failing case, its severity, the fix now in
+release 1.2 ECO plan cases 29 to 34, the review of the 1,200 MHz grade's plan
+cases 35 to 39, and the review of the two-engine derivative's plan cases 40
+to 44. Each row gives the failing case, its severity, the fix now in
 the specification (or the reason for none) and the test or run that covers
 it. Test names are bench runs (``+test=NAME``); runs are recorded in
 ``runs/``.
@@ -360,6 +361,71 @@ it. Test names are bench runs (``+test=NAME``); runs are recorded in
        55.9 ps at TT
      - Own clock report of the grade: 35.5 ps at TT, 52.4 ps at SS, 27.0 ps
        at FF (run 021)
+   * - 40
+     - The locked bench assumes a third engine: at two engines the
+       ``interleave`` run's busy sweep sends a stray word on band 2 and waits
+       for engine 2's busy bit, and ECO 1's ``check_control`` streams words to
+       band 2, so ``bench`` fails
+     - High
+     - The derivative's bench is the locked bench with ``eco/tb.patch`` and
+       ``derivative/tb.patch``, which changes only these places: the case
+       folder (``tests/cases/engines2`` when ``ENGINES`` is not 3), the
+       frame of ``small_budget_frames`` (one row an engine), the bands of
+       ``check_control`` (``i % ENGINES``), the frame height of
+       ``count_retires_oldest`` (``ENGINES``), and the height, band and busy
+       bit of the ``interleave`` run's busy sweep (``ENGINES - 1``); two
+       comments name the bands anew. No locked case runs at two engines,
+       since every case script reads ``ENGINES`` and expects 3; each has a
+       two-engine case of the same name and purpose
+     - ``make d4k-bench3`` (at three engines on the ECO sources: the same 12
+       runs, verdicts and ``FIGURE`` lines as ``make eco-bench``);
+       ``make REVISION=4k60 d4k-bench`` (12 of 12, 1.371 Gbin/s); the locked
+       ``padding`` and ``se_band`` cases fail at two engines on the
+       ``ENGINES`` read (run 023)
+   * - 41
+     - The grade's sign-off cannot stand on input digests without a list of
+       its inputs, and an SDC or configuration edit for the engine count
+       would change every released revision's inputs
+     - Medium
+     - ``runs/signoff-inputs-g1200.sha256`` from a ``--release`` run of the
+       grade whose inputs equal ``2be57d9``'s, in ``make released-inputs``;
+       the engine count lives in the make files and the derivative's source
+       copy, never in the SDC
+     - Run 023 (the list) and the release run of release 1.4 (four lists
+       unchanged)
+   * - 42
+     - An outline for 60% utilization is about 303 x 189 um of core while the
+       main block's bands need about 310 x 198 um, so goals committed before
+       a floorplan would fail or push the outline to about 48%
+     - Medium
+     - A band plan designed for the outline (:doc:`plan`, two-engine
+       derivative): 14 banks in the north row, the last bank pair and the
+       row memories in the south band, the pin span reaching down beside the
+       south band; a placed trial before the goals
+     - Run 023: the placed trial at 60.0% starting utilization reached setup
+       +68.9 ps at SS and routed with no overflow; the goals (304.992 x
+       191.430 um die) went in after it
+   * - 43
+     - A fifth flow with no time plan, and new sources without mutants and
+       coverage in CI, break the requirements' CI rules
+     - Medium
+     - CI runs the derivative's lock, design, bench, coverage and mutants and
+       its flow through detailed routing with its checks; the ECO revision's
+       mutant draw moves to ``make signoff``
+     - The CI dry run of the submitted commit (README)
+   * - 44
+     - A spare flop with its clock tied is an unclocked register that
+       ``constrained`` rejects, and an extra register meets ``equiv``; a
+       trial that leaves those checks out would pass a mix that sign-off
+       fails
+     - Medium
+     - Spare flops only on a tree leaf and where every check accepts them;
+       the trial runs structure, equiv, rtl, constrained, clocks and
+       ``--early``
+     - Run 023: with a flop on a leaf in each cluster, structure, equiv and
+       rtl passed but our scan check rejected 39 unscanned flops, so the mix
+       holds gates alone; with gates alone the trial passed structure,
+       equiv, rtl, constrained, clocks, LVS and ``--early``
 
 Runs on the tall layout
 -----------------------

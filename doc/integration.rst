@@ -71,9 +71,13 @@ run 021) and its scan chains (16 chains of 241 to 1,894 flops in an order
 of its own, whose test patterns are generated for it). The firmware's view
 is release 1.2's. A 1.1 GHz part keeps release 1.2.
 
+The two-engine part (release 1.4, ``anglesite_cabac_4k60``) is described in
+section *Two-engine part* below.
+
 Pictures of the final layouts, signal wires left out, are
-``doc/images/final.png`` (tall), ``doc/images/final_short.png`` (short) and
-``doc/images/final_1200.png`` (the 1,200 MHz grade), drawn by ``make
+``doc/images/final.png`` (tall), ``doc/images/final_short.png`` (short),
+``doc/images/final_1200.png`` (the 1,200 MHz grade) and
+``doc/images/final_4k60.png`` (the two-engine part), drawn by ``make
 final-picture``.
 
 Outline and pins
@@ -504,3 +508,52 @@ These are estimates:
 * power on the workload, of which the SRAMs are about 80%, and with it the
   static IR drop;
 * the timing models' arcs through SRAM paths.
+
+Two-engine part
+---------------
+
+``anglesite_cabac_4k60`` (release 1.4, ``REVISION=4k60``) is release 1.2's
+function at two engines, for a 4K 60p part. It has the same 605 pins, port
+names and register map, and its hand-off views have the same form as the
+other revisions' (``make REVISION=4k60 views``, which adds the spare list).
+The firmware differences (``ENGINES`` reads ``0x32``, at most two bands, so
+``BAND_ROWS`` must be at least half the frame height) are in
+:doc:`interface`, section *Two-engine part (release 1.4)*. For the top it
+differs from release 1.2 as follows.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 74
+
+   * - Item
+     - Two-engine part
+   * - Outline
+     - 304.992 x 191.430 um die (core 302.832 x 189.270 um): an outline of
+       its own, 15.2% less area than release 1.2's 336.312 x 204.660 um
+   * - Pins
+     - Release 1.2's pins on the same edges and layers, at places of their
+       own: west and east pins from 41.3 to 105.3 um above the south edge,
+       ``core_clk`` and ``core_rst_n`` north at x 136 um, ring, test and
+       scan pins south within 15 um of x 152.6 um; ``pin_order.csv`` among
+       the views gives every one
+   * - ``core_clk`` insertion
+     - Mean 305.4 / 238.5 / 202.8 ps, latest 322.9 / 252.9 / 216.3 ps and
+       skew 39.2 / 36.2 / 36.8 ps at SS / TT / FF (own clock report, run
+       023), so the top balances this part anew from its views
+   * - ``bs_band[2:1]``
+     - Held at 0; the top may leave the receiving logic of those bits
+       unused
+   * - Supply
+     - M7 straps as in the other revisions; the IR figure assumes the top's
+       M8 straps at the tall revision's offsets from this part's south edge
+       (VDD at 5.4 um, VSS at 16.2 um, each every 21.6 um;
+       ``signoff/feed_points_4k60.toml``)
+   * - Scan
+     - 16 chains of its own (15 on ``core_clk`` with 1,359 or 1,360 flops,
+       chain 15 on ``ring_clk`` with 241), 20,635 flops; test patterns are
+       generated for it
+   * - Spare cells
+     - 800 spare gates in 40 clusters, each with a tie cell, for
+       metal-only changes; ``derivative/spare_cells.csv`` lists each with
+       its place and tie net
+
