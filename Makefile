@@ -36,8 +36,8 @@ eco-function-check: eco-sources
 	signoff run signoff/anglesite_cabac_eco1.toml --only lock,design,bench,coverage -j $(SIGNOFF_JOBS) \
 	  --out build/ci/function_eco1
 
-d4k-function-check:
-	$(MAKE) --no-print-directory REVISION=4k60 d4k-sources
+# The derivative's source copy is made once, here, before the targets that read it start side by side.
+d4k-function-check: d4k-sources
 	signoff run signoff/anglesite_cabac_4k60.toml --only lock,design,bench,coverage,mutants -j $(SIGNOFF_JOBS) \
 	  --out build/ci/function_4k60
 
@@ -132,7 +132,7 @@ own-checks-short: flow-checks-short $(TALL_BUILD)/6_final.odb
 	$(MAKE) --no-print-directory REVISION=short own-checks own-checks-test
 
 # The derivative's flow through GDS with its equivalence proofs, then its own checks and their tests
-flow-checks-4k60:
+flow-checks-4k60: d4k-sources
 	$(MAKE) --no-print-directory REVISION=4k60 flow-ci
 	$(MAKE) --no-print-directory REVISION=4k60 own-checks own-checks-test
 
