@@ -377,13 +377,15 @@ soon as the buffers let it, and waits at the head of its own buffer.
 Release digests
 ---------------
 
-``make released-digests`` builds the tall, short and ECO layouts and
-compares them with the SHA-256 digests of release 1.2 in
-``runs/release-1.2.sha256``, taken from a rebuild of release 1.2 (commit
-``62e504c``) in a clean clone before any flow file changed. The list holds the
-GDS, DEF and final netlist of each revision and the synthesized netlists of
-the tall and ECO revisions (the short revision shares the tall one's). The
-tall and short GDS and final netlists are also those of release 1.1
+``make released-digests`` builds the tall, short and ECO layouts and the
+1,200 MHz grade and compares them with the SHA-256 digests of release 1.3 in
+``runs/release-1.3.sha256``, taken from a rebuild of release 1.3 (commit
+``2be57d9``) in a clean clone before any flow file changed for release 1.4.
+The list holds the GDS, DEF and final netlist of each revision and the
+synthesized netlists of the tall and ECO revisions and the grade (the short
+revision shares the tall one's). Its eleven entries for the tall, short and
+ECO revisions are those of release 1.2 (``runs/release-1.2.sha256``), and
+the tall and short GDS and final netlists are also those of release 1.1
 (``runs/release-1.1.sha256``, run 017). ``make signoff`` runs the compare
 after the sign-offs, and ``make released-digests-test`` passes only if a list
 with one digest changed is rejected.
@@ -400,8 +402,8 @@ took (the layouts, netlists, RTL, bench and SDC), the configuration with every
 file it includes, the design JSON and the bench's case files. It refuses a
 report that is not a passing run under ``--release``, and an input whose
 content differs from the report's digest. ``make released-inputs`` builds the
-three released revisions and compares the checkout with the lists of the
-tall, short and ECO revisions, and ``make released-inputs-test`` passes only
+four released revisions and compares the checkout with the lists of the
+tall, short and ECO revisions and the 1,200 MHz grade, and ``make released-inputs-test`` passes only
 if a list with one digest changed is rejected.
 
 Function period
@@ -437,4 +439,49 @@ Liberty model to the block's own timing on ten named port arcs.
 ``views-sdc-test`` and ``views-readback-test`` pass only if a wrong port
 name, a missing output delay, an M8 obstruction, a changed arc and a
 missing SPEF are each rejected.
+
+The two-engine derivative
+-------------------------
+
+``make REVISION=4k60 own-checks`` runs the checks above on the derivative's
+final layout (clock report, utilization, SLVT share, hold buffers, scan shift
+against its own chain report, four-state reset on its source copy and
+netlist), its floorplan check, and the spare check. It has pins of its own,
+so there is no pin compare.
+
+The floorplan check (``scripts/check_floorplan.py --revision 4k60``) holds the
+placed layout to the derivative's band plan: a 1.6:1 core in whole sites and
+rows with the 1.08 um margin, about 60% starting utilization, 14 activity
+banks flipped at the north edge, every other SRAM but the context tables R0
+or MY at the south edge with the last bank pair among them, the context
+tables in the logic band, a passage of at least 16 um above the south bank
+pair, and west and east pins within the 64 um pin band below the north band
+and above the south 5% of the edge. Its self-test adds eight faults of the
+derivative's plan to the five of the other revisions (a south bank flipped,
+a west pin in the south 5%, a north bank moved down, the core one row lower,
+the north band lowered, a north and a south bank swapped, a staging buffer
+lifted and a context table moved), and each must be caught by the check it
+targets.
+
+The spare check (``scripts/spare_check.py``, ``make REVISION=4k60
+spare-check``) reads the final DEF and netlist. It holds every cluster to the
+mix of ``flow/spares.tcl``, the spare count to at least 1% of the synthesized
+cells, every register and clock gate to within 30 um of a full cluster, and
+the tie-off: every spare input on a net whose only driver is a tie cell, no
+spare output driving anything, and no tie net reaching a cell that is not a
+spare. ``make REVISION=4k60 spare-check-test`` passes only if copies of the
+layout with an open spare input, a missing spare, a tie net that reaches a
+register, a spare output that drives a load, a register far from every
+cluster and too few spares are each rejected for that reason. The views
+(``make REVISION=4k60 views``) write the spare list again from the final
+layout and compare it with the committed ``derivative/spare_cells.csv``.
+
+``make cases-check`` generates every case again, at three engines and at
+two, and compares them with ``tests/cases`` and ``tests/cases/engines2`` to
+the byte; ``make cases-check-test`` passes only if a copy with one changed
+byte in a locked case and in a two-engine case is rejected. ``make
+d4k-bench3`` runs the derivative's bench patch at three engines on the ECO
+revision's sources and compares its runs, verdicts and ``FIGURE`` lines with
+those of ``make eco-bench``; ``make d4k-bench3-test`` passes only if a
+changed figure and a missing run log are each rejected.
 
