@@ -67,3 +67,20 @@ anglesite_cabac_1200,setup_slack_ns,0.018794
 anglesite_cabac_1200,synth_cells,103264
 anglesite_cabac_1200,timed_endpoints,185259
 anglesite_cabac_1200,wire_length_um,1.07049e+06
+anglesite_cabac_4k60,bench_cycles,41053
+anglesite_cabac_4k60,bench_gbin_per_s,1.371
+anglesite_cabac_4k60,bench_peak_gbin_per_s,1.994
+anglesite_cabac_4k60,bench_qp_latency_cycles,7
+anglesite_cabac_4k60,cell_area_um2,14182.7
+anglesite_cabac_4k60,core_area_um2,57317
+anglesite_cabac_4k60,die_area_um2,58384.6
+anglesite_cabac_4k60,excepted_endpoints,520
+anglesite_cabac_4k60,exceptions,12
+anglesite_cabac_4k60,hold_slack_ns,0.004814
+anglesite_cabac_4k60,max_delays_ns,0.909
+anglesite_cabac_4k60,period_ns,0.909
+anglesite_cabac_4k60,power_mw,104.336
+anglesite_cabac_4k60,setup_slack_ns,0.090832
+anglesite_cabac_4k60,synth_cells,75358
+anglesite_cabac_4k60,timed_endpoints,135321
+anglesite_cabac_4k60,wire_length_um,786861
