@@ -456,12 +456,13 @@ banks flipped at the north edge, every other SRAM but the context tables R0
 or MY at the south edge with the last bank pair among them, the context
 tables in the logic band, a passage of at least 16 um above the south bank
 pair, and west and east pins within the 64 um pin band below the north band
-and above the south 5% of the edge. Its self-test adds eight faults of the
-derivative's plan to the five of the other revisions (a south bank flipped,
-a west pin in the south 5%, a north bank moved down, the core one row lower,
-the north band lowered, a north and a south bank swapped, a staging buffer
-lifted and a context table moved), and each must be caught by the check it
-targets.
+and above the south 5% of the edge. Its self-test runs twelve faults, eight
+of the derivative's plan (a south bank flipped, a west pin in the south 5%,
+a north bank moved down, the core one row lower, the north band lowered, a
+north and a south bank swapped, a staging buffer lifted and a context table
+moved) and four of the other revisions' (a bank turned to R0, a supply strap
+on M8, a scan flop taken off its chain, the soft blockages removed), and
+each must be caught by the check it targets.
 
 The spare check (``scripts/spare_check.py``, ``make REVISION=4k60
 spare-check``) reads the final DEF and netlist. It holds every cluster to the
