@@ -83,10 +83,11 @@ signoff-inputs:
 	$(PYTHON) scripts/signoff_inputs.py --config $(SIGNOFF_CONFIG) --report $(SIGNOFF_OUT)/report.json \
 	  --output runs/signoff-inputs-$(REVISION).sha256
 
-RELEASED_INPUTS := $(foreach revision,tall short eco1,runs/signoff-inputs-$(revision).sha256)
+RELEASED_INPUTS := $(foreach revision,tall short eco1 g1200,runs/signoff-inputs-$(revision).sha256)
 released-inputs: $(TALL_BUILD)/6_final.odb
 	$(MAKE) --no-print-directory REVISION=short build/flow_short/6_final.odb
 	$(MAKE) --no-print-directory REVISION=eco1 build/eco1/6_final.odb build/eco1/1_synth.v eco-sources
+	$(MAKE) --no-print-directory REVISION=g1200 build/flow_1200/6_final.odb build/flow_1200/1_synth.v
 	@status=0; for list in $(RELEASED_INPUTS); do \
 	  if sha256sum --quiet -c $$list; then echo "$$list: $$(wc -l < $$list) inputs unchanged"; \
 	  else echo "$$list: inputs changed"; status=1; fi; \
