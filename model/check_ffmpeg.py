@@ -36,7 +36,7 @@ def random_stream(seed, width, height, band_rows, frames, field):
         pictures.append(picture)
 
     config = [(b.FRAME_SIZE, gen_cases.frame_size(width, height, band_rows))]
-    sizes = gen_cases.coded_bytes(pictures, config)
+    sizes = gen_cases.coded_bytes(pictures, config, b.NUM_ENGINES)
     model = b.Block()
     for address, data in config:
         model.ring_write(address, data)
