@@ -18,6 +18,7 @@ cases_compare = diff -r --exclude=engines$(D4K_ENGINES) $(1) $(2)
 # Every case generated again, at three engines and at the derivative's two, into an empty folder
 $(CASES_BUILD)/engines3/README.rst $(CASES_BUILD)/engines$(D4K_ENGINES)/README.rst: FORCE
 	rm -rf $(@D)
+	mkdir -p $(CASES_BUILD)
 	$(PYTHON) model/gen_cases.py --engines $(patsubst engines%,%,$(notdir $(@D))) --out $(@D) > $(@D).log
 
 CASES_GENERATED := $(CASES_BUILD)/engines3/README.rst $(CASES_BUILD)/engines$(D4K_ENGINES)/README.rst
