@@ -391,8 +391,8 @@ it. Test names are bench runs (``+test=NAME``); runs are recorded in
        grade whose inputs equal ``2be57d9``'s, in ``make released-inputs``;
        the engine count lives in the make files and the derivative's source
        copy, never in the SDC
-     - Run 023 (the list) and the release run of release 1.4 (four lists
-       unchanged)
+     - Run 024: the list, from the grade's ``--release`` run at ``ca55ce9``,
+       and the release clone of ``38bc359`` (four lists unchanged)
    * - 42
      - An outline for 60% utilization is about 303 x 189 um of core while the
        main block's bands need about 310 x 198 um, so goals committed before

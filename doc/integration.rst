@@ -3,8 +3,10 @@ Integration notes
 
 Anglesite-CABAC is delivered as a hard block in two revisions of one
 netlist, as release 1.2, the short revision with a functional ECO, and as
-release 1.3, a 1,200 MHz grade of release 1.2 in the same slot. This page gives what the top needs to place, clock, supply, reset,
-test and time it. Every figure names the run in ``runs/`` that gave it.
+release 1.3, a 1,200 MHz grade of release 1.2 in the same slot. For a 4K
+60p chip, release 1.4 adds a two-engine part in an outline of its own. This
+page gives what the top needs to place, clock, supply, reset, test and time
+it. Every figure names the run in ``runs/`` that gave it.
 
 Which revision to take
 ----------------------

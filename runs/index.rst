@@ -7,7 +7,8 @@ clocks before the tree, and over the slow and fast corners together, with
 propagated clocks, from the tree on. Die area is the outline's. Cell area is
 the standard-cell area of the run's last layout (placed or final), and
 utilization is that area over the core less the SRAM footprints and halos
-(30,661 um2 in the tall outline, 28,496 um2 in the short one). Records of the
+(30,661 um2 in the tall outline, 28,496 um2 in the short one, 22,417 um2 in the
+derivative's). Records of the
 runs are the ``.rst`` files beside this one.
 
 .. list-table::
@@ -389,3 +390,28 @@ runs are the ``.rst`` files beside this one.
      - 68,830
      - 19,611
      - 68.8%
+   * - 023 two-engine derivative, first layouts
+     - ``d8899f6``
+     - GDS; ``signoff run --record``: SIGNOFF PASS (28 passed)
+     - 99,839 (88,120 placed by the sign-off count)
+     - +90.8 (sign-off)
+     - 0
+     - +4.8 (sign-off)
+     - 0
+     - 0 router markers; sign-off DRC passed
+     - 58,385
+     - 14,524
+     - 64.8%
+   * - 024 release 1.4, two-engine derivative
+     - @RELCOMMIT@
+     - ``signoff run --release``: @RELVERDICT@
+     - 99,839
+     - +90.8 (sign-off)
+     - 0
+     - +4.8 (sign-off)
+     - 0
+     - the same layout as run 023, to the byte
+     - 58,385
+     - 14,524
+     - 64.8%
+
