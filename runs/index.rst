@@ -403,8 +403,8 @@ runs are the ``.rst`` files beside this one.
      - 14,524
      - 64.8%
    * - 024 release 1.4, two-engine derivative
-     - @RELCOMMIT@
-     - ``signoff run --release``: @RELVERDICT@
+     - ``38bc359``
+     - ``signoff run --release``: SIGNOFF PASS (29 passed, lock included)
      - 99,839
      - +90.8 (sign-off)
      - 0
