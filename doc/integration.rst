@@ -282,10 +282,14 @@ each test mode and change only while both clocks are stopped:
      - 1
      - 10 ns
 
-``test_mode`` bypasses the reset synchronizers so that the reset pins drive
-the registers directly, and opens no clock gate by itself; ``scan_en`` opens
-every clock gate and selects the scan input of every flop. No chain ends on
-a synchronizer's first stage. ``scan_out`` is tied low in the RTL and driven
+``test_mode`` bypasses the reset synchronizers and opens no clock gate by
+itself. The ring reset pin then drives the ring node's reset directly. The
+core reset pin drives the reset distribution register, and each unit takes
+its reset from a register of its own behind it, both scan flops: in capture a
+unit's reset is the value shifted into its register, and a change of the pin
+reaches the logic at the third ``core_clk`` edge after it. ``scan_en`` opens
+every clock gate and selects the scan input of every flop. No chain ends on a
+synchronizer's first stage. ``scan_out`` is tied low in the RTL and driven
 by the chains in the layout.
 
 Hand-off views
@@ -542,9 +546,10 @@ differs from release 1.2 as follows.
      - Mean 305.4 / 238.5 / 202.8 ps, latest 322.9 / 252.9 / 216.3 ps and
        skew 39.2 / 36.2 / 36.8 ps at SS / TT / FF (own clock report, run
        023), so the top balances this part anew from its views
-   * - ``bs_band[2:1]``
-     - Held at 0; the top may leave the receiving logic of those bits
-       unused
+   * - ``bs_band``
+     - Carries 0 or 1 on every beat. Between reset and the first beat it
+       keeps its power-up value, as ``bs_data`` does; the top may leave
+       the receiving logic of ``bs_band[2:1]`` unused
    * - Supply
      - M7 straps as in the other revisions; the IR figure assumes the top's
        M8 straps at the tall revision's offsets from this part's south edge

@@ -177,9 +177,9 @@ estimate to its row's estimate:
 
 Records must arrive in raster order. ``mb_x`` and ``mb_y`` are checked
 against the expected position; a record out of order sets ``STATUS.PA_ORDER``
-and is stored at the expected position all the same. The last record of a
-frame (``mb_x = FRAME_WIDTH - 1``, ``mb_y = FRAME_HEIGHT - 1``) completes that
-frame's activity map.
+and is stored at the expected position all the same. The frame's
+``FRAME_WIDTH x FRAME_HEIGHT``-th record completes its activity map, whatever
+its coordinates.
 
 The map has two frame sets (banks 0 to 7 and 8 to 15). Frame number ``f``
 (counted from reset, starting at 0) is written into set ``f mod 2``. Each set
@@ -191,14 +191,15 @@ waiting to be coded. So pre-analysis can run at most one frame ahead of the
 frame being coded.
 
 Frame change. When the last record of a frame is taken and the set that the
-next frame will write is free, ``pa_ready`` does not fall for the frame
-change: it is high in the next cycle, so the next frame's first record can be
-taken at the next rising edge. This holds for every frame at least two
-macroblocks wide and of at least three macroblocks. In a narrower or smaller
-frame the record before the last may itself still wait for its row's estimate
-write (see `Requests that meet`_), and ``pa_ready`` may fall for that. When the
-next frame's set is occupied, ``pa_ready`` falls in the cycle after the last
-record and stays low until that set is free.
+next frame will write is free, ``pa_ready`` is high in the next cycle, so the
+next frame's first record can be taken at the next rising edge. That record
+waits while the frame before is closed, so ``pa_ready`` then falls for 2 to
+``NUM_ENGINES + 2`` cycles if more records follow at once (see `Requests that
+meet`_). This holds for every frame at least two macroblocks wide and of at
+least three macroblocks. In a narrower or smaller frame the record before the
+last may itself still wait for its row's estimate write, and ``pa_ready`` may
+fall for that too. When the next frame's set is occupied, ``pa_ready`` falls
+in the cycle after the last record and stays low until that set is free.
 
 Quantizer requests and answers
 ------------------------------
@@ -497,7 +498,15 @@ encoder must follow two rules, and the block flags a breach of either in
 
 1. Run length. At most 8 words of one band are sent in a row while another
    band has words to send. A longer run can fill that band's buffer, and
-   ``se_ready`` then stops every band (head-of-line blocking).
+   ``se_ready`` then stops every band (head-of-line blocking). For the same
+   reason the encoder must not request a band's quantizers too far ahead of
+   the words it has sent for that band: a request of a band with 255
+   answered macroblocks whose reserves no count has released yet waits, and
+   every later request of every band waits behind it (:doc:`plan`, section
+   *Rate control*). An encoder that requests the band's macroblock ``n``
+   (in slice order) only once it has sent the words of macroblock
+   ``n - 240`` is never stopped by that limit; a lead of a few tens of
+   macroblocks keeps well clear of it.
 2. Frame order. No word of a band's next slice (frame ``f + 1``) is sent
    before the ``SLICE_END`` word of every band of frame ``f`` has been sent.
    The frame's last band waits for every other band before it pads, so a word
@@ -519,7 +528,9 @@ towards a run.
 
 ``STATUS.SE_ORDER`` is set by a word of a band that has sent its
 ``SLICE_END`` while another band of the frame has not, and shows from the
-third ``core_clk`` edge after the edge that takes that word.
+third ``core_clk`` edge after the edge that takes that word. A stray word of
+kind ``SLICE_END`` ends its own band for this rule, so a later stray word of
+that band sets ``STATUS.SE_ORDER`` until every band of the frame has ended.
 
 Input hold (release 1.2)
 ~~~~~~~~~~~~~~~~~~~~~~~~
@@ -588,8 +599,7 @@ last of the frame carries 16 bytes and has ``bs_bytes`` 0. The last beat has
 0 for 16), left-aligned; the unused bytes are zero.
 
 Within a band the beats leave in stream order. The order between bands is
-free: beats of different bands interleave, round robin over bands with data,
-one beat at a time.
+free, and beats of different bands interleave.
 
 Frame end
 ---------
@@ -652,12 +662,15 @@ node gets exactly one response, in one of two ways:
 * Refused at once. A request that arrives while the core is in reset (as seen
   through the reset synchronizer) or while an earlier access is in flight is
   replaced in place by its response, status 1, so the ring's slots are
-  unchanged.
+  unchanged. An access is in flight until its response's data word has left
+  the node and the four-phase handshake is idle again. With ``core_clk`` at
+  400 MHz or more that is over one ``ring_clk`` cycle after the data word
+  leaves: a request whose header arrives at the second edge after that or
+  later is served.
 * Served. Otherwise the request leaves the ring (two empty slots go on) and
-  crosses to the core. The response is sent in the first slot where no packet
-  starts; if a packet is arriving, the node holds it in a one-packet buffer
-  while the response leaves, and the buffer then drains into the next empty
-  slots. Status is 0, or 2 for an address that is not in the map (reads of
+  crosses to the core. The response leaves at the next packet boundary. A
+  packet arriving then waits in the one-packet buffer and leaves two cycles
+  late, and the buffer drains into the next empty slots. Status is 0, or 2 for an address that is not in the map (reads of
   such an address return 0; writes are dropped), or 1 if a core reset voided
   the access.
 
@@ -671,7 +684,8 @@ Registers
 ---------
 
 Registers are 32 bits wide, on the core side, reached through the ring. A
-write takes effect once, on the core clock, after the crossing.
+write takes effect once, on the core clock, after the crossing. A write to a
+read-only register is dropped and answered with status 0.
 
 .. list-table::
    :header-rows: 1
@@ -697,7 +711,8 @@ write takes effect once, on the core clock, after the crossing.
      - RW
      - ``0x002D_87F0``
      - ``[7:0]`` ``FRAME_WIDTH`` (240), ``[15:8]`` ``FRAME_HEIGHT`` (135),
-       ``[23:16]`` ``BAND_ROWS`` (45)
+       ``[23:16]`` ``BAND_ROWS`` (45). ``FRAME_WIDTH`` 1 to 240,
+       ``FRAME_HEIGHT`` 1 to 135 (a 3840 x 2160 frame)
    * - ``0x0005``
      - ``FRAME_BYTES``
      - RW
@@ -772,8 +787,11 @@ write takes effect once, on the core clock, after the crossing.
      - ``ROW_BITS``
      - RO
      - none
-     - r = 0 to 134: coded bits of row r of the frame being coded, summed
-       over its macroblocks, once the row is complete
+     - r = 0 to 134: for row r of the frame being coded, once the row is
+       complete, its band's count at the row's end less the count at the
+       end of the band's row before. A band's first row thus also holds
+       the band's start code, headers, alignment and the count's margin
+       (:doc:`plan`, section *Rate control*)
 
 STATUS timing
 ~~~~~~~~~~~~~
@@ -835,11 +853,14 @@ is also the first word of that engine's slice therefore never shows
 
 ``CTX_TABLE`` holds the m and n values of ITU-T H.264, Tables 9-12 to 9-33,
 for I slices (the column for I and SI slices), contexts 0 to 459. A write goes
-to every engine's table. A write to an even address is held until the write to
-the odd address after it, which stores the four contexts of one table word. A
-read returns engine 0's table; a read of an even address after an unpaired
-write returns the stored word, not the held half. Unused contexts (11 to 59)
-may hold any value.
+to every engine's table. A table word is the pair of an even address and the
+odd address after it, four contexts. A write to an even address is held, and
+a later even write replaces the held half. A write to an odd address stores
+the whole word if the held half is of the same word; otherwise it stores its
+own half beside the stored even half and drops the held one. A read returns
+engine 0's table; a read of an even address after an unpaired write returns
+the stored word, not the held half. Unused contexts (11 to 59) may hold any
+value.
 
 Requests that meet
 ------------------
@@ -855,19 +876,30 @@ Requests that meet
      - The bit is set: the event wins over the clear
    * - Ring write to a configuration register while a frame is being coded
      - Takes effect at once for ``OFFSET``, ``RC_QP`` and ``ACT_SHIFT``
-       (later answers and records use it); ``FRAME_SIZE``, ``FRAME_BYTES``,
-       ``RC_OVERHEAD`` and ``RC_WORST`` are sampled at each frame's first
-       record (complexity pass) and first answer (rate controller); the
-       padding uses ``FRAME_BYTES`` as it stands when the padding starts.
-       Software changes these only between frames
+       (later answers and records use it). ``RC_OVERHEAD`` and
+       ``RC_WORST`` are taken at each frame's first answer. ``FRAME_SIZE``
+       and ``FRAME_BYTES`` must keep a frame's values from its first record
+       until ``FRAMES`` counts it, because the engines and the padding read
+       them while they code and pad the frame. Software therefore changes
+       them after ``FRAMES`` has counted the last frame whose records were
+       sent, and before the next frame's first record
    * - Complexity-pass write and rate-controller read at a frame change
      - They never meet on one bank: frame ``f + 1`` is written into the
        other set, and ``pa_ready`` keeps frame ``f + 2`` out of set
        ``f mod 2`` until frame ``f`` has ended
    * - Complexity-pass write and rate-controller read of the row estimate
        memory in one cycle
-     - The read goes first; the write waits one cycle (``pa_ready`` may fall
-       for that cycle)
+     - The read goes first; the write waits one cycle. While the set that
+       the next record writes is free, ``pa_ready`` is low only while a
+       row's last record waits for this memory, which row completions and
+       the write of a lone even row also take: for at most
+       ``NUM_ENGINES + 2 - FRAME_WIDTH`` cycles at a row end (5 in a frame
+       one macroblock wide, none from 5 macroblocks wide on), and for at
+       most ``NUM_ENGINES + 2`` cycles (5) from the second record of a
+       frame, while the frame before it is closed. The bound holds while
+       one band's row ends reach the rate controller at least
+       ``2 x NUM_ENGINES`` cycles apart, as they do while ``bs_ready`` is
+       high
    * - Bin buffer: binarizer write and coder read of the same macro in one
        cycle
      - The coder's read goes first; the binarizer waits one cycle
@@ -967,7 +999,8 @@ Firmware and the top see these differences:
    * - ``STATUS`` busy bits
      - ``[17:16]`` are the two engines' busy bits; ``[20:18]`` read 0.
    * - ``bs_band``
-     - Carries 0 or 1. ``bs_band[2:1]`` are held at 0 from reset; the pins
+     - Carries 0 or 1 on every beat. Between reset and the first beat
+       ``bs_band`` keeps its power-up value, as ``bs_data`` does. The pins
        stay, so the top's wiring is that of release 1.2.
    * - Throughput
      - With one band carrying 1.6 times its share, two engines sustain

@@ -65,6 +65,15 @@ With one band carrying 1.6 times its share, N engines sustain 1.1 x N / 1.6
 Gbin/s, so two engines (1.375) cannot hold 4K 120p at Class 480 (1.6 Gbin/s)
 and are used only if three do not fit.
 
+That rate holds within a frame. The frame's last band pads only after every
+band has finished, and the next frame starts once the padding has been
+staged (:doc:`interface`, section *Frame end*), so over a run of frames the
+rate is lower, the more so the shorter the frame. The testbench's workload
+figure is taken over a run of frames: the run's bins over the cycles from the
+edge that takes its first word on ``se_`` to the last beat of its heaviest
+band (the band with the most bytes), padding included when that band is the
+frame's last.
+
 The estimates above proved low. An ASAP7 scan flop has only an inverted
 output, so with register polarity kept every flop brings an inverter, and
 every register with an enable or a reset brings a select as well; a register
@@ -116,8 +125,10 @@ would give 34, 34, 34 and 33.
 
 Log domain. The controller works on base-2 logarithms in eighths, so it needs
 no divider. For ``x >= 1`` with its leading one at bit ``k``,
-``L(x) = 8k + f``, where ``f`` is the three bits below the leading one (zeros
-where ``k < 3``). For example ``L(1) = 0``, ``L(12) = 8 x 3 + 4 = 28``.
+``L(x) = 8k + f``, where ``f`` is the three bits below the leading one, with
+zeros filled in below the last bit where ``k < 3``. For example ``L(1) = 0``,
+``L(3) = 8 x 1 + 4 = 12`` and ``L(12) = 8 x 3 + 4 = 28``. We define
+``L(0) = 0``, which the band boost needs when a band's estimates are all 0.
 
 Row quantizer. The row estimates ``E[r]`` are the bits that the rows would
 take at ``QP_REF``, and bits halve for every 6 steps of quantizer. When the
@@ -187,9 +198,14 @@ headers, alignment and flush. With five slices of up to 150 header bytes each
 that is ``5 x (4 + 150 + 2) x 8 x 1.5 = 9,360`` bits; the reset value 8,192
 covers headers up to 128 bytes.
 
-A band may hold at most 255 answered macroblocks not yet counted. A request
-of a band at that limit waits, and with it every later request, until a count
-of that band arrives.
+A band may hold at most 255 answered macroblocks whose reserves no count has
+released yet. A request of a band at that limit waits, and with it every
+later request, until a count of that band arrives and the controller has
+retired the macroblocks that it covers, one a cycle. Since a count follows at
+least every 16th macroblock, an encoder that requests macroblock ``n`` of a
+band only once it has sent the band's words up to macroblock ``n - 240`` is
+never stopped by the limit (:doc:`interface`, section *Interleave rule on
+se_*).
 
 Padding. The frame's last band pads the frame to exactly ``FRAME_BYTES``
 (:doc:`interface`, section *Frame end*). A ``cabac_zero_word`` takes three
@@ -218,14 +234,20 @@ Each reset pin passes a two-stage ``reset_sync`` in its own domain and then
 acts as a synchronous reset; ASAP7 has no scan flop with an asynchronous
 reset. The synchronized core reset is pipelined in two more stages to the
 regions of the die. Clock gates OR the local reset into their enable, so every
-register sees its reset even when its group is idle. In test mode the reset
-pins drive the resets directly.
+register sees its reset even when its group is idle. In test mode the
+synchronizers are bypassed. The ring reset pin then drives the ring node's
+reset directly. The core reset pin drives the reset distribution register,
+and each unit takes its reset from a register of its own behind it. Both are
+scan flops, so in capture a unit's reset is the value shifted into its
+register, and a change of the pin puts the logic in or out of reset from the
+third ``core_clk`` edge after it.
 
 The only crossing between the domains is the register access between
 ``ring_node`` and ``reg_file``: a four-phase request and acknowledge through
 ``sync_2ff`` wrappers, with address and data held stable while the request is
-high. Each side also receives the other side's reset state through a
-synchronizer.
+high. The core's reset state also crosses to the ring side through a
+synchronizer, so that the node refuses requests while the core is in reset.
+Nothing crosses the other way: a ring reset needs no action in the core.
 
 Minimum length. The core logic is in reset from the fifth core edge after the
 pin falls (two synchronizer and two distribution stages) and must stay there
@@ -233,9 +255,8 @@ long enough for the ring side to see it: the ring side samples the core reset
 state through two ``ring_clk`` stages, and a pulse is caught for certain only
 if it spans three ring edges, so the core must be held for at least 3 ring
 cycles (30 ns) plus the 5 core cycles of its own synchronizer and
-distribution, 34.5 ns. The ring reset must likewise be
-seen by the core side (3 core cycles) and clear the ring node (2 ring cycles of
-synchronizer and 1 of action, 30 ns). Both minimums are set to 40 ns, 4 ring
+distribution, 34.5 ns. The ring reset must clear the ring node: 2 ring cycles
+of synchronizer and 1 of action, 30 ns. Both minimums are set to 40 ns, 4 ring
 cycles and 44 core cycles, which leaves a ring cycle of margin.
 
 Clocks and modes
@@ -583,9 +604,10 @@ files, and the design JSON names the copy. No function changes.
 What a two-engine part changes for firmware and the top is given in
 :doc:`interface` and :doc:`integration`: the band count is at most 2,
 ``ENGINES`` reads 2 in its engine field, words for bands 2 to 7 are stray
-words, and ``bs_band[2:1]`` are held at 0. The pins stay, so the interface is
-release 1.2's. ``bs_band[1]`` and ``bs_band[2]`` come from the output
-register, whose two high bits are never loaded with a 1, so sign-off's
+words, and ``bs_band`` carries 0 or 1 on every beat. The pins stay, so the
+interface is release 1.2's. ``bs_band[1]`` and ``bs_band[2]`` come from the
+output register, whose two high bits are never loaded with a 1 (before the
+first beat they keep their power-up value), so sign-off's
 structure check does not see them as constant outputs: a trial that listed
 them failed on names that match no finding (run 023). They are therefore not
 listed, and :doc:`interface` gives their reason.
