@@ -92,6 +92,24 @@ proc clear_of_macros {x y clearance} {
     lassign $inside west east
     set x [expr {($x - $west <= $east - $x && $west >= $low) || $east > $high ? $west : $east}]
   }
+  # Spans of neighbouring macros can overlap, and the walk above then swings between them. Merge
+  # the overlapping spans and take the nearer clear edge of the one that holds the tap.
+  set merged {}
+  foreach span [lsort -real -index 0 $spans] {
+    lassign $span west east
+    if {[llength $merged] && $west <= [lindex $merged end 1]} {
+      lset merged end 1 [expr {max([lindex $merged end 1], $east)}]
+    } else {
+      lappend merged $span
+    }
+  }
+  foreach span $merged {
+    lassign $span west east
+    if {$x > $west && $x < $east} {
+      if {$west >= $low && ($x - $west <= $east - $x || $east > $high)} { return $west }
+      if {$east <= $high} { return $east }
+    }
+  }
   fail "no place for a tap near x $x clear of the macros"
 }
 proc mean {values} {
@@ -101,7 +119,7 @@ set taps {}
 dict for {name members} $tap_sinks {
   lappend taps [list $name [mean [lmap iterm $members {lindex [iterm_centre $iterm] 0}]]]
 }
-if {$revision in {g1200 4k60}} {
+if {$revision in {g1200 4k60 eco2}} {
   set taps [lmap tap $taps {
     lassign $tap name x
     set moved [clear_of_macros $x $trunk_y $grade_clock_tap_clearance]
@@ -216,8 +234,8 @@ clock_tree_synthesis -clk_nets $tree_nets -buf_list $clock_tree_cells -max_skew 
 # (Hung one level above the nearest leaf, the far north banks came 48 ps after the registers' mean;
 # with the delay cells beside the SRAM, legalization spread them along the channel and the branch
 # overshot by 100 ps; driven from the tap alone, the SRAM pin's edge took 177 ps.)
-set tap_leads [expr {$revision in {short g1200} ? $short_clock_tap_leads : {}}]
-set clock_gate_delays_at_driver [expr {$revision in {short g1200 4k60} && $short_clock_gate_delays_at_driver}]
+set tap_leads [expr {$revision in {short g1200 eco2} ? $short_clock_tap_leads : {}}]
+set clock_gate_delays_at_driver [expr {$revision in {short g1200 4k60 eco2} && $short_clock_gate_delays_at_driver}]
 proc tap_lead {name} {
   return [expr {[dict exists $::tap_leads $name] ? [dict get $::tap_leads $name] : 0}]
 }
