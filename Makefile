@@ -6,6 +6,7 @@ include tools/tools.mk
 include tools/checks.mk
 include flow/flow.mk
 include eco/eco.mk
+include eco2/eco2.mk
 include derivative/derivative.mk
 include proofs/proofs.mk
 
@@ -22,19 +23,14 @@ SIGNOFF_JOBS ?= 4
 SIGNOFF_RELEASE ?= --release
 SIGNOFF_OUT := build/signoff/full$(if $(filter-out tall,$(REVISION)),_$(REVISION))
 
-.PHONY: ci function-check eco-function-check d4k-function-check flow-checks-4k60 eco-checks signoff signoff-revision own-checks own-checks-test flow-checks flow-checks-short own-checks-short model-checks \
+.PHONY: ci function-check d4k-function-check flow-checks-4k60 flow-checks-eco2 own-checks-eco2 signoff signoff-revision own-checks own-checks-test flow-checks flow-checks-short own-checks-short model-checks \
   short-pins flow-checks-1200 own-checks-1200 signoff-inputs released-inputs released-inputs-test
 
-# Function checks of the sign-off command: lock, design, bench and coverage of the released RTL and
-# of the ECO revision's patched copy, and the same with mutants on the two-engine derivative's copy,
-# whose sources and bench are new. The released and patched RTL no longer change, so their mutant
-# draws run in make signoff alone (the ECO revision's moved there with release 1.4, to keep CI's time).
+# Function checks of the sign-off command: lock, design, bench and coverage of the released RTL, and
+# the same with mutants on ECO 2's copy (eco2/eco2.mk) and on the two-engine derivative's copy. The
+# released RTL no longer changes, so its mutant draw runs in make signoff alone.
 function-check:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage -j $(SIGNOFF_JOBS) --out build/ci/function
-
-eco-function-check: eco-sources
-	signoff run signoff/anglesite_cabac_eco1.toml --only lock,design,bench,coverage -j $(SIGNOFF_JOBS) \
-	  --out build/ci/function_eco1
 
 # The derivative's source copy is made once, here, before the targets that read it start side by side.
 d4k-function-check: d4k-sources
@@ -48,10 +44,10 @@ d4k-function-check: d4k-sources
 FINAL_NETLIST := $(FLOW_BUILD)/6_final.v
 # The derivative has pins of its own, so no pin compare; its floorplan check and its spare cells
 # are among its own checks.
-OWN_CHECKS := clock-report utilization slvt hold-buffers $(if $(filter short eco1 g1200,$(REVISION)),pin-compare) \
+OWN_CHECKS := clock-report utilization slvt hold-buffers $(if $(filter short g1200 eco2,$(REVISION)),pin-compare) \
   $(if $(filter 4k60,$(REVISION)),check-floorplan spare-check)
-SCAN_REPORT := $(if $(filter eco1 g1200 4k60,$(REVISION)),$(FLOW_BUILD),$(TALL_BUILD))/reports/scan_chains.txt
-RESET_RTL := $(or $(if $(filter eco1 g1200,$(REVISION)),$(ECO_SRC)/files.f),$(if $(filter 4k60,$(REVISION)),$(D4K_SRC)/files.f),rtl/files.f)
+SCAN_REPORT := $(if $(filter g1200 4k60 eco2,$(REVISION)),$(FLOW_BUILD),$(TALL_BUILD))/reports/scan_chains.txt
+RESET_RTL := $(or $(if $(filter g1200 eco2,$(REVISION)),$(ECO2_SRC)/files.f),$(if $(filter 4k60,$(REVISION)),$(D4K_SRC)/files.f),rtl/files.f)
 own-checks: $(FLOW_BUILD)/6_final.odb
 	@status=0; \
 	for target in $(OWN_CHECKS); do $(MAKE) --no-print-directory $$target || status=1; done; \
@@ -62,17 +58,17 @@ own-checks: $(FLOW_BUILD)/6_final.odb
 # Each own check must reject a bad input
 own-checks-test: $(FLOW_BUILD)/6_final.odb
 	$(MAKE) --no-print-directory clock-report-test utilization-test slvt-test hold-buffers-test \
-	  $(if $(filter eco1,$(REVISION)),,check-floorplan-test) $(if $(filter short eco1 g1200,$(REVISION)),pin-compare-test) \
+	  check-floorplan-test $(if $(filter short g1200 eco2,$(REVISION)),pin-compare-test) \
 	  $(if $(filter 4k60,$(REVISION)),spare-check-test)
 	$(MAKE) --no-print-directory scan-check-inject SCAN_NETLIST=$(FINAL_NETLIST)
 	$(MAKE) --no-print-directory reset-check-inject RESET_NETLIST=$(FINAL_NETLIST) RESET_RTL_LIST=$(RESET_RTL)
 
-# From a clean checkout to GDS in the tall, short and ECO revisions, the 1,200 MHz grade and the
+# From a clean checkout to GDS in the tall, short and eco2 revisions, the 1,200 MHz grade and the
 # two-engine derivative, then the whole sign-off run and the own checks of each, and the released
-# layouts' digests against release 1.3's
+# layouts that are still built (tall and short) against their digests
 signoff:
 	@status=0; \
-	for revision in tall short eco1 g1200 4k60; do $(MAKE) --no-print-directory REVISION=$$revision signoff-revision || status=1; done; \
+	for revision in tall short eco2 g1200 4k60; do $(MAKE) --no-print-directory REVISION=$$revision signoff-revision || status=1; done; \
 	$(MAKE) --no-print-directory released-digests || status=1; \
 	exit $$status
 
@@ -83,11 +79,9 @@ signoff-inputs:
 	$(PYTHON) scripts/signoff_inputs.py --config $(SIGNOFF_CONFIG) --report $(SIGNOFF_OUT)/report.json \
 	  --output runs/signoff-inputs-$(REVISION).sha256
 
-RELEASED_INPUTS := $(foreach revision,tall short eco1 g1200,runs/signoff-inputs-$(revision).sha256)
+RELEASED_INPUTS := $(foreach revision,tall short,runs/signoff-inputs-$(revision).sha256)
 released-inputs: $(TALL_BUILD)/6_final.odb
 	$(MAKE) --no-print-directory REVISION=short build/flow_short/6_final.odb
-	$(MAKE) --no-print-directory REVISION=eco1 build/eco1/6_final.odb build/eco1/1_synth.v eco-sources
-	$(MAKE) --no-print-directory REVISION=g1200 build/flow_1200/6_final.odb build/flow_1200/1_synth.v
 	@status=0; for list in $(RELEASED_INPUTS); do \
 	  if sha256sum --quiet -c $$list; then echo "$$list: $$(wc -l < $$list) inputs unchanged"; \
 	  else echo "$$list: inputs changed"; status=1; fi; \
@@ -115,8 +109,8 @@ flow-checks: flow-ci
 flow-checks-short: short-pins
 	$(MAKE) --no-print-directory REVISION=short flow-ci
 
-# The short revision's pin stage, from which the 1,200 MHz grade takes its outline, macro places and
-# pins, is built once before both flows start.
+# The short revision's pin stage, from which the 1,200 MHz grade and the eco2 revision take their
+# outline, macro places and pins, is built once before the flows start.
 short-pins: $(TALL_BUILD)/3_2_stitch.odb
 	$(MAKE) --no-print-directory REVISION=short build/flow_short/2_3_pins.odb
 
@@ -137,22 +131,25 @@ flow-checks-4k60: d4k-sources
 	$(MAKE) --no-print-directory REVISION=4k60 flow-ci
 	$(MAKE) --no-print-directory REVISION=4k60 own-checks own-checks-test
 
-# The ECO stage once the short revision's layout is built, its equivalence proofs, own checks and
-# their tests
-eco-checks: flow-checks-short
-	$(MAKE) --no-print-directory REVISION=eco1 final equiv
-	$(MAKE) --no-print-directory REVISION=eco1 own-checks own-checks-test
+# The eco2 revision's flow through GDS with its equivalence proofs, then its own checks and their
+# tests once the short revision's final layout, against which its pins are compared, is built
+flow-checks-eco2: short-pins eco2-sources
+	$(MAKE) --no-print-directory REVISION=eco2 flow-ci
+
+own-checks-eco2: flow-checks-eco2 flow-checks-short
+	$(MAKE) --no-print-directory REVISION=eco2 own-checks own-checks-test
 
 model-checks:
 	$(MAKE) --no-print-directory model-test model-check
 
 # The test command of the README, run by CI on a clean checkout. The sign-off command's function
-# checks (4 cores each) run beside the flows of both released revisions, the ECO stage, the
+# checks (4 cores each) run beside the flows of the tall and short revisions, the eco2 revision, the
 # 1,200 MHz grade and the two-engine derivative (8 threads each), the model's tests, the cases
 # against their generator, the testbench with the band-array checks, which the sign-off bench may
-# not bind, on the released and the patched RTL, at the grade's period and, with the derivative's
-# bench patch, at three engines, and the busy trace with its test.
+# not bind, on the released and the mended RTL, ECO 2's runs on release 1.2's RTL (where each must
+# fail), the bench at the grade's period and, with the derivative's bench patch, at three engines,
+# and the busy trace with its test.
 ci:
-	$(MAKE) -j 6 flow-checks eco-function-check function-check d4k-function-check own-checks-short eco-checks \
-	  own-checks-1200 flow-checks-4k60 model-checks cases-check cases-check-test bench eco-bench grade-bench d4k-bench3 \
-	  busy-trace busy-trace-test sdc-period-test
+	$(MAKE) -j 6 flow-checks eco2-function-check function-check d4k-function-check own-checks-short own-checks-eco2 \
+	  own-checks-1200 flow-checks-4k60 model-checks cases-check cases-check-test bench eco2-bench eco2-bench-released \
+	  grade-bench d4k-bench3 busy-trace busy-trace-test sdc-period-test

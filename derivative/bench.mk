@@ -55,47 +55,47 @@ d4k-bench: $(D4K_SRC)/files.f
 	$(MAKE) --no-print-directory REVISION=4k60 bench BENCH_BUILD=$(D4K_BUILD)/bench BENCH_DESIGN=$(D4K_DESIGN) \
 	  BENCH_RTL_LIST=$(D4K_SRC)/files.f BENCH_TB_DIR=$(D4K_SRC)/tb
 
-# The derivative's bench patch at three engines on the ECO revision's RTL must give what the locked
-# bench gives there: the same runs, verdicts and FIGURE lines. Both run here, the locked one in a
-# build folder of its own, and the compare reads each run's log. The logs are cleared first, so a
-# run that did not happen has no verdict.
-D4K_ECO_RUNS = $(shell $(PYTHON) -c 'import json; print("\n".join(json.load(open("$(ECO_DESIGN)"))["bench"]["plusargs"]))' | tr ' ' '@')
+# The derivative's bench patch at three engines on the eco2 revision's RTL must give what that
+# revision's bench gives there: the same runs, verdicts and FIGURE lines. Both run here, the eco2
+# revision's in a build folder of its own, and the compare reads each run's log. The logs are cleared
+# first, so a run that did not happen has no verdict.
+D4K_ECO_RUNS = $(shell $(PYTHON) -c 'import json; print("\n".join(json.load(open("$(ECO2_DESIGN)"))["bench"]["plusargs"]))' | tr ' ' '@')
 
-# $(call bench_summary,BENCH_BUILD): each run of the ECO design JSON with its verdict and FIGURE lines
+# $(call bench_summary,BENCH_BUILD): each run of the eco2 design JSON with its verdict and FIGURE lines
 bench_summary = for run in $(D4K_ECO_RUNS); do \
   name=$$(echo $$run | tr '@' '_' | tr -d '+'); \
   echo "$$(echo $$run | tr '@' ' '): $$(grep -sE '^BENCH (PASS|FAIL)' $(1)/logs/$$name.log | tail -1)"; \
   grep -sh '^FIGURE' $(1)/logs/$$name.log; \
 done
 
-# $(call bench_compare,LOCKED,PATCHED): every run of the patched bench passed, and both give the
+# $(call bench_compare,ECO2,PATCHED): every run of the patched bench passed, and both give the
 # same summary
 bench_compare = { $(call bench_summary,$(1)) > $(1)/summary.txt; $(call bench_summary,$(2)) > $(2)/summary.txt; \
   passed=$$(grep -c ': BENCH PASS$$' $(2)/summary.txt); \
   if [ "$$passed" != $(words $(D4K_ECO_RUNS)) ]; then echo "$(2): $$passed of $(words $(D4K_ECO_RUNS)) runs passed"; false; \
   else diff $(1)/summary.txt $(2)/summary.txt; fi; }
 
-d4k-bench3: $(D4K_SRC3)/files.f $(ECO_SRC)/files.f
-	rm -rf $(D4K_BUILD)/bench3/logs $(D4K_BUILD)/bench_eco1/logs
-	-$(MAKE) --no-print-directory REVISION=eco1 bench BENCH_BUILD=$(D4K_BUILD)/bench3 BENCH_DESIGN=$(ECO_DESIGN) \
-	  BENCH_RTL_LIST=$(ECO_SRC)/files.f BENCH_TB_DIR=$(D4K_SRC3)/tb
-	-$(MAKE) --no-print-directory REVISION=eco1 bench BENCH_BUILD=$(D4K_BUILD)/bench_eco1 BENCH_DESIGN=$(ECO_DESIGN) \
-	  BENCH_RTL_LIST=$(ECO_SRC)/files.f BENCH_TB_DIR=$(ECO_SRC)/tb
-	@if $(call bench_compare,$(D4K_BUILD)/bench_eco1,$(D4K_BUILD)/bench3); then \
-	  echo "d4k-bench3: the same runs, verdicts and FIGURE lines as the locked bench"; \
-	else echo "d4k-bench3: differs from the locked bench"; exit 1; fi
+d4k-bench3: $(D4K_SRC3)/files.f $(ECO2_SRC)/files.f
+	rm -rf $(D4K_BUILD)/bench3/logs $(D4K_BUILD)/bench_eco2/logs
+	-$(MAKE) --no-print-directory REVISION=eco2 bench BENCH_BUILD=$(D4K_BUILD)/bench3 BENCH_DESIGN=$(ECO2_DESIGN) \
+	  BENCH_RTL_LIST=$(ECO2_SRC)/files.f BENCH_TB_DIR=$(D4K_SRC3)/tb
+	-$(MAKE) --no-print-directory REVISION=eco2 bench BENCH_BUILD=$(D4K_BUILD)/bench_eco2 BENCH_DESIGN=$(ECO2_DESIGN) \
+	  BENCH_RTL_LIST=$(ECO2_SRC)/files.f BENCH_TB_DIR=$(ECO2_SRC)/tb
+	@if $(call bench_compare,$(D4K_BUILD)/bench_eco2,$(D4K_BUILD)/bench3); then \
+	  echo "d4k-bench3: the same runs, verdicts and FIGURE lines as the eco2 revision's bench"; \
+	else echo "d4k-bench3: differs from the eco2 revision's bench"; exit 1; fi
 
-# The compare must fail on a copy of the locked bench's logs with one FIGURE line changed, and on one
-# with a run's log missing.
+# The compare must fail on a copy of the eco2 revision's bench logs with one FIGURE line changed, and
+# on one with a run's log missing.
 d4k-bench3-test:
 	@status=0; \
 	for fault in figure missing; do \
-	  bad=$(D4K_BUILD)/bench3_bad; rm -rf $$bad; mkdir -p $$bad; cp -r $(D4K_BUILD)/bench_eco1/logs $$bad/; \
+	  bad=$(D4K_BUILD)/bench3_bad; rm -rf $$bad; mkdir -p $$bad; cp -r $(D4K_BUILD)/bench_eco2/logs $$bad/; \
 	  if [ $$fault = figure ]; then \
-	    awk '/^FIGURE/ && !done { $$NF = $$NF + 1; done = 1 } { print }' $(D4K_BUILD)/bench_eco1/logs/test=workload.log \
+	    awk '/^FIGURE/ && !done { $$NF = $$NF + 1; done = 1 } { print }' $(D4K_BUILD)/bench_eco2/logs/test=workload.log \
 	      > $$bad/logs/test=workload.log; \
 	  else rm $$bad/logs/test=ctx_repeat.log; fi; \
-	  if $(call bench_compare,$(D4K_BUILD)/bench_eco1,$$bad) > $$bad.out 2>&1; then \
+	  if $(call bench_compare,$(D4K_BUILD)/bench_eco2,$$bad) > $$bad.out 2>&1; then \
 	    echo "bench compare passed a $$fault fault"; status=1; \
 	  else echo "bench compare rejects a $$fault fault:"; sed 's/^/  /' $$bad.out; fi; \
 	done; rm -rf $(D4K_BUILD)/bench3_bad $(D4K_BUILD)/bench3_bad.out; exit $$status

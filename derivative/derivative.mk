@@ -10,17 +10,17 @@ D4K_ENGINES := 2
 
 .PHONY: d4k-sources d4k-sources3
 
-# The derivative's source copy: rtl/ and tb/ with ECO 1's patches, then the derivative's own
-# patches, then the engine count as the default of the top's NUM_ENGINES and of the bench's
-# ENGINES, each of which must be set exactly once. The copy in src3 is the same at three engines,
-# on which the derivative's bench must behave as the locked one.
-D4K_COPY_INPUTS := $(sort $(wildcard rtl/*.sv rtl/files.f tb/*.sv tb/*/*.sv)) $(ECO_PATCHES) $(D4K_PATCHES) derivative/derivative.mk
+# The derivative's source copy: rtl/ and tb/ with ECO 1's and ECO 2's patches, then the
+# derivative's own patches, then the engine count as the default of the top's NUM_ENGINES and of
+# the bench's ENGINES, each of which must be set exactly once. The copy in src3 is the same at three
+# engines, on which the derivative's bench must behave as the eco2 revision's.
+D4K_COPY_INPUTS := $(sort $(wildcard rtl/*.sv rtl/files.f tb/*.sv tb/*/*.sv)) $(ECO_PATCHES) $(ECO2_PATCHES) $(D4K_PATCHES) derivative/derivative.mk
 # $(call d4k_copy,FOLDER,COUNT)
 define d4k_copy
 rm -rf $(1)
 mkdir -p $(1)
 cp -r rtl tb $(1)/
-for patch in $(ECO_PATCHES) $(D4K_PATCHES); do patch -s -d $(1) -p1 < $$patch || exit 1; done
+for patch in $(ECO_PATCHES) $(ECO2_PATCHES) $(D4K_PATCHES); do patch -s -d $(1) -p1 < $$patch || exit 1; done
 sed -i 's/^\(  parameter int NUM_ENGINES = \)3,$$/\1$(2),/' $(1)/rtl/anglesite_cabac.sv
 sed -i 's/^\(  localparam int ENGINES = \)3;$$/\1$(2);/' $(1)/tb/anglesite_cabac_tb.sv
 test "$$(grep -c '^  parameter int NUM_ENGINES = $(2),$$' $(1)/rtl/anglesite_cabac.sv)" = 1 \

@@ -7,6 +7,11 @@ of ``doc/interface.rst``, on the final layout, without a new synthesis,
 placement or clock tree. Release 1.1's RTL, testbench and flow scripts stay
 as they are, so ``make`` still builds release 1.1 to the byte.
 
+Since release 1.5 the patches are the base of ECO 2 (``eco2/``), whose
+revisions are laid out anew, and the ECO stage is no longer built:
+``eco1.tcl``, ``picture.py`` and ``signoff/anglesite_cabac_eco1.toml`` stay
+here, and run at commit ``38bc359`` (release 1.4) as described below.
+
 .. list-table::
    :header-rows: 1
 
@@ -19,11 +24,11 @@ as they are, so ``make`` still builds release 1.1 to the byte.
    * - ``eco1.tcl``
      - The ECO stage on the short revision's final database
    * - ``eco.mk``
-     - Make targets of the patched copy, its bench, the ECO stage and the
-       digests of the released layouts
+     - Make targets of the patched copy, its bench and the digests of the
+       released layouts (at ``38bc359`` also the ECO stage)
 
 ``make eco-sources`` copies ``rtl/`` and ``tb/`` to ``build/eco1/src/`` and
-applies both patches. ``make REVISION=eco1 final`` synthesizes the patched
+applies both patches. At ``38bc359``, ``make REVISION=eco1 final`` synthesizes the patched
 copy (the netlist that the proofs compare with), then runs the ECO stage on
 ``build/flow_short/6_final.odb`` and writes ``build/eco1/6_final.*`` with the
 GDS, the chain report and the ECO record (``reports/eco1.txt``: every cell

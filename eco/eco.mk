@@ -33,60 +33,26 @@ eco-bench-released: $(ECO_SRC)/files.f
 	$(MAKE) --no-print-directory bench BENCH_BUILD=$(ECO_BUILD)/bench_released BENCH_DESIGN=$(ECO_DESIGN) \
 	  BENCH_RTL_LIST=rtl/files.f BENCH_TB_DIR=$(ECO_SRC)/tb
 
-# The released layouts against release 1.3's digests (runs/release-1.3.sha256, a clean-clone
-# rebuild of its commit): GDS, DEF and final netlist of the tall, short and ECO revisions and the
-# 1,200 MHz grade, and the synthesized netlists of the tall revision, the ECO revision and the grade
+# The released layouts that are still built, the tall and short revisions, against release 1.3's
+# digests (runs/release-1.3.sha256, a clean-clone rebuild of its commit): GDS, DEF and final netlist
+# of both, and the tall revision's synthesized netlist. The list's other lines are the layouts of
+# the ECO revision and of release 1.3's grade, which are built at their commits.
 .PHONY: released-digests released-digests-test
 RELEASED_DIGESTS := runs/release-1.3.sha256
+released_lines = grep -E '  build/flow(_short)?/' $(1)
 released-digests: $(TALL_BUILD)/6_final.odb
 	$(MAKE) --no-print-directory REVISION=short build/flow_short/6_final.odb
-	$(MAKE) --no-print-directory REVISION=eco1 build/eco1/6_final.odb build/eco1/1_synth.v
-	$(MAKE) --no-print-directory REVISION=g1200 build/flow_1200/6_final.odb build/flow_1200/1_synth.v
-	sha256sum -c $(RELEASED_DIGESTS)
+	@test "$$($(call released_lines,$(RELEASED_DIGESTS)) | wc -l)" = 7 || { echo "$(RELEASED_DIGESTS) lists no 7 tall and short files"; exit 1; }
+	$(call released_lines,$(RELEASED_DIGESTS)) | sha256sum -c -
 
 # Must fail on a digest list with one digest changed
 released-digests-test:
 	@mkdir -p $(ECO_BUILD)
-	@awk 'NR == 1 { $$1 = (substr($$1, 1, 1) == "0" ? "1" : "0") substr($$1, 2) } { print $$1 "  " $$2 }' \
-	  $(RELEASED_DIGESTS) > $(ECO_BUILD)/digests_bad.sha256
+	@$(call released_lines,$(RELEASED_DIGESTS)) | \
+	  awk 'NR == 1 { $$1 = (substr($$1, 1, 1) == "0" ? "1" : "0") substr($$1, 2) } { print $$1 "  " $$2 }' > $(ECO_BUILD)/digests_bad.sha256
 	@if sha256sum --quiet -c $(ECO_BUILD)/digests_bad.sha256; then echo "digest compare passed a changed digest"; exit 1; \
 	else echo "digest compare rejects a changed digest"; fi
 
-# The ECO stage on the short revision's final layout. Its synthesized netlist, against which
-# the ECO netlist is proved, comes from the patched copy by the flow's synthesis rule.
-ifeq ($(REVISION),eco1)
-ECO_START := $(SHORT_BUILD)/6_final.odb
-ECO_SCAN_REPORT := $(TALL_BUILD)/reports/scan_chains.txt
-$(eval $(call digest,6_final,eco/eco1.tcl $(FLOW_COMMON) $(ECO_START) $(ECO_SCAN_REPORT)))
-
-$(FLOW_BUILD)/6_final.odb: $(HASH_DIR)/6_final.sha256
-	@mkdir -p $(LOG_DIR)
-	( export ECO_START=$(ECO_START) ECO_SCAN_REPORT=$(ECO_SCAN_REPORT); \
-	  $(call layout,eco/eco1.tcl,$(LOG_DIR)/6_final.log) )
-
-# Sign-off and the own checks read the patched copy and its synthesized netlist too.
-signoff-revision own-checks: $(NETLIST) $(ECO_SRC)/files.f
-
-$(ECO_START): FORCE
-	$(MAKE) --no-print-directory REVISION=short $(ECO_START)
-$(ECO_SCAN_REPORT): $(ECO_START) ;
-$(filter $(ECO_SRC)/%,$(FLOW_SOURCES)): $(ECO_SRC)/files.f ;
-endif
-
-# The 1,200 MHz grade's bench: the patched copy and bench with the grade's runs, at its period
-.PHONY: grade-bench
-grade-bench: $(ECO_SRC)/files.f
-	$(MAKE) --no-print-directory REVISION=g1200 bench BENCH_BUILD=build/flow_1200/bench BENCH_DESIGN=design_1200.json \
-	  BENCH_RTL_LIST=$(ECO_SRC)/files.f BENCH_TB_DIR=$(ECO_SRC)/tb
-
-# The 1,200 MHz grade is synthesized from the patched copy, which sign-off and the own checks read too.
-ifeq ($(REVISION),g1200)
-$(filter $(ECO_SRC)/%,$(FLOW_SOURCES)): $(ECO_SRC)/files.f ;
-signoff-revision own-checks: $(NETLIST) $(ECO_SRC)/files.f
-endif
-
-# The region of the ECO's cells in the final layout, each new cell marked (doc/images/eco1_cells.png)
-.PHONY: eco-picture
-eco-picture: $(ECO_BUILD)/eco1_cells.png
-$(ECO_BUILD)/eco1_cells.png: $(ECO_BUILD)/6_final.odb eco/picture.py
-	$(KLAYOUT_PYTHON) eco/picture.py --def $(ECO_BUILD)/6_final.def --record $(ECO_BUILD)/reports/eco1.txt --image $@
+# ECO 1's stage on the short revision's final layout (eco1.tcl) and its picture (picture.py) are no
+# longer built: the eco2 revision is laid out anew from the RTL with both ECOs. They run at commit
+# 38bc359, with make REVISION=eco1 final and make eco-picture.

@@ -54,8 +54,9 @@ if {$revision eq "tall"} {
   set core_height [expr {$core_width / $aspect_ratio}]
   set sites [expr {int(ceil($core_width / $site_width))}]
   set rows [expr {int(ceil($core_height / $row_height))}]
-} elseif {$revision eq "g1200"} {
-  # The 1,200 MHz grade drops into the short revision's slot: its outline is that revision's.
+} elseif {$revision in {g1200 eco2}} {
+  # The 1,200 MHz grade and the eco2 revision drop into the short revision's slot: the outline is
+  # that revision's.
   set scan_growth 0.0
   lassign [def_die_size $::env(FLOW_SLOT_DEF)] slot_width slot_height
   set sites [expr {round(($slot_width - 2 * $margin) / $site_width)}]

@@ -3,10 +3,10 @@
 TOP ?= anglesite_cabac
 NUM_ENGINES ?=
 
-# Revision: tall, short (the tall outline less the proxy encoder's strip at the south edge), eco1
-# (the short revision's final layout with ECO 1, eco/), g1200 (the 1,200 MHz grade: ECO 1's
-# patched RTL laid out anew in the short revision's outline and pins), or 4k60 (the two-engine
-# derivative: ECO 1's patched RTL at two engines in an outline, floorplan and pins of its own)
+# Revision: tall, short (the tall outline less the proxy encoder's strip at the south edge), eco2
+# (the RTL with ECO 1 and ECO 2, eco/ and eco2/, laid out anew in the short revision's outline and
+# pins), g1200 (the 1,200 MHz grade of the same RTL in the same slot), or 4k60 (the two-engine
+# derivative of the same RTL in an outline, floorplan and pins of its own)
 # The build folder follows the revision unless the command line names one (not the environment,
 # which a parent make fills).
 # FUNC_PERIOD_PS is the revision's one function period of core_clk (ps). Synthesis, every layout
@@ -26,11 +26,6 @@ REVISION_BUILD := build/flow_short
 SIGNOFF_CONFIG := signoff/anglesite_cabac_short.toml
 LIMITS_FILE := signoff/anglesite_cabac.limits.toml
 FUNC_PERIOD_PS := 909
-else ifeq ($(REVISION),eco1)
-REVISION_BUILD := build/eco1
-SIGNOFF_CONFIG := signoff/anglesite_cabac_eco1.toml
-LIMITS_FILE := signoff/anglesite_cabac.limits.toml
-FUNC_PERIOD_PS := 909
 else ifeq ($(REVISION),g1200)
 REVISION_BUILD := build/flow_1200
 SIGNOFF_CONFIG := signoff/anglesite_cabac_1200.toml
@@ -43,8 +38,13 @@ REVISION_BUILD := build/flow_4k60
 SIGNOFF_CONFIG := signoff/anglesite_cabac_4k60.toml
 LIMITS_FILE := signoff/anglesite_cabac_4k60.limits.toml
 FUNC_PERIOD_PS := 909
+else ifeq ($(REVISION),eco2)
+REVISION_BUILD := build/flow_eco2
+SIGNOFF_CONFIG := signoff/anglesite_cabac_eco2.toml
+LIMITS_FILE := signoff/anglesite_cabac.limits.toml
+FUNC_PERIOD_PS := 909
 else
-$(error REVISION is tall, short, eco1, g1200 or 4k60, not $(REVISION))
+$(error REVISION is tall, short, eco2, g1200 or 4k60, not $(REVISION)$(if $(filter eco1,$(REVISION)),; ECO 1's stage on the short revision is built at commit 38bc359))
 endif
 ENGINE_COUNT := $(if $(filter 4k60,$(REVISION)),2,3)
 export FUNC_PERIOD_PS
@@ -57,7 +57,7 @@ PYTHON ?= python3
 KLAYOUT_PYTHON ?= $(or $(PYTHON_EXE),python3)
 
 # Sources come from the revision's design JSON unless FLOW_SOURCES names them.
-FLOW_DESIGN := $(or $(if $(filter eco1,$(REVISION)),design_eco1.json),$(if $(filter g1200,$(REVISION)),design_1200.json),$(if $(filter 4k60,$(REVISION)),design_4k60.json),design.json)
+FLOW_DESIGN := $(or $(if $(filter g1200,$(REVISION)),design_1200.json),$(if $(filter 4k60,$(REVISION)),design_4k60.json),$(if $(filter eco2,$(REVISION)),design_eco2.json),design.json)
 FLOW_SOURCES ?= $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("$(FLOW_DESIGN)"))["files"]))' 2>/dev/null)
 
 SYNTH_DIR := $(FLOW_BUILD)/synth
@@ -161,10 +161,10 @@ LAYOUT_STAGES := 2_1_floorplan:floorplan:$(FLOW_NETLIST) $(FLOOR_STAGES) \
 $(FLOW_TALL_DEF): $(FLOW_NETLIST) ;
 $(FLOW_NETLIST): FORCE
 	$(MAKE) --no-print-directory REVISION=tall FLOW_BUILD=$(TALL_BUILD) $(TALL_BUILD)/3_2_stitch.odb
-else ifeq ($(REVISION),g1200)
-# The grade is synthesized from ECO 1's patched copy and stitches its own chains, as the tall
-# revision does. Its outline, macro places and pins are the short revision's, from that
-# revision's pin stage.
+else ifneq ($(filter g1200 eco2,$(REVISION)),)
+# The grade and the eco2 revision are synthesized from ECO 2's copy and each stitches its own
+# chains, as the tall revision does. Their outline, macro places and pins are the
+# short revision's, from that revision's pin stage.
 export FLOW_NETLIST := $(NETLIST)
 export FLOW_SLOT_DEF := $(SHORT_BUILD)/2_3_pins.def
 FLOW_COMMON += $(FLOW_SLOT_DEF)
@@ -270,9 +270,9 @@ early: $(FLOW_BUILD)/3_3_place.odb
 # by register. (The final netlist against the RTL in one proof, registers free, had no answer after
 # 35 minutes, when it was stopped.)
 # The short revision shares the tall revision's synthesized netlist, and with it the first proof.
-# The ECO revision's netlist is proved against a synthesis of the patched RTL, which is proved
-# against that RTL, and so is the 1,200 MHz grade's against its own synthesis of that RTL.
-ifneq ($(filter tall eco1 g1200 4k60,$(REVISION)),)
+# Every other revision's final netlist is proved against its own synthesis, which is proved against
+# its RTL.
+ifneq ($(filter tall g1200 4k60 eco2,$(REVISION)),)
 equiv: $(FLOW_BUILD)/6_final.odb $(NETLIST)
 	$(call equivalence,$(NETLIST),$(SYNTH_DIR)/sources.f,$(TOP),$(FLOW_BUILD)/equiv_rtl,$(SYNTH_DIR)/stages)
 	$(call equivalence_gates,$(NETLIST),$(FLOW_BUILD)/6_final.v,$(TOP),$(FLOW_BUILD)/equiv_final)
@@ -380,9 +380,9 @@ pin-compare-test: $(FLOW_BUILD)/6_final.odb $(TALL_BUILD)/6_final.def
 	done
 endif
 
-# The ECO revision's and the 1,200 MHz grade's pins against the short revision's, which share the
+# The eco2 revision's and the 1,200 MHz grade's pins against the short revision's, which share the
 # outline: every pin in place
-ifneq ($(filter eco1 g1200,$(REVISION)),)
+ifneq ($(filter g1200 eco2,$(REVISION)),)
 $(SHORT_BUILD)/6_final.def: FORCE
 	$(MAKE) --no-print-directory REVISION=short $(SHORT_BUILD)/6_final.odb
 
@@ -398,7 +398,7 @@ endif
 
 # Floorplan and scan targets on the placed DEF
 # (the short revision's and the grade's outline against the tall one's, the derivative's own bands)
-FLOORPLAN_REFERENCE := $(if $(filter short g1200,$(REVISION)),--tall $(TALL_BUILD)/3_2_stitch.def)$(if $(filter 4k60,$(REVISION)),--revision 4k60)
+FLOORPLAN_REFERENCE := $(if $(filter short g1200 eco2,$(REVISION)),--tall $(TALL_BUILD)/3_2_stitch.def)$(if $(filter 4k60,$(REVISION)),--revision 4k60)
 check-floorplan: $(FLOW_BUILD)/3_3_place.odb
 	$(PYTHON) scripts/check_floorplan.py --def $(FLOW_BUILD)/3_3_place.def --settings flow/settings.tcl \
 	  $(FLOORPLAN_REFERENCE) --report $(FLOW_BUILD)/reports/floorplan_check.txt

@@ -174,10 +174,10 @@ set west_end [expr {$core_x0 + max(2 * $shared_width + $channel + 2 * $macro_hal
 set east_end [expr {$core_x1 - $core_width * [dict get $shares arbiter] / double([dict get $shares total])}]
 set stretch [expr {($east_end - $west_end) / $engine_count}]
 
-# The 1,200 MHz grade starts from the short revision's macro placement in the same core. The
-# register shares above count ECO 1's four new flops and would move the logic band's macros by up
+# The 1,200 MHz grade and the eco2 revision start from the short revision's macro placement in the
+# same core. The register shares above count ECO 1's four new flops and would move the logic band's macros by up
 # to 0.27 um, so those take the short revision's places; the check below holds every macro to them.
-if {$revision eq "g1200"} {
+if {$revision in {g1200 eco2}} {
   set stream [open $::env(FLOW_SLOT_DEF)]
   set text [read $stream]
   close $stream
@@ -190,7 +190,7 @@ if {$revision eq "g1200"} {
   }
 }
 proc place_logic_macro {inst x y orientation} {
-  if {$::revision eq "g1200" && [dict exists $::slot_places [$inst getName]]} {
+  if {$::revision in {g1200 eco2} && [dict exists $::slot_places [$inst getName]]} {
     lassign [dict get $::slot_places [$inst getName]] x y orientation
     set x [expr {$x / double($::slot_units)}]
     set y [expr {$y / double($::slot_units)}]
@@ -225,10 +225,10 @@ foreach inst [macro_insts] {
   lappend boxes [list [$inst getName] [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
 }
 
-# Every macro of the grade where the short revision has it
-if {$revision eq "g1200"} {
+# Every macro where the short revision has it
+if {$revision in {g1200 eco2}} {
   if {[dict size $slot_places] != [llength [macro_insts]]} {
-    fail "the short revision's pin stage has [dict size $slot_places] macros, the grade [llength [macro_insts]]"
+    fail "the short revision's pin stage has [dict size $slot_places] macros, this revision [llength [macro_insts]]"
   }
   set moved 0
   foreach inst [macro_insts] {

@@ -56,12 +56,13 @@ if {$revision eq "tall"} {
 } else {
   # West, north and east pins keep their place from the north-west corner, and the south pins
   # keep theirs along the south edge, which moves up. The short revision takes them from the
-  # tall one; the 1,200 MHz grade takes the short revision's, in the same outline, unmoved.
-  set reference [expr {$revision eq "g1200" ? $::env(FLOW_SLOT_DEF) : $::env(FLOW_TALL_DEF)}]
-  set source_name [expr {$revision eq "g1200" ? "short" : "tall"}]
+  # tall one; the 1,200 MHz grade and the eco2 revision take the short revision's, in the same
+  # outline, unmoved.
+  set reference [expr {$revision in {g1200 eco2} ? $::env(FLOW_SLOT_DEF) : $::env(FLOW_TALL_DEF)}]
+  set source_name [expr {$revision in {g1200 eco2} ? "short" : "tall"}]
   lassign [def_die_size $reference] tall_width tall_height
   set rise [expr {$tall_height - [microns [$die yMax]]}]
-  if {$revision eq "g1200" && $rise != 0} { fail "the grade's outline differs from the short revision's" }
+  if {$revision in {g1200 eco2} && $rise != 0} { fail "the outline differs from the short revision's" }
   set kept 0
   foreach pin [def_pins $reference] {
     lassign $pin name layer x y width height
