@@ -17,11 +17,15 @@ from rate import log2_eighths
 from stream import MacroblockMaker, Picture, Style, parameter_sets
 from tables import CONTEXT_INIT_I
 
+import gen_count_bound
+
 COMMAND = 'python3 model/gen_cases.py'
 MAX_RUN = 8
 CASES = ('workload', 'ctx_repeat', 'padding', 'quantizer', 'se_run')
 # Cases of release 1.2 (ECO 1), each in a folder with a README of its own
 ECO_CASES = ('se_band', 'hold_load', 'hold_next', 'hold_reset')
+# Cases of ECO 2 whose builders stand in files of their own
+ECO2_CASES = ('count_bound',)
 
 
 NUMBERS = {1: 'one', 2: 'two', 3: 'three', 4: 'four', 5: 'five'}
@@ -925,10 +929,14 @@ def main():
     parser.add_argument('--bins', default=None, help='directory for bin dumps')
     parser.add_argument('--engines', type=int, default=b.NUM_ENGINES, choices=b.ENGINE_RANGE,
                         help='engine count of the block (default %(default)s)')
-    parser.add_argument('cases', nargs='*', default=list(CASES + ECO_CASES))
+    parser.add_argument('cases', nargs='*', default=list(CASES + ECO_CASES + ECO2_CASES))
     args = parser.parse_args()
     lines = []
     for name in args.cases:
+        if name == 'count_bound':
+            gen_count_bound.write_case(os.path.join(args.out, name))
+            lines.append((name, gen_count_bound.SUMMARY))
+            continue
         case = build(name, args.engines)
         case.check_interleave()
         case.write_files(os.path.join(args.out, name), args.bins)
@@ -945,7 +953,7 @@ def main():
         else:
             lines.append((name, summary))
     if args.engines != b.NUM_ENGINES:
-        if set(CASES + ECO_CASES) <= set(args.cases):
+        if set(CASES + ECO_CASES + ECO2_CASES) <= set(args.cases):
             write_engines_readme(args.out, args.engines, lines)
     elif set(CASES) <= set(args.cases):
         with open(os.path.join(args.out, 'README.rst'), 'w') as handle:
