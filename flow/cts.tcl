@@ -294,6 +294,31 @@ for {set round 1} {$round <= $clock_level_rounds} {incr round} {
   detailed_placement
   if {$core_added + $ring_added == 0} { break }
 }
+
+# In the 1,200 MHz grade a delay cell that drives a clock gate from more than 40 um away is a BUFx4.
+# The first layout of ECO 2's RTL had a BUFx2 48.6 um from a staging buffer's gate, whose clock pin
+# then saw a 60.6 ps edge at TT, over the 60 ps bar. The stronger cell lands that branch a few ps
+# earlier, well inside the skew limit.
+if {$revision eq "g1200"} {
+  set far_gate_distance 40.0
+  set far_gate_master [[ord::get_db] findMaster BUFx4_ASAP7_75t_L]
+  foreach inst [$block getInsts] {
+    if {![regexp {^clock_delay_} [$inst getName]]} { continue }
+    lassign [$inst getLocation] driver_x driver_y
+    foreach iterm [[[$inst findITerm Y] getNet] getITerms] {
+      if {![$iterm isInputSignal] || ![regexp {^ICG} [[[$iterm getInst] getMaster] getName]]} { continue }
+      lassign [[$iterm getInst] getLocation] gate_x gate_y
+      set distance [expr {[microns [expr {abs($gate_x - $driver_x) + abs($gate_y - $driver_y)}]]}]
+      if {$distance > $far_gate_distance} {
+        puts [format "%s drives %s from %.1f um: now %s" [$inst getName] [[$iterm getInst] getName] $distance \
+          [$far_gate_master getName]]
+        $inst swapMaster $far_gate_master
+      }
+    }
+  }
+  detailed_placement
+}
+
 foreach inst [$block getInsts] {
   if {[regexp {^clock_(delay|sram)_} [$inst getName]]} { lappend trunk_insts [$inst getName] }
 }
