@@ -1,6 +1,8 @@
-# Outline of the two-engine derivative from its own synthesized area: a 1.6:1 rectangle, long
-# edges north and south, sized for the planned starting utilization, rounded up to whole sites and
-# rows. The band plan of the derivative (flow/macros_4k60.tcl) must then fit it.
+# Outline of the two-engine derivative. Release 1.4 sized it from its own synthesized area: a 1.6:1
+# rectangle, long edges north and south, at the planned starting utilization, rounded up to whole
+# sites and rows. The top has placed that outline, so a later synthesis keeps its 5,608 sites and
+# 701 rows, and the stage reports what the new area alone would have given. The band plan of the
+# derivative (flow/macros_4k60.tcl) must fit it.
 
 source [file join [file dirname [info script]] load.tcl]
 source [file join [file dirname [info script]] bands.tcl]
@@ -41,8 +43,11 @@ foreach inst [macro_insts] {
 set core_area [expr {$cell_area / $core_utilization + $macro_area}]
 set core_width [expr {sqrt($core_area * $aspect_ratio)}]
 set core_height [expr {$core_width / $aspect_ratio}]
-set sites [expr {int(ceil($core_width / $site_width))}]
-set rows [expr {int(ceil($core_height / $row_height))}]
+set sized_sites [expr {int(ceil($core_width / $site_width))}]
+set sized_rows [expr {int(ceil($core_height / $row_height))}]
+set sites 5608
+set rows 701
+puts [format "Sized from this synthesis: %d sites x %d rows; kept: release 1.4's %d x %d" $sized_sites $sized_rows $sites $rows]
 
 set core_x1 [expr {$margin + $sites * $site_width}]
 set core_y1 [expr {$margin + $rows * $row_height}]
