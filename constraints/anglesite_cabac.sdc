@@ -47,12 +47,15 @@ if {$mode eq "func"} {
   # Function mode: scan multiplexers pass functional data.
   set_case_analysis 0 [get_ports scan_en]
 } elseif {$mode eq "capture"} {
-  # Stuck-at capture: reset pins drive the registers directly, clock gates stay under their enables.
+  # Stuck-at capture: the ring reset pin drives the ring node's registers directly. The core reset
+  # pin drives the reset distribution register, and each unit takes its reset from a register of
+  # its own behind it, both scan flops. Clock gates stay under their enables.
   set_case_analysis 1 [get_ports test_mode]
   # Stuck-at capture: scan multiplexers pass functional data.
   set_case_analysis 0 [get_ports scan_en]
 } elseif {$mode eq "shift"} {
-  # Scan shift: reset pins drive the registers directly.
+  # Scan shift: the ring reset pin drives the ring node's registers directly, and the core reset
+  # pin the reset distribution register, a scan flop.
   set_case_analysis 1 [get_ports test_mode]
   # Scan shift: every flop takes its scan input and every clock gate is open.
   set_case_analysis 1 [get_ports scan_en]
@@ -152,8 +155,9 @@ if {$mode eq "layout"} {
 }
 
 # Resets
-# Each reset pin reaches the first stage of its reset_sync (stage1), and in test mode every
-# register through the bypass.
+# Each reset pin reaches the first stage of its reset_sync (stage1). In test mode the bypass takes
+# the ring reset pin to the ring node's registers, and the core reset pin to the reset distribution
+# register, which reaches each unit through the unit's reset register.
 set reset_first [get_pins {*.stage1*/D}]
 if {$mode in {func layout}} {
   # The reset pins are asynchronous to both clocks. The zero input delay only gives the bound

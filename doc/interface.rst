@@ -360,7 +360,10 @@ the band, it reaches the engine unflagged as in release 1.1.
 
 The bits (NAL unit header byte, slice header) are passed to the packer as
 written. Emulation prevention applies to every byte of the NAL unit after the
-start code.
+start code. A band may send several NAL units for a frame (an access unit
+delimiter before its slice, for example), each opened by a ``HEADER`` word
+with ``nal_start`` 1. Each must end on a byte boundary, with its own trailing
+bits, before the next one opens; the output is not defined otherwise.
 
 ``SLICE_START``:
 
@@ -586,11 +589,12 @@ Software then clears the hold and sets it again at the next frame boundary.
 Bitstream output
 ----------------
 
-Each band's output for a frame is one NAL unit in byte-stream format: start
-code, NAL unit header and slice header (from ``HEADER`` words), slice data,
-and for the frame's last band the padding. Emulation prevention bytes
-(``0x03``) are inserted as in ITU-T H.264, clause 7.4.1, over all bytes after
-the start code.
+Each band's output for a frame is one or more NAL units in byte-stream
+format, each opened by a ``HEADER`` word with ``nal_start`` 1: start code and
+the bytes of its ``HEADER`` words (for the slice, NAL unit header and slice
+header), then for the last one the slice data, and for the frame's last band
+the padding. Emulation prevention bytes (``0x03``) are inserted as in ITU-T
+H.264, clause 7.4.1, over all bytes after each start code.
 
 A beat carries 16 bytes, the first byte of the stream in
 ``bs_data[127:120]``. ``bs_band`` names the band. Every beat but a band's
@@ -677,8 +681,10 @@ node gets exactly one response, in one of two ways:
 At most one access is in flight, so the one-packet buffer never overflows:
 the next served request leaves two empty slots, in which the buffer drains.
 
-Ring words are taken from the third ``ring_clk`` cycle after ``ring_rst_n``
-rises. Words before that are dropped and get no response.
+Ring words are taken from the fourth ``ring_clk`` edge after ``ring_rst_n``
+rises, the first edge after the rise being the first; a packet whose header
+comes before that edge is dropped whole. Words before that edge get no
+response.
 
 Registers
 ---------
@@ -965,8 +971,9 @@ Ring reset (``ring_rst_n`` low) alone:
 
 Both together: both of the above. After either reset, the first access that
 the port may take is taken: on ``pa_``, ``qreq_`` and ``se_`` in the first
-cycle in which ready is high, on the ring in the third ``ring_clk`` cycle
-after ``ring_rst_n`` rises.
+cycle in which ready is high, on the ring at the fourth ``ring_clk`` edge
+after ``ring_rst_n`` rises (the first edge after the rise being the first),
+where a packet whose header came earlier is dropped whole.
 
 Two-engine part (release 1.4)
 -----------------------------

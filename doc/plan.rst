@@ -156,11 +156,15 @@ OFFSET[class >> 4])``.
 
 Counts. Each packer reports its band's count after every 16th macroblock of
 the slice and after the last macroblock of each row: the number of macroblocks
-coded so far in the slice and ``counted[b]``, the bits of its NAL unit so far
-after emulation prevention, plus the bits still held in the coder and packer
-(outstanding bits, the partial byte and the 10 bits of the low register), plus
-16. The count is thus an upper bound on the final size of everything that the
-band has coded.
+coded so far in the slice and ``counted[b]``, the bits of the band's NAL units
+of the frame so far after emulation prevention, plus the bits still held in
+the coder and packer, plus 16. The held bits are the byte held back for a
+carry (8 bits), each 0xFF byte of the run behind it (the outstanding bits) at
+12 bits, the partial byte and the 10 bits of the low register. A later carry
+turns the run into zero bytes, which take an emulation prevention byte for
+every two, hence the 12 bits; the held byte itself never becomes zero. The
+count is thus an upper bound on the final size, after emulation prevention, of
+everything that the band has coded.
 
 Frame size cap. The encoder keeps every macroblock under 3,200 bits
 (``128 + RawMbBits`` for 8-bit 4:2:0, ITU-T H.264, clause 7.4.5), and
@@ -190,13 +194,24 @@ frame has 32,400 macroblocks, so that is 2,592,000 bits, against 3,991,808 for
 the 500,000-byte frame of 4K 120p at Class 480. An answer with
 residual is given only when it keeps ``I <= B_cap``, and one without residual
 moves one macroblock from ``U`` to ``P_0`` and leaves ``I`` unchanged. A count
-replaces the reserves of the macroblocks that it covers by their actual bits,
-which are no larger, so ``I`` never grows. When the frame ends, ``I`` is the
-final count of every band, so the frame's slice bits stay within ``B_cap`` and
-the frame within ``FRAME_BYTES`` when ``RC_OVERHEAD`` covers the start codes,
-headers, alignment and flush. With five slices of up to 150 header bytes each
-that is ``5 x (4 + 150 + 2) x 8 x 1.5 = 9,360`` bits; the reset value 8,192
-covers headers up to 128 bytes.
+replaces the reserves of the macroblocks that it covers by the growth of the
+band's count. Between two counts that growth is at most 3/2 of the bits coded
+for those macroblocks, and over all of a band's counts of a frame at most 12
+bits more, since the partial byte and the zero run of emulation prevention
+move between counts but do not add up. A reserve holds 3/2 of its
+macroblock's bits plus 16 (``WORST_MB``) or plus 5 (``WORST_NORES``), so
+within a slice ``I`` grows by at most those 12 bits a band, and only where
+counts cover macroblocks without residual alone. ``I`` does grow at a band's
+first count, which also holds the band's start codes, headers, alignment and
+the count's margin of 26 bits (the low register's 10 and 16), and no reserve
+covers those. ``RC_OVERHEAD`` must cover both, that is
+``(4 x u + H + 2) x 12 + 8`` bits for each band with ``u`` NAL units and
+``H`` header bytes in all. An answer keeps ``I <= B_cap``, so when the frame
+ends, ``I``, which is then the final count of every band and bounds the
+frame's bytes, stays within ``B_cap + RC_OVERHEAD = 8 x FRAME_BYTES``. With
+five slices of one NAL unit and up to 150 header bytes each that is
+``5 x ((4 + 150 + 2) x 12 + 8) = 9,400`` bits; the reset value 8,192 covers
+headers up to 128 bytes.
 
 A band may hold at most 255 answered macroblocks whose reserves no count has
 released yet. A request of a band at that limit waits, and with it every
@@ -808,6 +823,44 @@ structure, equiv and rtl checks accepted it, but our scan check rejects any
 sequential cell that no chain reaches (39 of them). A scan flop in a chain
 would change the chains' lengths and order for a cell that holds nothing, so
 the mix holds gates alone (run 023).
+
+ECO 2 (release 1.5)
+-------------------
+
+ECO 2 mends four faults of release 1.2's RTL, in the units where they arise.
+
+* Ring node. The node follows the header and data phase of ``ring_in``
+  while its input is still closed after a ring reset, and drops a data word
+  whose header came before the input opened, so a packet that straddles the
+  opening is dropped whole. Two flops are added and the data-slot flag loses
+  its reset; an idle input clears it within two edges.
+* Packer. At a ``HEADER`` word with ``nal_start`` 1 the carry resolver first
+  lets out the byte that it holds for a carry and the 0xFF run behind it, as
+  it does before ``SLICE_END``, and only then starts the start code.
+  Emulation prevention restarts its zero run at every start code but keeps
+  the band's byte count over all of its NAL units of the frame, which ``T``,
+  the padding, ``LAST_FRAME_BYTES`` and the counts read.
+* Rate controller. A count enters the headroom only when the retire walk of
+  the macroblocks that it covers ends, on the same edge as the reserves
+  that the walk releases, which are summed during the walk. Answers in the
+  walk see the band's previous count and the reserves not yet released, a
+  valid bound; before, the count went in at once and the reserves one a
+  cycle after it, and for up to 16 cycles an answer could lose its residual
+  for nothing.
+* Count. The packer counts each 0xFF byte that it holds for a carry at 12
+  bits (section *Rate control*).
+
+Each mend is small, but together they add 266 registers (192 in the rate
+controller, 24 in each engine's packer and 2 in the ring node) and 1,429
+cells by synthesis (105,606 against 104,177 at 909 ps), spread over the ring
+node, the three engines' packers and the rate controller. An ECO on the routed databases would have to build
+that logic by hand in three layouts, two of which (the grade and the
+derivative) carry it as well. We lay the mended RTL out anew instead, as the
+grade was laid out: the ``eco2`` revision takes the short revision's outline,
+macro places and pins, so it drops into release 1.2's slot, and stitches
+chains and builds a tree of its own. The grade and the derivative are built
+again from the same RTL in their own slots. ECO 1's stage on the short
+revision's routed database is no longer built.
 
 Verification
 ------------

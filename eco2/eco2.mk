@@ -25,19 +25,21 @@ $(ECO2_SRC)/files.f: $(ECO2_BUILD)/hash/sources.sha256 $(ECO_SRC)/files.f
 	for patch in $(ECO2_PATCHES); do patch -s -d $(ECO2_SRC) -p1 < $$patch || exit 1; done
 	sed 's|^rtl/|$(ECO2_SRC)/rtl/|' rtl/files.f > $@
 
-# The bench on the mended copy, and ECO 2's runs of the mended bench on release 1.2's RTL, where
-# each must fail
-ECO2_RUNS := +test=reset_ring_frame +test=nal_units +test=count_window +test=count_bound
+# The bench on the mended copy, and the runs that hold ECO 2's tests on release 1.2's RTL, where each
+# must fail: each of these runs ends with one of them (reset_ring_frame, nal_units, count_window and
+# count_bound), after the part that release 1.2 passes
+ECO2_RUNS := +test=reset_ring@+seed=1 +test=padding +test=quantizer +test=frame_cap@+seed=1
 eco2-bench: $(ECO2_SRC)/files.f
 	$(MAKE) --no-print-directory REVISION=eco2 bench BENCH_BUILD=$(ECO2_BUILD)/bench BENCH_DESIGN=$(ECO2_DESIGN) \
 	  BENCH_RTL_LIST=$(ECO2_SRC)/files.f BENCH_TB_DIR=$(ECO2_SRC)/tb
 
 eco2-bench-released: $(ECO2_SRC)/files.f
 	@status=0; for run in $(ECO2_RUNS); do \
+	  args=$$(echo $$run | tr '@' ' '); \
 	  if $(MAKE) --no-print-directory REVISION=eco2 bench BENCH_BUILD=$(ECO2_BUILD)/bench_released BENCH_DESIGN=$(ECO2_DESIGN) \
-	      BENCH_RTL_LIST=$(ECO_SRC)/files.f BENCH_TB_DIR=$(ECO2_SRC)/tb RUN="$$run"; \
-	  then echo "$$run passed on release 1.2's RTL, which has the fault"; status=1; \
-	  else echo "$$run fails on release 1.2's RTL, as it must"; fi; \
+	      BENCH_RTL_LIST=$(ECO_SRC)/files.f BENCH_TB_DIR=$(ECO2_SRC)/tb RUN="$$args"; \
+	  then echo "$$args passed on release 1.2's RTL, which has the fault"; status=1; \
+	  else echo "$$args fails on release 1.2's RTL, as it must"; fi; \
 	done; exit $$status
 
 # Function checks of the sign-off command on the mended copy, with the mutant draw

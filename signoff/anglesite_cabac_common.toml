@@ -101,7 +101,9 @@ modes = ["func"]
 input_ns = [0, 0]
 driver = "BUFx4_ASAP7_75t_R"
 
-# In test mode the reset pins drive the registers directly
+# In test mode the ring reset pin drives the ring node's registers directly, and the core reset pin
+# the reset distribution register, which reaches each unit through the unit's reset register (both
+# scan flops)
 [[timing.port]]
 name = "*_rst_n"
 modes = ["capture", "shift"]
