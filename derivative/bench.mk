@@ -56,9 +56,9 @@ d4k-bench: $(D4K_SRC)/files.f
 	  BENCH_RTL_LIST=$(D4K_SRC)/files.f BENCH_TB_DIR=$(D4K_SRC)/tb
 
 # The derivative's bench patch at three engines on the eco2 revision's RTL must give what that
-# revision's bench gives there: the same runs, verdicts and FIGURE lines. Both run here, the eco2
-# revision's in a build folder of its own, and the compare reads each run's log. The logs are cleared
-# first, so a run that did not happen has no verdict.
+# revision's bench gives there: the same runs, verdicts and FIGURE lines. The compare reads each
+# run's log, from a copy of make eco2-bench's logs and from the patch's own runs, whose logs are
+# cleared first, so a run that did not happen has no verdict.
 D4K_ECO_RUNS = $(shell $(PYTHON) -c 'import json; print("\n".join(json.load(open("$(ECO2_DESIGN)"))["bench"]["plusargs"]))' | tr ' ' '@')
 
 # $(call bench_summary,BENCH_BUILD): each run of the eco2 design JSON with its verdict and FIGURE lines
@@ -75,12 +75,13 @@ bench_compare = { $(call bench_summary,$(1)) > $(1)/summary.txt; $(call bench_su
   if [ "$$passed" != $(words $(D4K_ECO_RUNS)) ]; then echo "$(2): $$passed of $(words $(D4K_ECO_RUNS)) runs passed"; false; \
   else diff $(1)/summary.txt $(2)/summary.txt; fi; }
 
-d4k-bench3: $(D4K_SRC3)/files.f $(ECO2_SRC)/files.f
-	rm -rf $(D4K_BUILD)/bench3/logs $(D4K_BUILD)/bench_eco2/logs
+# The eco2 revision's logs are those of make eco2-bench, which runs first.
+d4k-bench3: $(D4K_SRC3)/files.f $(ECO2_SRC)/files.f eco2-bench
+	rm -rf $(D4K_BUILD)/bench3/logs $(D4K_BUILD)/bench_eco2
 	-$(MAKE) --no-print-directory REVISION=eco2 bench BENCH_BUILD=$(D4K_BUILD)/bench3 BENCH_DESIGN=$(ECO2_DESIGN) \
 	  BENCH_RTL_LIST=$(ECO2_SRC)/files.f BENCH_TB_DIR=$(D4K_SRC3)/tb
-	-$(MAKE) --no-print-directory REVISION=eco2 bench BENCH_BUILD=$(D4K_BUILD)/bench_eco2 BENCH_DESIGN=$(ECO2_DESIGN) \
-	  BENCH_RTL_LIST=$(ECO2_SRC)/files.f BENCH_TB_DIR=$(ECO2_SRC)/tb
+	mkdir -p $(D4K_BUILD)/bench_eco2
+	cp -r $(ECO2_BUILD)/bench/logs $(D4K_BUILD)/bench_eco2/
 	@if $(call bench_compare,$(D4K_BUILD)/bench_eco2,$(D4K_BUILD)/bench3); then \
 	  echo "d4k-bench3: the same runs, verdicts and FIGURE lines as the eco2 revision's bench"; \
 	else echo "d4k-bench3: differs from the eco2 revision's bench"; exit 1; fi
