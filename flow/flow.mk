@@ -177,8 +177,11 @@ $(FLOW_SLOT_DEF): FORCE
 else ifeq ($(REVISION),4k60)
 # The derivative is synthesized from its own copy at two engines and laid out in its own outline,
 # with its own macro places and pins, then stitches its own chains. Its spare cells go in after
-# the chains are stitched, before detailed placement legalizes them with the rest.
+# the chains are stitched, before detailed placement legalizes them with the rest. Its pins keep
+# release 1.4's places, from the committed pin table.
 export FLOW_NETLIST := $(NETLIST)
+export FLOW_PIN_TABLE := derivative/pins_4k60.csv
+FLOW_COMMON += $(FLOW_PIN_TABLE)
 LAYOUT_STAGES := 2_1_floorplan:floorplan_4k60:$(NETLIST) 2_2_macros:macros_4k60:2_1_floorplan.odb \
   2_3_pins:pins_4k60:2_2_macros.odb 2_4_taps:taps:2_3_pins.odb 2_5_pdn:pdn:2_4_taps.odb 2_6_scan:scan_swap:2_5_pdn.odb \
   3_1_global:global_place:2_6_scan.odb 3_2_stitch:scan_stitch:3_1_global.odb 3_2_spares:spares:3_2_stitch.odb \

@@ -1,5 +1,5 @@
 # Pin placement of the two-engine derivative: interfaces on their edges, clock and reset north,
-# ring and test south
+# ring and test south, each pin where release 1.4 placed it
 
 source [file join [file dirname [info script]] load.tcl]
 source [file join [file dirname [info script]] bands.tcl]
@@ -46,8 +46,8 @@ proc ports {patterns} {
   return $names
 }
 
-proc span {centre width} {
-  return [format "%.3f-%.3f" [expr {$centre - $width / 2}] [expr {$centre + $width / 2}]]
+proc within {value centre width} {
+  return [expr {$value >= $centre - $width / 2 - 1e-6 && $value <= $centre + $width / 2 + 1e-6}]
 }
 
 set west [ports {pa_* qreq_* qp_* se_*}]
@@ -55,11 +55,29 @@ set east [ports {bs_*}]
 set north [ports {core_clk core_rst_n}]
 set south [ports {ring_* test_mode scan_*}]
 
-set_io_pin_constraint -pin_names $west -region [format "left:%.3f-%.3f" $band_bottom $band_top]
-set_io_pin_constraint -pin_names $east -region [format "right:%.3f-%.3f" $band_bottom $band_top]
-set_io_pin_constraint -pin_names $north -region top:[span $clock_centre $clock_entry_width]
-set_io_pin_constraint -pin_names $south -region bottom:[span $ring_centre $pin_centre_span]
-place_pins -hor_layers $pin_layer_horizontal -ver_layers $pin_layer_vertical -min_distance 2 -min_distance_in_tracks
+# Release 1.4 placed the pins in these regions. The top has placed that part, so every later layout
+# puts each pin where release 1.4 had it (derivative/pins_4k60.csv, in the same outline), and each
+# must still lie in its region.
+set stream [open $::env(FLOW_PIN_TABLE)]
+set kept 0
+foreach line [split [read $stream] \n] {
+  if {$line eq "" || [string index $line 0] eq "#" || [string match name,* $line]} { continue }
+  lassign [split $line ,] name layer x y width height
+  if {[lsearch -exact $west $name] >= 0 || [lsearch -exact $east $name] >= 0} {
+    set inside [expr {$y >= $band_bottom && $y <= $band_top}]
+  } elseif {[lsearch -exact $north $name] >= 0} {
+    set inside [within $x $clock_centre $clock_entry_width]
+  } elseif {[lsearch -exact $south $name] >= 0} {
+    set inside [within $x $ring_centre $pin_centre_span]
+  } else {
+    fail "pin $name of the pin table is on no edge list"
+  }
+  if {!$inside} { fail [format "pin %s at %.3f %.3f lies outside its region" $name $x $y] }
+  place_pin -pin_name $name -layer $layer -location [list $x $y] -pin_size [list $width $height]
+  incr kept
+}
+close $stream
+puts "Pins placed from the pin table of release 1.4: $kept"
 
 set placed [llength [$block getBTerms]]
 if {$placed != [llength $west] + [llength $east] + [llength $north] + [llength $south]} {
