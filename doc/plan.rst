@@ -853,13 +853,16 @@ ECO 2 mends four faults of release 1.2's RTL, in the units where they arise.
 Each mend is small, but together they add 266 registers (192 in the rate
 controller, 24 in each engine's packer and 2 in the ring node) and 1,429
 cells by synthesis (105,606 against 104,177 at 909 ps), spread over the ring
-node, the three engines' packers and the rate controller. An ECO on the routed databases would have to build
-that logic by hand in three layouts, two of which (the grade and the
-derivative) carry it as well. We lay the mended RTL out anew instead, as the
-grade was laid out: the ``eco2`` revision takes the short revision's outline,
-macro places and pins, so it drops into release 1.2's slot, and stitches
-chains and builds a tree of its own. The grade and the derivative are built
-again from the same RTL in their own slots. ECO 1's stage on the short
+node, the three engines' packers and the rate controller. An ECO on the
+routed databases would have to build that logic by hand in three layouts,
+two of which (the grade and the derivative) carry it as well. We lay the
+mended RTL out anew instead, as the grade was laid out: the ``eco2``
+revision takes the short revision's outline, macro places and pins, so it
+drops into release 1.2's slot, and stitches chains and builds a tree of its
+own. The grade and the derivative are built again from the same RTL in
+their own slots. The derivative keeps release 1.4's outline and pin places,
+which its floorplan would otherwise derive anew from the larger synthesis
+and the pin placer from the new netlist. ECO 1's stage on the short
 revision's routed database is no longer built.
 
 Verification
