@@ -26,9 +26,9 @@ SIGNOFF_OUT := build/signoff/full$(if $(filter-out tall,$(REVISION)),_$(REVISION
 .PHONY: ci function-check d4k-function-check flow-checks-4k60 flow-checks-eco2 own-checks-eco2 signoff signoff-revision own-checks own-checks-test flow-checks flow-checks-short own-checks-short model-checks \
   short-pins flow-checks-1200 own-checks-1200 signoff-inputs released-inputs released-inputs-test
 
-# Function checks of the sign-off command: lock, design, bench and coverage of the released RTL, and
-# the same with mutants on ECO 2's copy (eco2/eco2.mk) and on the two-engine derivative's copy. The
-# released RTL no longer changes, so its mutant draw runs in make signoff alone.
+# Function checks of the sign-off command: lock, design, bench and coverage of the released RTL and
+# of ECO 2's copy (eco2/eco2.mk), and the same with mutants on the two-engine derivative's copy, which
+# holds the same mended RTL. The other mutant draws run in make signoff alone.
 function-check:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage -j $(SIGNOFF_JOBS) --out build/ci/function
 

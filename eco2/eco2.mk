@@ -42,14 +42,21 @@ eco2-bench-released: $(ECO2_SRC)/files.f
 	  else echo "$$args fails on release 1.2's RTL, as it must"; fi; \
 	done; exit $$status
 
-# Function checks of the sign-off command on the mended copy, with the mutant draw
+# Function checks of the sign-off command on the mended copy. Its mutant draw runs in the revision's
+# sign-off (make signoff); CI draws the mended RTL's mutants on the derivative's copy, to keep its time.
 eco2-function-check: eco2-sources
-	signoff run signoff/anglesite_cabac_eco2.toml --only lock,design,bench,coverage,mutants -j $(SIGNOFF_JOBS) \
+	signoff run signoff/anglesite_cabac_eco2.toml --only lock,design,bench,coverage -j $(SIGNOFF_JOBS) \
 	  --out build/ci/function_eco2
 
-# The eco2 revision's bench at the grade's period: ECO 2's copy and bench with the grade's runs
+# The eco2 revision's bench at the grade's period: ECO 2's copy and bench with the grade's runs. The
+# grade's bench is the same build, so make eco2-bench's build folder is copied with its dates, and
+# the copy runs without compiling again.
 .PHONY: grade-bench
-grade-bench: $(ECO2_SRC)/files.f
+grade-bench: $(ECO2_SRC)/files.f eco2-bench
+	rm -rf build/flow_1200/bench
+	mkdir -p build/flow_1200
+	cp -a $(ECO2_BUILD)/bench build/flow_1200/bench
+	rm -rf build/flow_1200/bench/logs
 	$(MAKE) --no-print-directory REVISION=g1200 bench BENCH_BUILD=build/flow_1200/bench BENCH_DESIGN=design_1200.json \
 	  BENCH_RTL_LIST=$(ECO2_SRC)/files.f BENCH_TB_DIR=$(ECO2_SRC)/tb
 
