@@ -8,19 +8,19 @@ measure targets that the sign-off command does not: clock insertion and skew
 to every flop and SRAM, utilization as the plan defines it, the SLVT share,
 and the hold buffers by what they feed (the last sections below). For the
 short revision another compares its pins with the tall revision's, and for
-the ECO revision with the short revision's. ``make own-checks`` runs all of
-them on the final layout and netlist (``make REVISION=short own-checks`` and
-``make REVISION=eco1 own-checks`` on the other revisions'), and ``make own-checks-test`` shows each of them failing on a bad
-input. Each run ends
+the eco2 revision and the grade with the short revision's. ``make
+own-checks`` runs all of them on the final layout and netlist (``make
+REVISION=short own-checks``, ``make REVISION=eco2 own-checks`` and so on for
+the other revisions), and ``make own-checks-test`` shows each of them
+failing on a bad input. Each run ends
 with one line that starts with ``SCAN CHECK`` or ``RESET CHECK`` followed by
 ``PASS`` or ``FAIL``, and exits non-zero on failure. A missing file or tool, a
 simulator error, a time-out or a log line that the script does not recognise
 counts as a failure. The command lines are in ``tools/checks.mk``, and every
 run writes its files under ``build/checks/`` (``build/checks_short/`` and
-``build/checks_eco1/`` for the other revisions). On the ECO revision the
-reset check runs the patched RTL copy, and the scan check compares the
-chains with the ECO stage's chain report, in which chain 5 holds the four new
-flops.
+so on for the other revisions). On the eco2 revision, the grade and the
+derivative the reset check runs the revision's own RTL copy, and the scan
+check compares the chains with the revision's own stitch report.
 
 .. list-table::
    :header-rows: 1
@@ -336,9 +336,10 @@ Run 009: 605 pins in each revision; the 503 west, north and east pins are
 unchanged from the north-west corner, and the 102 south pins keep their x
 on the raised edge.
 
-The ECO revision's pins are compared with the short revision's, with the same
-script and rules: the two outlines are equal, so every pin must stay exactly
-where it was (``make REVISION=eco1 pin-compare``, and its test).
+The eco2 revision's and the grade's pins are compared with the short
+revision's, with the same script and rules: the outlines are equal, so every
+pin must stay exactly where it was (``make REVISION=eco2 pin-compare``, and
+its test).
 
 Busy trace
 ----------
@@ -377,16 +378,16 @@ soon as the buffers let it, and waits at the head of its own buffer.
 Release digests
 ---------------
 
-``make released-digests`` builds the tall, short and ECO layouts and the
-1,200 MHz grade and compares them with the SHA-256 digests of release 1.3 in
-``runs/release-1.3.sha256``, taken from a rebuild of release 1.3 (commit
-``2be57d9``) in a clean clone before any flow file changed for release 1.4.
-The list holds the GDS, DEF and final netlist of each revision and the
-synthesized netlists of the tall and ECO revisions and the grade (the short
-revision shares the tall one's). Its eleven entries for the tall, short and
-ECO revisions are those of release 1.2 (``runs/release-1.2.sha256``), and
-the tall and short GDS and final netlists are also those of release 1.1
-(``runs/release-1.1.sha256``, run 017). ``make signoff`` runs the compare
+``make released-digests`` builds the tall and short layouts and compares them
+with the SHA-256 digests of release 1.3 in ``runs/release-1.3.sha256``,
+taken from a rebuild of release 1.3 (commit ``2be57d9``) in a clean clone
+before any flow file changed for release 1.4: the GDS, DEF and final netlist
+of both and the tall revision's synthesized netlist (the short revision
+shares it). The tall and short GDS and final netlists are also those of
+release 1.1 (``runs/release-1.1.sha256``, run 017). The list's other lines,
+the ECO revision of release 1.2 and the grade of release 1.3, are layouts
+that this checkout no longer builds: since release 1.5 the grade is built
+from ECO 2's RTL and ECO 1's stage runs at ``38bc359``. ``make signoff`` runs the compare
 after the sign-offs, and ``make released-digests-test`` passes only if a list
 with one digest changed is rejected.
 
@@ -481,8 +482,20 @@ layout and compare it with the committed ``derivative/spare_cells.csv``.
 two, and compares them with ``tests/cases`` and ``tests/cases/engines2`` to
 the byte; ``make cases-check-test`` passes only if a copy with one changed
 byte in a locked case and in a two-engine case is rejected. ``make
-d4k-bench3`` runs the derivative's bench patch at three engines on the ECO
-revision's sources and compares its runs, verdicts and ``FIGURE`` lines with
-those of ``make eco-bench``; ``make d4k-bench3-test`` passes only if a
+d4k-bench3`` runs the derivative's bench patch at three engines on the
+eco2 revision's sources and compares its runs, verdicts and ``FIGURE`` lines
+with those of ``make eco2-bench``; ``make d4k-bench3-test`` passes only if a
 changed figure and a missing run log are each rejected.
 
+
+ECO 2's tests on release 1.2
+----------------------------
+
+Each of ECO 2's four tests ends one of the bench's runs: ``reset_ring_frame``
+the ``reset_ring`` run, ``nal_units`` the ``padding`` run, ``count_window``
+the ``quantizer`` run and ``count_bound`` the ``frame_cap`` run, each after
+the run's first part and, but for the ring test, which resets the ring
+itself, a core reset. ``make eco2-bench-released`` builds
+the mended bench on release 1.2's RTL (ECO 1's copy without ECO 2's
+patch), runs those four runs, and passes only if each of them fails. Their
+first parts pass on release 1.2, so each failure is that of its new test.

@@ -1,12 +1,13 @@
 Integration notes
 =================
 
-Anglesite-CABAC is delivered as a hard block in two revisions of one
-netlist, as release 1.2, the short revision with a functional ECO, and as
-release 1.3, a 1,200 MHz grade of release 1.2 in the same slot. For a 4K
-60p chip, release 1.4 adds a two-engine part in an outline of its own. This
-page gives what the top needs to place, clock, supply, reset, test and time
-it. Every figure names the run in ``runs/`` that gave it.
+Anglesite-CABAC is delivered as a hard block. Release 1.5 is the one to
+take: the ``eco2`` revision, release 1.2's function with the four mends of
+ECO 2, laid out anew in release 1.2's slot, with a 1,200 MHz grade of it in
+the same slot and, for a 4K 60p chip, a two-engine part in an outline of its
+own, both built from the same RTL. This page gives what the top needs to
+place, clock, supply, reset, test and time it. Every figure names the run in
+``runs/`` that gave it.
 
 Which revision to take
 ----------------------
@@ -35,12 +36,18 @@ changed (sections *Clocks* and *Scan and test pins*).
      - release 1.1's short revision, the start of the ECO
    * - eco1
      - 336.312 x 204.660 um (68,830 um2)
-     - ``build/eco1/``
-     - release 1.2: the short revision with ECO 1, which the top takes
+     - ``build/eco1/`` (built at ``38bc359``)
+     - release 1.2: the short revision with ECO 1
+   * - eco2
+     - 336.312 x 204.660 um (68,830 um2)
+     - ``build/flow_eco2/``
+     - release 1.5: release 1.2's function with ECO 2, laid out anew in the
+       same slot, which the top takes
    * - g1200
      - 336.312 x 204.660 um (68,830 um2)
      - ``build/flow_1200/``
-     - release 1.3: release 1.2 at 1.2 GHz, for a faster part in the same slot
+     - release 1.5's 1,200 MHz grade in the same slot, for a faster part
+       (release 1.3's grade is built at ``38bc359``)
 
 Release 1.2 (ECO 1) is the short revision's final layout with 45 gates and 4
 flops added, and the same ports, pins, outline, cell places and clock tree
@@ -73,14 +80,31 @@ run 021) and its scan chains (16 chains of 241 to 1,894 flops in an order
 of its own, whose test patterns are generated for it). The firmware's view
 is release 1.2's. A 1.1 GHz part keeps release 1.2.
 
-The two-engine part (release 1.4, ``anglesite_cabac_4k60``) is described in
-section *Two-engine part* below.
+Release 1.5 (``eco2``) mends four faults of release 1.2 (:doc:`plan`,
+section *ECO 2 (release 1.5)*): the ring node drops a packet whose header
+came before its input opened after a ring reset, a band's second NAL unit
+gets its own start code behind the first unit's last byte and counts in
+``T``, answers keep their residual while a count's reserves are released,
+and the count bounds the final size when held 0xFF bytes turn into zeros.
+Its registers, ports, pin places and outline are release 1.2's (``make
+REVISION=eco2 pin-compare``), so it drops into the same slot, but like the
+grade it is a new synthesis and layout: its timing views, clock insertion
+(mean 292.7 ps at SS, 230.3 ps at TT and 197.4 ps at FF, own clock report,
+run 025) and scan chains (16 chains of 243 to 1,911 flops, 28,906 in all, in
+an order of its own) are new, so the top balances it anew from its views and
+generates every chain's test patterns for it. The firmware sees the mended
+behaviour and otherwise release 1.2's. The grade (``g1200``) and the
+two-engine part (``4k60``) of release 1.5 are built from the same RTL, each
+in its slot and outline of before; their chains and tree are new too.
+
+The two-engine part (``anglesite_cabac_4k60``, release 1.4, and release
+1.5 with ECO 2) is described in section *Two-engine part* below.
 
 Pictures of the final layouts, signal wires left out, are
 ``doc/images/final.png`` (tall), ``doc/images/final_short.png`` (short),
-``doc/images/final_1200.png`` (the 1,200 MHz grade) and
-``doc/images/final_4k60.png`` (the two-engine part), drawn by ``make
-final-picture``.
+``doc/images/final_eco2.png`` (eco2), and ``doc/images/final_1200.png`` (the
+1,200 MHz grade) and ``doc/images/final_4k60.png`` (the two-engine part) of
+release 1.5, drawn by ``make final-picture``.
 
 Outline and pins
 ----------------
