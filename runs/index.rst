@@ -415,3 +415,16 @@ runs are the ``.rst`` files beside this one.
      - 14,524
      - 64.8%
 
+   * - 025 ECO 2 in three revisions (eco2, grade, two-engine part)
+     - ``da48a5e``
+     - GDS of all three; record sign-offs not finished (eco2 26 and grade
+       25 checks passed, none failed)
+     - 105,606 / 104,718 / 76,342 (synthesis)
+     - +33.9 / +20.0 / +88.4
+     - 0
+     - +8.1 / +8.3 / +8.9
+     - 0
+     - eco2: sign-off DRC passed; the others not judged
+     - 68,830 / 68,830 / 58,385
+     - 19,821 / 19,867 / 14,592
+     - 69.6% / 69.7% / 65.1%
