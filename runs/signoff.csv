@@ -33,6 +33,23 @@ anglesite_cabac-eco1,setup_slack_ns,0.04045
 anglesite_cabac-eco1,synth_cells,104144
 anglesite_cabac-eco1,timed_endpoints,185259
 anglesite_cabac-eco1,wire_length_um,1.07473e+06
+anglesite_cabac-eco2,bench_cycles,41053
+anglesite_cabac-eco2,bench_gbin_per_s,2.037
+anglesite_cabac-eco2,bench_peak_gbin_per_s,3.129
+anglesite_cabac-eco2,bench_qp_latency_cycles,7
+anglesite_cabac-eco2,cell_area_um2,19466.4
+anglesite_cabac-eco2,core_area_um2,67665.8
+anglesite_cabac-eco2,die_area_um2,68829.6
+anglesite_cabac-eco2,excepted_endpoints,520
+anglesite_cabac-eco2,exceptions,12
+anglesite_cabac-eco2,hold_slack_ns,0.004528
+anglesite_cabac-eco2,max_delays_ns,0.909
+anglesite_cabac-eco2,period_ns,0.909
+anglesite_cabac-eco2,power_mw,125.221
+anglesite_cabac-eco2,setup_slack_ns,0.046263
+anglesite_cabac-eco2,synth_cells,105573
+anglesite_cabac-eco2,timed_endpoints,186855
+anglesite_cabac-eco2,wire_length_um,1.06379e+06
 anglesite_cabac-short,bench_cycles,41053
 anglesite_cabac-short,bench_gbin_per_s,2.037
 anglesite_cabac-short,bench_peak_gbin_per_s,3.129
