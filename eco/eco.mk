@@ -33,17 +33,35 @@ eco-bench-released: $(ECO_SRC)/files.f
 	$(MAKE) --no-print-directory bench BENCH_BUILD=$(ECO_BUILD)/bench_released BENCH_DESIGN=$(ECO_DESIGN) \
 	  BENCH_RTL_LIST=rtl/files.f BENCH_TB_DIR=$(ECO_SRC)/tb
 
-# The released layouts that are still built, the tall and short revisions, against release 1.3's
-# digests (runs/release-1.3.sha256, a clean-clone rebuild of its commit): GDS, DEF and final netlist
-# of both, and the tall revision's synthesized netlist. The list's other lines are the layouts of
-# the ECO revision and of release 1.3's grade, which are built at their commits.
-.PHONY: released-digests released-digests-test
-RELEASED_DIGESTS := runs/release-1.3.sha256
-released_lines = grep -E '  build/flow(_short)?/' $(1)
-released-digests: $(TALL_BUILD)/6_final.odb
+# The released layouts that are built, against release 1.5's digests (runs/release-1.5.sha256,
+# written by make release-digest-list from a clean-clone rebuild of its commit): GDS, DEF and final
+# netlist of the tall and short revisions, the eco2 revision, the 1,200 MHz grade and the two-engine
+# derivative, and the synthesized netlists of all but the short revision, which takes the tall one's.
+# Release 1.2's ECO revision and the grade and derivative of releases 1.3 and 1.4 are built at their
+# commits (runs/release-1.3.sha256 and run 024).
+.PHONY: released-builds released-digests released-digests-test release-digest-list
+RELEASED_DIGESTS := runs/release-1.5.sha256
+RELEASED_FILES := $(addprefix build/flow/,1_synth.v 6_final.gds 6_final.def 6_final.v) \
+  $(addprefix build/flow_short/,6_final.gds 6_final.def 6_final.v) \
+  $(foreach build,build/flow_eco2 build/flow_1200 build/flow_4k60,$(addprefix $(build)/,1_synth.v 6_final.gds 6_final.def 6_final.v))
+released_lines = grep -E '  build/flow(_short|_eco2|_1200|_4k60)?/' $(1)
+
+# Every released layout that make builds, one revision after the other: the later ones read the
+# tall revision's stitched netlist and the short revision's pins, and the grade ECO 2's copy.
+released-builds: $(TALL_BUILD)/6_final.odb
 	$(MAKE) --no-print-directory REVISION=short build/flow_short/6_final.odb
-	@test "$$($(call released_lines,$(RELEASED_DIGESTS)) | wc -l)" = 7 || { echo "$(RELEASED_DIGESTS) lists no 7 tall and short files"; exit 1; }
+	$(MAKE) --no-print-directory REVISION=eco2 build/flow_eco2/6_final.odb
+	$(MAKE) --no-print-directory REVISION=g1200 build/flow_1200/6_final.odb
+	$(MAKE) --no-print-directory REVISION=4k60 build/flow_4k60/6_final.odb
+
+released-digests: released-builds
+	@test "$$($(call released_lines,$(RELEASED_DIGESTS)) | wc -l)" = $(words $(RELEASED_FILES)) || \
+	  { echo "$(RELEASED_DIGESTS) lists no $(words $(RELEASED_FILES)) released files"; exit 1; }
 	$(call released_lines,$(RELEASED_DIGESTS)) | sha256sum -c -
+
+# Writes the list from this checkout's builds; run it in a clean clone of the release's commit.
+release-digest-list: released-builds
+	sha256sum $(RELEASED_FILES) > $(RELEASED_DIGESTS)
 
 # Must fail on a digest list with one digest changed
 released-digests-test:
