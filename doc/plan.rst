@@ -844,9 +844,7 @@ ECO 2 mends four faults of release 1.2's RTL, in the units where they arise.
   the macroblocks that it covers ends, on the same edge as the reserves
   that the walk releases, which are summed during the walk. Answers in the
   walk see the band's previous count and the reserves not yet released, a
-  valid bound; before, the count went in at once and the reserves one a
-  cycle after it, and for up to 16 cycles an answer could lose its residual
-  for nothing.
+  valid bound.
 * Count. The packer counts each 0xFF byte that it holds for a carry at 12
   bits (section *Rate control*).
 

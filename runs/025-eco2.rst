@@ -84,11 +84,11 @@ Each revision was synthesized and laid out anew from the mended copy.
    * - Tree
      - +12.7 / +8.0 ps
      - +13.4 / +8.1 ps
-     - +35.7 / +8.0 ps
+     - +43.5 / +8.0 ps
    * - Final
      - +33.9 / +8.1 ps
      - +20.0 / +8.3 ps
-     - +58.5 / +8.5 ps
+     - +88.4 / +8.9 ps
 
 Three things needed a change of the flow:
 
@@ -119,23 +119,23 @@ Every own check passed on the three final layouts.
    * - Clock insertion SS / TT / FF
      - 317.4 / 253.5 / 221.0 ps
      - 315.3 / 252.2 / 220.1 ps
-     - 311.4 / 245.0 / 209.8 ps
+     - 301.9 / 239.6 / 207.7 ps
    * - Skew SS / TT / FF
      - 47.2 / 39.2 / 38.5 ps
      - 40.0 / 38.8 / 41.0 ps
-     - 33.2 / 30.7 / 31.8 ps
+     - 34.3 / 34.9 / 38.0 ps
    * - Clock-pin slew SS / TT / FF
      - 78.6 / 53.9 / 41.3 ps
      - 45.6 / 31.9 / 25.8 ps
-     - 52.9 / 35.9 / 27.3 ps
+     - 68.5 / 47.1 / 36.3 ps
    * - Utilization
      - 69.6%
      - 69.7%
-     - 65.2%
+     - 65.1%
    * - SLVT share
      - 2.9%
      - 4.5%
-     - 4.1%
+     - 3.9%
    * - Pins
      - 605 as the short revision's
      - 605 as the short revision's
