@@ -71,19 +71,19 @@ anglesite_cabac_1200,bench_cycles,41053
 anglesite_cabac_1200,bench_gbin_per_s,2.223
 anglesite_cabac_1200,bench_peak_gbin_per_s,3.414
 anglesite_cabac_1200,bench_qp_latency_cycles,7
-anglesite_cabac_1200,cell_area_um2,19255.7
+anglesite_cabac_1200,cell_area_um2,19512
 anglesite_cabac_1200,core_area_um2,67665.8
 anglesite_cabac_1200,die_area_um2,68829.6
 anglesite_cabac_1200,excepted_endpoints,520
 anglesite_cabac_1200,exceptions,12
-anglesite_cabac_1200,hold_slack_ns,0.005854
+anglesite_cabac_1200,hold_slack_ns,0.005942
 anglesite_cabac_1200,max_delays_ns,0.833
 anglesite_cabac_1200,period_ns,0.833
-anglesite_cabac_1200,power_mw,134.888
-anglesite_cabac_1200,setup_slack_ns,0.018794
-anglesite_cabac_1200,synth_cells,103264
-anglesite_cabac_1200,timed_endpoints,185259
-anglesite_cabac_1200,wire_length_um,1.07049e+06
+anglesite_cabac_1200,power_mw,136.128
+anglesite_cabac_1200,setup_slack_ns,0.026273
+anglesite_cabac_1200,synth_cells,104685
+anglesite_cabac_1200,timed_endpoints,186855
+anglesite_cabac_1200,wire_length_um,1.06249e+06
 anglesite_cabac_4k60,bench_cycles,41053
 anglesite_cabac_4k60,bench_gbin_per_s,1.371
 anglesite_cabac_4k60,bench_peak_gbin_per_s,1.994
