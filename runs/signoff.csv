@@ -88,16 +88,16 @@ anglesite_cabac_4k60,bench_cycles,41053
 anglesite_cabac_4k60,bench_gbin_per_s,1.371
 anglesite_cabac_4k60,bench_peak_gbin_per_s,1.994
 anglesite_cabac_4k60,bench_qp_latency_cycles,7
-anglesite_cabac_4k60,cell_area_um2,14182.7
+anglesite_cabac_4k60,cell_area_um2,14250.3
 anglesite_cabac_4k60,core_area_um2,57317
 anglesite_cabac_4k60,die_area_um2,58384.6
 anglesite_cabac_4k60,excepted_endpoints,520
 anglesite_cabac_4k60,exceptions,12
-anglesite_cabac_4k60,hold_slack_ns,0.004814
+anglesite_cabac_4k60,hold_slack_ns,0.005777
 anglesite_cabac_4k60,max_delays_ns,0.909
 anglesite_cabac_4k60,period_ns,0.909
-anglesite_cabac_4k60,power_mw,104.336
-anglesite_cabac_4k60,setup_slack_ns,0.090832
-anglesite_cabac_4k60,synth_cells,75358
-anglesite_cabac_4k60,timed_endpoints,135321
-anglesite_cabac_4k60,wire_length_um,786861
+anglesite_cabac_4k60,power_mw,104.016
+anglesite_cabac_4k60,setup_slack_ns,0.092052
+anglesite_cabac_4k60,synth_cells,76314
+anglesite_cabac_4k60,timed_endpoints,136581
+anglesite_cabac_4k60,wire_length_um,774017
