@@ -1,8 +1,10 @@
 Integration notes
 =================
 
-Anglesite-CABAC is delivered as a hard block. Release 1.5, once its
-sign-off runs end in SIGNOFF PASS (run 025), is the one to take: the ``eco2`` revision, release 1.2's function with the four mends of
+Anglesite-CABAC is delivered as a hard block. Release 1.5, whose three
+revisions give SIGNOFF PASS in their record runs (runs 025 and 026; none has
+yet had a whole run under the release bars), is the one to take: the
+``eco2`` revision, release 1.2's function with the four mends of
 ECO 2, laid out anew in release 1.2's slot, with a 1,200 MHz grade of it in
 the same slot and, for a 4K 60p chip, a two-engine part in an outline of its
 own, both built from the same RTL. This page gives what the top needs to

@@ -417,8 +417,8 @@ runs are the ``.rst`` files beside this one.
 
    * - 025 ECO 2 in three revisions (eco2, grade, two-engine part)
      - ``da48a5e``
-     - GDS of all three; record sign-offs not finished (eco2 26 and grade
-       25 checks passed, none failed)
+     - GDS of all three; eco2 ``signoff run --record``: SIGNOFF PASS (28
+       passed); the others' record runs not finished
      - 105,606 / 104,718 / 76,342 (synthesis)
      - +33.9 / +20.0 / +88.4
      - 0
@@ -428,3 +428,17 @@ runs are the ``.rst`` files beside this one.
      - 68,830 / 68,830 / 58,385
      - 19,821 / 19,867 / 14,592
      - 69.6% / 69.7% / 65.1%
+   * - 026 release 1.5: rebuild, grade and two-engine record sign-offs
+     - ``0412a93``
+     - clean-clone rebuild of all five layouts to the byte; grade and
+       two-engine ``signoff run --record``: SIGNOFF PASS (28 passed each);
+       ``--release`` runs stopped unfinished
+     - 104,685 / 76,314 (sign-off count)
+     - +26.3 / +92.1 (sign-off)
+     - 0
+     - +5.9 / +5.8 (sign-off)
+     - 0
+     - sign-off DRC passed on both
+     - 68,830 / 58,385
+     - 19,512 / 14,250 (sign-off)
+     - 69.7% / 65.1%
