@@ -211,7 +211,9 @@ until the firmware clears ``CONTROL.SE_HOLD`` (``0x000C``, bit 0). The start-up
 order is:
 
 1. Release ``ring_rst_n`` and ``core_rst_n``. Ring accesses are refused
-   (status 1) until the core is out of reset, so retry the first one.
+   (status 1) until the core is out of reset, so retry the first one. The
+   node frames the ring's packets only after one idle ``ring_clk`` cycle on
+   ``ring_in`` since power-up (:doc:`interface`, section *Register ring*).
 2. Write the configuration registers (``FRAME_SIZE`` and the rest).
 3. Read ``STATUS`` until the busy bits ``[20:16]`` are 0. After a reset they
    are 0 at the first read that is served.

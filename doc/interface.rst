@@ -258,7 +258,8 @@ room, and the answer is late). A frame's requests end after
 Latency. When frame ``f``'s map is complete and ``qp_ready`` is high, an
 answer leaves on ``qp_valid`` at most 10 ``core_clk`` cycles after the
 rising edge at which its request was taken (7 in this design). The rate
-controller takes one request per cycle.
+controller takes one request per cycle, except while a request waits at its
+band's limit of 255 macroblocks (`Interleave rule on se_`_, rule 1).
 
 The quantizer of a macroblock is
 
@@ -503,13 +504,18 @@ encoder must follow two rules, and the block flags a breach of either in
    band has words to send. A longer run can fill that band's buffer, and
    ``se_ready`` then stops every band (head-of-line blocking). For the same
    reason the encoder must not request a band's quantizers too far ahead of
-   the words it has sent for that band: a request of a band with 255
+   the words it has sent for that band. A request of a band with 255
    answered macroblocks whose reserves no count has released yet waits, and
    every later request of every band waits behind it (:doc:`plan`, section
-   *Rate control*). An encoder that requests the band's macroblock ``n``
-   (in slice order) only once it has sent the words of macroblock
-   ``n - 240`` is never stopped by that limit; a lead of a few tens of
-   macroblocks keeps well clear of it.
+   *Rate control*). The encoder requests the band's macroblock ``n`` only
+   once it has sent every word of the band's macroblock ``n - 239``,
+   counting the band's macroblocks in slice order and on from one frame's
+   slice into the next. A request may still wait at the limit while the
+   band's engine holds words that it has not coded, but the wait then ends
+   without more words from the encoder, once the engine has coded them and
+   ``bs_ready`` has taken their beats. With a longer lead the wait can last
+   until the encoder sends more words of the band. A lead of a few tens of
+   macroblocks keeps well clear of the limit.
 2. Frame order. No word of a band's next slice (frame ``f + 1``) is sent
    before the ``SLICE_END`` word of every band of frame ``f`` has been sent.
    The frame's last band waits for every other band before it pads, so a word
@@ -685,6 +691,15 @@ Ring words are taken from the fourth ``ring_clk`` edge after ``ring_rst_n``
 rises, the first edge after the rise being the first; a packet whose header
 comes before that edge is dropped whole. Words before that edge get no
 response.
+
+The node tells a header from a data word by counting the words since the
+last idle cycle on ``ring_in``. No reset clears that count, so it is unknown
+after power-up. ``ring_in_valid`` must therefore be low at one ``ring_clk``
+edge or more after power-up, before the header of the first packet that the
+node is to take or forward. That edge may come before, during or after
+either reset. Every packet whose header comes later is framed, while a ring
+that has carried packets back to back since power-up may be read one word
+off.
 
 Registers
 ---------
@@ -898,11 +913,12 @@ Requests that meet
      - The read goes first; the write waits one cycle. While the set that
        the next record writes is free, ``pa_ready`` is low only while a
        row's last record waits for this memory, which row completions and
-       the write of a lone even row also take: for at most
-       ``NUM_ENGINES + 2 - FRAME_WIDTH`` cycles at a row end (5 in a frame
-       one macroblock wide, none from 5 macroblocks wide on), and for at
-       most ``NUM_ENGINES + 2`` cycles (5) from the second record of a
-       frame, while the frame before it is closed. The bound holds while
+       the write of a lone even row also take. At a row end that is at most
+       ``NUM_ENGINES + 2 - FRAME_WIDTH`` cycles in a frame two or more
+       macroblocks wide (3 at two, none from 5 on) and at most
+       ``NUM_ENGINES + 2`` cycles (5) in a frame one macroblock wide. From
+       the second record of a frame, while the frame before it is closed,
+       it is at most ``NUM_ENGINES + 2`` cycles (5). The bound holds while
        one band's row ends reach the rate controller at least
        ``2 x NUM_ENGINES`` cycles apart, as they do while ``bs_ready`` is
        high
@@ -963,8 +979,9 @@ Core reset (``core_rst_n`` low) alone:
 
 Ring reset (``ring_rst_n`` low) alone:
 
-* The ring node clears its packet state and one-packet buffer and drives
-  ``ring_out_valid`` low. Packets on the ring are lost.
+* The ring node keeps its packet framing and clears only its one-packet
+  buffer and its access state. It drives ``ring_out_valid`` low, and
+  packets on the ring are lost.
 * An access in flight to the core is completed there unchanged (its write
   takes effect exactly once); its response is discarded.
 * The core goes on coding.

@@ -216,11 +216,25 @@ headers up to 128 bytes.
 A band may hold at most 255 answered macroblocks whose reserves no count has
 released yet. A request of a band at that limit waits, and with it every
 later request, until a count of that band arrives and the controller has
-retired the macroblocks that it covers, one a cycle. Since a count follows at
-least every 16th macroblock, an encoder that requests macroblock ``n`` of a
-band only once it has sent the band's words up to macroblock ``n - 240`` is
-never stopped by the limit (:doc:`interface`, section *Interleave rule on
-se_*).
+retired the macroblocks that it covers, one a cycle. Besides the macroblocks
+that the encoder has requested ahead of the words it sent, the limit holds
+macroblocks whose words were sent but that no count covers yet: words in the
+engine's input and bin buffers, up to 15 coded macroblocks of the band's
+current group of 16, the last macroblock of the group, whose
+``end_of_slice_flag`` is coded only when the next macroblock's first word or
+``SLICE_END`` arrives, and the macroblocks of a count whose retire walk has
+not ended. A request can therefore wait at the limit while the engine still
+holds words. When the words up to macroblock ``s`` have been sent, the
+engine has coded them and the output has taken their beats, the counts cover
+``16 x floor(s / 16) >= s - 15`` of the ``s + 1`` macroblocks, so at most 16
+sent macroblocks stay held. An encoder that asks for macroblock ``n`` only once it has sent
+the words up to macroblock ``n - 239`` has 238 requested macroblocks without
+their words, and the limit then holds at most 254: the request is taken
+without more words. At ``n - 240`` the band can stay at 255 until the
+encoder sends more. A frame's macroblocks stay held until its counts or its
+end release them while the next frame is answered, so the count of
+macroblocks runs on across the band's slices (:doc:`interface`, section
+*Interleave rule on se\_*).
 
 Padding. The frame's last band pads the frame to exactly ``FRAME_BYTES``
 (:doc:`interface`, section *Frame end*). A ``cabac_zero_word`` takes three
@@ -231,12 +245,12 @@ NAL unit (ITU-T H.264, clause 7.3.2.10 and Annex B). For a class size
 byte. The slice's last byte before the padding is never zero, since it holds
 the stop bit, so the first ``00 00`` pair always gets its ``03``.
 
-Interleave on se_
------------------
+Interleave on se\_
+------------------
 
 An engine buffers 8 input words. Two rules on the encoder keep the shared
 ``se_ready`` from stopping the block (:doc:`interface`, section *Interleave
-rule on se_*): a band's run of words is at most 8 while another band has words
+rule on se\_*): a band's run of words is at most 8 while another band has words
 to send, and no word of frame ``f + 1`` goes before every band's ``SLICE_END``
 of frame ``f``. A run of 8 words is absorbed by the band's buffer while the
 others drain at one word every few cycles; a frame-order breach would hang the
