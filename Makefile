@@ -79,9 +79,13 @@ signoff-inputs:
 	$(PYTHON) scripts/signoff_inputs.py --config $(SIGNOFF_CONFIG) --report $(SIGNOFF_OUT)/report.json \
 	  --output runs/signoff-inputs-$(REVISION).sha256
 
-RELEASED_INPUTS := $(foreach revision,tall short,runs/signoff-inputs-$(revision).sha256)
+RELEASED_REVISIONS := tall short eco2 4k60
+RELEASED_INPUTS := $(foreach revision,$(RELEASED_REVISIONS),runs/signoff-inputs-$(revision).sha256)
 released-inputs: $(TALL_BUILD)/6_final.odb
 	$(MAKE) --no-print-directory REVISION=short build/flow_short/6_final.odb
+	@for revision in $(filter-out tall short,$(RELEASED_REVISIONS)); do \
+	  $(MAKE) --no-print-directory REVISION=$$revision final || exit 1; \
+	done
 	@status=0; for list in $(RELEASED_INPUTS); do \
 	  if sha256sum --quiet -c $$list; then echo "$$list: $$(wc -l < $$list) inputs unchanged"; \
 	  else echo "$$list: inputs changed"; status=1; fi; \
