@@ -79,7 +79,7 @@ signoff-inputs:
 	$(PYTHON) scripts/signoff_inputs.py --config $(SIGNOFF_CONFIG) --report $(SIGNOFF_OUT)/report.json \
 	  --output runs/signoff-inputs-$(REVISION).sha256
 
-RELEASED_REVISIONS := tall short eco2 4k60
+RELEASED_REVISIONS := tall short eco2 g1200 4k60
 RELEASED_INPUTS := $(foreach revision,$(RELEASED_REVISIONS),runs/signoff-inputs-$(revision).sha256)
 released-inputs: $(TALL_BUILD)/6_final.odb
 	$(MAKE) --no-print-directory REVISION=short build/flow_short/6_final.odb
