@@ -91,11 +91,15 @@ released-inputs: $(TALL_BUILD)/6_final.odb
 	  else echo "$$list: inputs changed"; status=1; fi; \
 	done; exit $$status
 
-# Must fail on a list with one digest changed
+# Must fail on a list with one digest changed. The list that it changes must pass as it stands, so
+# that the rejection comes from the changed digest; run it after make released-inputs.
+RELEASED_INPUTS_PROBE := runs/signoff-inputs-eco2.sha256
 released-inputs-test:
 	@mkdir -p build/checks
+	@sha256sum --quiet -c $(RELEASED_INPUTS_PROBE) > /dev/null 2>&1 \
+	  || { echo "$(RELEASED_INPUTS_PROBE) does not pass unchanged, so the test cannot judge the compare"; exit 1; }
 	@awk 'NR == 1 { $$1 = (substr($$1, 1, 1) == "0" ? "1" : "0") substr($$1, 2) } { print $$1 "  " $$2 }' \
-	  $(firstword $(RELEASED_INPUTS)) > build/checks/inputs_bad.sha256
+	  $(RELEASED_INPUTS_PROBE) > build/checks/inputs_bad.sha256
 	@if sha256sum --quiet -c build/checks/inputs_bad.sha256 2>/dev/null; then echo "input compare passed a changed digest"; exit 1; \
 	else echo "input compare rejects a changed digest"; fi
 
