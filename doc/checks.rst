@@ -403,9 +403,10 @@ took (the layouts, netlists, RTL, bench and SDC), the configuration with every
 file it includes, the design JSON and the bench's case files. It refuses a
 report that is not a passing run under ``--release``, and an input whose
 content differs from the report's digest. ``make released-inputs`` builds the
-four released revisions and compares the checkout with the lists of the
-tall, short and ECO revisions and the 1,200 MHz grade, and ``make released-inputs-test`` passes only
-if a list with one digest changed is rejected.
+revisions that are still built (tall, short, eco2, the 1,200 MHz grade and the
+two-engine part) and compares the checkout with their lists, and ``make
+released-inputs-test`` passes only if a list with one digest changed is
+rejected.
 
 Function period
 ---------------

@@ -442,3 +442,17 @@ runs are the ``.rst`` files beside this one.
      - 68,830 / 58,385
      - 19,512 / 14,250 (sign-off)
      - 69.7% / 65.1%
+   * - 027 release 1.5 under the release bars, and tall and short again
+     - ``8b44303``
+     - ``signoff run --release`` in a clean clone: SIGNOFF PASS for eco2,
+       grade and two-engine part (29 passed each), short (30) and tall (29);
+       own checks passed; input lists of all five
+     - 105,573 / 104,685 / 76,314 / 104,176 / 104,176 (sign-off count)
+     - +46.3 / +26.3 / +92.1 / +40.5 / +43.9 (sign-off)
+     - 0
+     - +4.5 / +5.9 / +5.8 / +5.2 / +5.2 (sign-off)
+     - 0
+     - sign-off DRC passed on all five
+     - 68,830 / 68,830 / 58,385 / 68,830 / 71,009
+     - 19,466 / 19,512 / 14,250 / 19,515 / 19,467 (sign-off)
+     - 69.6% / 69.7% / 65.1% / 69.7% / 64.7%
