@@ -257,9 +257,13 @@ room, and the answer is late). A frame's requests end after
 
 Latency. When frame ``f``'s map is complete and ``qp_ready`` is high, an
 answer leaves on ``qp_valid`` at most 10 ``core_clk`` cycles after the
-rising edge at which its request was taken (7 in this design). The rate
-controller takes one request per cycle, except while a request waits at its
-band's limit of 255 macroblocks (`Interleave rule on se_`_, rule 1).
+rising edge at which its request was taken (7 in this design), and the rate
+controller takes one request per cycle. The exception is a request that
+meets its band's limit of 255 macroblocks (`Interleave rule on se_`_, rule
+1): the rate controller takes it and one more request, of any band, before
+``qreq_ready`` falls, and neither answer keeps the bound of 10 cycles, since
+the first leaves only once a count of that band has made room and the second
+waits behind it.
 
 The quantizer of a macroblock is
 
@@ -505,12 +509,14 @@ encoder must follow two rules, and the block flags a breach of either in
    ``se_ready`` then stops every band (head-of-line blocking). For the same
    reason the encoder must not request a band's quantizers too far ahead of
    the words it has sent for that band. A request of a band with 255
-   answered macroblocks whose reserves no count has released yet waits, and
-   every later request of every band waits behind it (:doc:`plan`, section
-   *Rate control*). The encoder requests the band's macroblock ``n`` only
-   once it has sent every word of the band's macroblock ``n - 239``,
-   counting the band's macroblocks in slice order and on from one frame's
-   slice into the next. A request may still wait at the limit while the
+   answered macroblocks whose reserves no count has released yet is taken,
+   but its answer waits until a count of that band has made room. One more
+   request, of any band, is taken and waits behind it, and ``qreq_ready``
+   then holds back every later request (:doc:`plan`, section *Rate
+   control*). The encoder requests the band's macroblock ``n`` only once it
+   has sent every word of the band's macroblock ``n - 239``, counting the
+   band's macroblocks in slice order and on from one frame's slice into the
+   next. A request may still wait at the limit while the
    band's engine holds words that it has not coded, but the wait then ends
    without more words from the encoder, once the engine has coded them and
    ``bs_ready`` has taken their beats. With a longer lead the wait can last

@@ -229,7 +229,7 @@ engine has coded them and the output has taken their beats, the counts cover
 ``16 x floor(s / 16) >= s - 15`` of the ``s + 1`` macroblocks, so at most 16
 sent macroblocks stay held. An encoder that asks for macroblock ``n`` only once it has sent
 the words up to macroblock ``n - 239`` has 238 requested macroblocks without
-their words, and the limit then holds at most 254: the request is taken
+their words, and the limit then holds at most 254: the request is answered
 without more words. At ``n - 240`` the band can stay at 255 until the
 encoder sends more. A frame's macroblocks stay held until its counts or its
 end release them while the next frame is answered, so the count of

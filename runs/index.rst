@@ -456,3 +456,15 @@ runs are the ``.rst`` files beside this one.
      - 68,830 / 68,830 / 58,385 / 68,830 / 71,009
      - 19,466 / 19,512 / 14,250 / 19,515 / 19,467 (sign-off)
      - 69.6% / 69.7% / 65.1% / 69.7% / 64.7%
+   * - 028 answer latency at the band limit
+     - ``817bae1``
+     - RTL trial of the rate controller (320 runs), documents only
+     -
+     -
+     -
+     -
+     -
+     -
+     -
+     -
+     -
