@@ -23,7 +23,7 @@ SIGNOFF_JOBS ?= 4
 SIGNOFF_RELEASE ?= --release
 SIGNOFF_OUT := build/signoff/full$(if $(filter-out tall,$(REVISION)),_$(REVISION))
 
-.PHONY: ci function-check d4k-function-check flow-checks-4k60 flow-checks-eco2 own-checks-eco2 signoff signoff-revision own-checks own-checks-test flow-checks flow-checks-short own-checks-short model-checks \
+.PHONY: ci function-check d4k-function-check d4k-mutants-check flow-checks-4k60 flow-checks-eco2 own-checks-eco2 signoff signoff-revision own-checks own-checks-test flow-checks flow-checks-short own-checks-short model-checks \
   short-pins flow-checks-1200 own-checks-1200 signoff-inputs released-inputs released-inputs-test
 
 # Function checks of the sign-off command: lock, design, bench and coverage of the released RTL and
@@ -33,9 +33,14 @@ function-check:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage -j $(SIGNOFF_JOBS) --out build/ci/function
 
 # The derivative's source copy is made once, here, before the targets that read it start side by side.
+# Its mutant draw needs only the sources, so it runs in a sign-off run of its own beside the bench
+# rather than after it.
 d4k-function-check: d4k-sources
-	signoff run signoff/anglesite_cabac_4k60.toml --only lock,design,bench,coverage,mutants -j $(SIGNOFF_JOBS) \
+	signoff run signoff/anglesite_cabac_4k60.toml --only lock,design,bench,coverage -j $(SIGNOFF_JOBS) \
 	  --out build/ci/function_4k60
+
+d4k-mutants-check: d4k-sources
+	signoff run signoff/anglesite_cabac_4k60.toml --only mutants -j $(SIGNOFF_JOBS) --out build/ci/mutants_4k60
 
 # The project's own checks on the final layout and netlist of a revision, beside the sign-off
 # command: clock insertion, skew and slew, utilization, SLVT share, hold buffers, scan shift, the
@@ -151,13 +156,14 @@ model-checks:
 	$(MAKE) --no-print-directory model-test model-check
 
 # The test command of the README, run by CI on a clean checkout. The sign-off command's function
-# checks (4 cores each) run beside the flows of the tall and short revisions, the eco2 revision, the
+# checks (4 cores each, the derivative's mutant draw in a run of its own, started first since it
+# takes longest) run beside the flows of the tall and short revisions, the eco2 revision, the
 # 1,200 MHz grade and the two-engine derivative (8 threads each), the model's tests, the cases
 # against their generator, the testbench with the band-array checks, which the sign-off bench may
 # not bind, on the released and the mended RTL, ECO 2's runs on release 1.2's RTL (where each must
 # fail), the bench at the grade's period and, with the derivative's bench patch, at three engines,
 # and the busy trace with its test.
 ci:
-	$(MAKE) -j 6 flow-checks eco2-function-check function-check d4k-function-check own-checks-short own-checks-eco2 \
-	  own-checks-1200 flow-checks-4k60 model-checks cases-check cases-check-test bench eco2-bench eco2-bench-released \
-	  grade-bench d4k-bench3 busy-trace busy-trace-test sdc-period-test
+	$(MAKE) -j 7 d4k-mutants-check flow-checks eco2-function-check function-check d4k-function-check \
+	  own-checks-short own-checks-eco2 own-checks-1200 flow-checks-4k60 model-checks cases-check cases-check-test \
+	  bench eco2-bench eco2-bench-released grade-bench d4k-bench3 busy-trace busy-trace-test sdc-period-test
