@@ -157,13 +157,13 @@ model-checks:
 
 # The test command of the README, run by CI on a clean checkout. The sign-off command's function
 # checks (4 cores each, the derivative's mutant draw in a run of its own, started first since it
-# takes longest) run beside the flows of the tall and short revisions, the eco2 revision, the
+# takes longest) and the benches whose chains are longest start first, beside the flows of the tall and short revisions, the eco2 revision, the
 # 1,200 MHz grade and the two-engine derivative (8 threads each), the model's tests, the cases
 # against their generator, the testbench with the band-array checks, which the sign-off bench may
 # not bind, on the released and the mended RTL, ECO 2's runs on release 1.2's RTL (where each must
 # fail), the bench at the grade's period and, with the derivative's bench patch, at three engines,
 # and the busy trace with its test.
 ci:
-	$(MAKE) -j 7 d4k-mutants-check flow-checks eco2-function-check function-check d4k-function-check \
-	  own-checks-short own-checks-eco2 own-checks-1200 flow-checks-4k60 model-checks cases-check cases-check-test \
-	  bench eco2-bench eco2-bench-released grade-bench d4k-bench3 busy-trace busy-trace-test sdc-period-test
+	$(MAKE) -j 8 d4k-mutants-check flow-checks eco2-bench d4k-bench3 eco2-function-check function-check \
+	  d4k-function-check own-checks-short own-checks-eco2 own-checks-1200 flow-checks-4k60 model-checks cases-check \
+	  cases-check-test bench eco2-bench-released grade-bench busy-trace busy-trace-test sdc-period-test

@@ -3,7 +3,7 @@
 D4K_CASES := tests/cases/engines$(D4K_ENGINES)
 CASES_BUILD := build/d4k_cases
 
-.PHONY: d4k-cases cases-check cases-check-test d4k-bench d4k-bench3 d4k-bench3-test
+.PHONY: d4k-cases cases-check cases-check-test d4k-bench d4k-bench3 d4k-bench3-build d4k-bench3-test
 
 # Two-engine cases from the model at the revision's engine count
 d4k-cases:
@@ -75,8 +75,14 @@ bench_compare = { $(call bench_summary,$(1)) > $(1)/summary.txt; $(call bench_su
   if [ "$$passed" != $(words $(D4K_ECO_RUNS)) ]; then echo "$(2): $$passed of $(words $(D4K_ECO_RUNS)) runs passed"; false; \
   else diff $(1)/summary.txt $(2)/summary.txt; fi; }
 
+# The bench at three engines is built without waiting for make eco2-bench, whose logs it is
+# compared with.
+d4k-bench3-build: $(D4K_SRC3)/files.f $(ECO2_SRC)/files.f
+	$(MAKE) --no-print-directory REVISION=eco2 bench-build BENCH_BUILD=$(D4K_BUILD)/bench3 BENCH_DESIGN=$(ECO2_DESIGN) \
+	  BENCH_RTL_LIST=$(ECO2_SRC)/files.f BENCH_TB_DIR=$(D4K_SRC3)/tb
+
 # The eco2 revision's logs are those of make eco2-bench, which runs first.
-d4k-bench3: $(D4K_SRC3)/files.f $(ECO2_SRC)/files.f eco2-bench
+d4k-bench3: $(D4K_SRC3)/files.f $(ECO2_SRC)/files.f d4k-bench3-build eco2-bench
 	rm -rf $(D4K_BUILD)/bench3/logs $(D4K_BUILD)/bench_eco2
 	-$(MAKE) --no-print-directory REVISION=eco2 bench BENCH_BUILD=$(D4K_BUILD)/bench3 BENCH_DESIGN=$(ECO2_DESIGN) \
 	  BENCH_RTL_LIST=$(ECO2_SRC)/files.f BENCH_TB_DIR=$(D4K_SRC3)/tb
